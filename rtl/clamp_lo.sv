@@ -1,0 +1,14 @@
+// ============================================================================
+// clamp_lo.sv : isolation clamp to 0
+// ============================================================================
+module clamp_lo #(
+  parameter int WIDTH = 1
+) (
+  input  logic             iso_en,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  assign q = d & {WIDTH{~iso_en}};
+
+endmodule

@@ -1,0 +1,23 @@
+// ============================================================================
+// reset_sync.sv : reset synchronizer, asynchronous assert
+// ============================================================================
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n)
+      stages <= 2'b00;
+    else
+      stages <= {stages[0], 1'b1};
+  end
+
+  // Scan takes the reset straight from the port so that capture can control it.
+  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+
+endmodule
