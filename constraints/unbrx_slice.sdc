@@ -1,0 +1,118 @@
+# ============================================================================
+# unbrx_slice.sdc : slice constraints for every mode
+# ============================================================================
+
+# ---------------------------------------------------------------- mode
+if {[info exists SIGNOFF_MODE]} {
+  set mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# ---------------------------------------------------------------- clocks
+if {$mode eq "shift"} {
+  set core_period 40.0
+  set host_period 40.0
+} else {
+  set core_period 9.765625
+  set host_period 20.0
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_host -period $host_period [get_ports clk_host]
+
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $host_period}] [get_clocks clk_host]
+set_clock_uncertainty -hold  0.05                           [get_clocks {clk_core clk_host}]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---------------------------------------------------------------- mode setting
+# The flow mode leaves scan_en and test_mode free, so that placement repairs
+# shift and capture paths as well; sign-off modes fix them below.
+switch $mode {
+  func {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  func_swoff {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # Partition outputs are clamped while VDD_SW is off.
+    set_case_analysis 1 [get_ports pwr_iso_en]
+  }
+  shift {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival clk_core]
+set host_outside [at_mean_arrival clk_host]
+
+# ---------------------------------------------------------------- clock-domain crossings
+# Crossings pass synchronizers or the Gray-coded FIFO pointers. Each is held to
+# one clk_core period and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+
+# ---------------------------------------------------------------- asynchronous resets
+# Both resets are asserted asynchronously and released through synchronizers.
+set_max_delay 9.765625 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
+
+if {$mode eq "shift"} {
+
+  # -------------------------------------------------------------- shift: every port at 50% of 40 ns
+  set host_ports [get_ports {m_axis_* scan_in[8] scan_out[8]}]
+  set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser pwr_req pwr_iso_en pwr_sw_rst_n test_mode scan_en mbist_run scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
+  set core_outputs [get_ports {s_axis_tready pwr_ack mbist_done mbist_fail* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+
+  set_input_delay  {*}$core_outside -max 20.0 $core_inputs
+  set_input_delay  {*}$core_outside -min 0.0  $core_inputs
+  set_output_delay {*}$core_outside -max 20.0 $core_outputs
+  set_output_delay {*}$core_outside -min 0.0  $core_outputs
+  set_input_delay  {*}$host_outside -max 20.0 [get_ports {m_axis_tready scan_in[8]}]
+  set_input_delay  {*}$host_outside -min 0.0  [get_ports {m_axis_tready scan_in[8]}]
+  set_output_delay {*}$host_outside -max 20.0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[8]}]
+  set_output_delay {*}$host_outside -min 0.0  [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[8]}]
+
+} else {
+
+  # -------------------------------------------------------------- sample stream, west, 45%
+  set_input_delay  {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser}]
+  set_input_delay  {*}$core_outside -min 0.0                          [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser}]
+  set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports s_axis_tready]
+  set_output_delay {*}$core_outside -min 0.0                          [get_ports s_axis_tready]
+
+  # -------------------------------------------------------------- frame stream, east, 40% of clk_host
+  set_input_delay  {*}$host_outside -max [expr {0.40 * $host_period}] [get_ports m_axis_tready]
+  set_input_delay  {*}$host_outside -min 0.0                          [get_ports m_axis_tready]
+  set_output_delay {*}$host_outside -max [expr {0.40 * $host_period}] [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast}]
+  set_output_delay {*}$host_outside -min 0.0                          [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast}]
+
+  # -------------------------------------------------------------- power handshake and test pins, east, 50%
+  # pwr_iso_en is timed in func, so every clamp path to the always-on
+  # registers is checked while the clamps switch.
+  set control_inputs  [get_ports {pwr_req pwr_iso_en pwr_sw_rst_n test_mode scan_en scan_in* mbist_run}]
+  set control_outputs [get_ports {pwr_ack mbist_done mbist_fail* scan_out*}]
+  set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $control_inputs
+  set_input_delay  {*}$core_outside -min 0.0                          $control_inputs
+  set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $control_outputs
+  set_output_delay {*}$core_outside -min 0.0                          $control_outputs
+}
