@@ -1,0 +1,311 @@
+# ============================================================================
+# cases.py : testbench case definitions and expected records
+# ============================================================================
+import math
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from . import fft, power, records, receiver, waveform
+
+CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+HIDDEN_RATIO = 1 / math.sqrt(10)
+THRESHOLD = 32
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    sigma: float
+    columns: int
+    iteration_limit: int
+    bursts: list
+    trace: bool = False
+    configs: list = field(default_factory=list)
+    power_column: int = 0
+    cycles: dict = field(default_factory=dict)
+    floor: int = 0
+    description: str = ""
+
+    def beats(self):
+        rng = np.random.default_rng(self.seed + 7919)
+        i_values, q_values = waveform.render(self.bursts, 128 * self.columns, self.sigma, rng)
+        head = [records.config_beat(records.FLOOR, self.floor),
+                records.config_beat(records.THRESHOLD, THRESHOLD),
+                records.config_beat(records.ITERATION, self.iteration_limit)]
+        if self.trace:
+            head.append(records.config_beat(records.TRACE, 1))
+        inserts = sorted(self.configs)
+        beats = list(head)
+        for n, (i_value, q_value) in enumerate(zip(i_values.tolist(), q_values.tolist())):
+            while inserts and inserts[0][0] == n:
+                _, opcode, value = inserts.pop(0)
+                beats.append(records.config_beat(opcode, value))
+            beats.append(records.sample_beat(i_value, q_value))
+        return beats
+
+    def model(self, **options):
+        return receiver.SliceModel(truth=self.bursts, cycles=self.cycles, **options)
+
+
+# ------------------------------------------------------------------ helpers
+def noise_floor(sigma, seed):
+    """Settled floor for noise of this sigma, found by running the floor loop."""
+    rng = np.random.default_rng(seed)
+    i_values, q_values = waveform.render([], 128 * 160, sigma, rng)
+    levels = fft.waterfall_columns(i_values.reshape(-1, 128), q_values.reshape(-1, 128))
+    return int(round(float(np.mean(levels))))
+
+
+def payload(rng, length):
+    return bytes(rng.integers(0, 256, length).tolist())
+
+
+def pick_bin(rng, used, spacing=6):
+    while True:
+        k = int(rng.integers(4, 125))
+        if 60 < k < 68:
+            continue
+        if all(min(abs(k - u), 128 - abs(k - u)) >= spacing for u in used):
+            used.append(k)
+            return k
+
+
+def frequency(k, offset):
+    signed = k - 128 if k >= 64 else k
+    return (signed + offset) * waveform.BIN_HZ
+
+
+def strong(rng, start, length, k, **options):
+    offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+    return waveform.Burst(start=start, payload=payload(rng, length), frequency=frequency(k, offset),
+                          amplitude=float(rng.uniform(26, 36)),
+                          phase=float(rng.uniform(0, 2 * math.pi)), **options)
+
+
+def hidden_under(rng, host, start, length):
+    """Burst 10 dB below host, inside its span, in the same bin on the other side of its centre.
+
+    Placing it 0.35 to 0.55 bins from the host keeps it out of a re-tracking
+    loop that follows the host, and keeps it in the bin whose floor the host
+    leaves untouched.
+    """
+    place = host.frequency / waveform.BIN_HZ
+    k = round(place)
+    side = -1 if place > k else 1
+    offset = side * float(rng.uniform(0.3, 0.4))
+    return waveform.Burst(start=start, payload=payload(rng, length),
+                          frequency=(k + offset) * waveform.BIN_HZ,
+                          amplitude=host.amplitude * HIDDEN_RATIO,
+                          phase=float(rng.uniform(0, 2 * math.pi)), hidden=True)
+
+
+# ------------------------------------------------------------------ cases
+def single(seed):
+    rng = np.random.default_rng(seed)
+    bursts = [strong(rng, 2 * 128 + int(rng.integers(0, 16)), 1, pick_bin(rng, []))]
+    return Case("single", seed, 5.0, 56, 0, bursts,
+                description="One 48-bit frame after two lead-in columns, single pass.")
+
+
+def midcol(seed):
+    rng = np.random.default_rng(seed)
+    bursts = [strong(rng, 2 * 128 + 64, 1, pick_bin(rng, []))]
+    return Case("midcol", seed, 5.0, 64, 1, bursts,
+                description="One 48-bit frame starting 64 samples into column 2, iteration limit 1.")
+
+
+def collision(seed):
+    rng = np.random.default_rng(seed)
+    k = pick_bin(rng, [])
+    host = strong(rng, 2 * 128 + int(rng.integers(0, 16)), 16, k, drift=True)
+    host.frequency = frequency(k, -0.12)
+    weak = hidden_under(rng, host, int(rng.integers(60, 100)) * 128 + int(rng.integers(0, 16)), 1)
+    return Case("collision", seed, 5.0, 180, 1, [host, weak],
+                description="168-bit frame with warm-up drift over a 48-bit frame 10 dB below it, iteration limit 1.")
+
+
+def overlap(seed):
+    rng = np.random.default_rng(seed)
+    used = []
+    first = strong(rng, 2 * 128 + int(rng.integers(0, 16)), 16, pick_bin(rng, used, 20))
+    second = strong(rng, 60 * 128 + int(rng.integers(0, 16)), 16, pick_bin(rng, used, 20))
+    weak = hidden_under(rng, first, int(rng.integers(70, 90)) * 128 + int(rng.integers(0, 16)), 4)
+    return Case("overlap", seed, 5.0, 340, 1, [first, second, weak],
+                description="Two overlapping 168-bit frames and an 80-bit frame 10 dB under the first, "
+                            "340 columns so that the ring wraps, iteration limit 1.")
+
+
+def workload(seed):
+    rng = np.random.default_rng(seed)
+    used = []
+    bursts = [strong(rng, 2 * 128 + int(rng.integers(0, 16)), 8, pick_bin(rng, used)),
+              strong(rng, 30 * 128 + int(rng.integers(0, 16)), 4, pick_bin(rng, used)),
+              strong(rng, 50 * 128 + int(rng.integers(0, 16)), 16, pick_bin(rng, used)),
+              strong(rng, 120 * 128 + int(rng.integers(0, 16)), 1, pick_bin(rng, used)),
+              strong(rng, 150 * 128 + int(rng.integers(0, 16)), 6, pick_bin(rng, used))]
+    bursts.append(hidden_under(rng, bursts[2], int(rng.integers(95, 110)) * 128 + int(rng.integers(0, 16)), 2))
+    return Case("workload", seed, 5.0, 256, 2, bursts, trace=True,
+                description="Five overlapping frames and one 10 dB under the longest, iteration limit 2, trace on.")
+
+
+def config(seed):
+    rng = np.random.default_rng(seed)
+    bursts = [strong(rng, 2 * 128 + int(rng.integers(0, 16)), 4, pick_bin(rng, []))]
+    inserts = [(30 * 128 + 17, records.THRESHOLD, THRESHOLD - 4),
+               (40 * 128 + 5, records.STATUS_READ, 0),
+               (40 * 128 + 6, records.COLUMN_READ, 1),
+               (60 * 128 + 99, records.COLUMN_READ, 4)]
+    return Case("config", seed, 5.0, 80, 0, bursts, configs=inserts,
+                description="80-bit frame with a threshold change, a status read and two column reads "
+                            "inside it, single pass.")
+
+
+def noise(seed):
+    return Case("noise", seed, 5.0, 64, 1, [],
+                description="Noise only, no frame may be decoded.")
+
+
+def power_cycle(seed):
+    rng = np.random.default_rng(seed)
+    bursts = [strong(rng, 2 * 128, 1, pick_bin(rng, []))]
+    case = Case("power", seed, 5.0, 136, 1, bursts, trace=True, power_column=4,
+                description="48-bit frame in columns 2 to 50 of 53, noise to column 135, iteration limit 1, "
+                            "trace on, power cycle during its cancellation.")
+    case.cycles = {0: power.PowerCycle(columns_before=3, highest_open_seq=case.columns - 1)}
+    return case
+
+
+def longoff(seed):
+    rng = np.random.default_rng(seed)
+    bursts = [strong(rng, 2 * 128, 1, pick_bin(rng, []))]
+    case = Case("longoff", seed, 5.0, 518, 1, bursts, trace=True, power_column=4,
+                description="48-bit frame, then noise to column 517 while VDD_SW is off, iteration limit 1; "
+                            "the cancel job must end dropped.")
+    case.cycles = {0: power.PowerCycle(columns_before=2, highest_open_seq=case.columns - 1)}
+    return case
+
+
+BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
+            "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise}
+BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
+              "longoff": 606, "midcol": 707, "config": 808, "noise": 909}
+
+
+def build(name, seed=None):
+    case = BUILDERS[name](BASE_SEEDS[name] if seed is None else seed)
+    case.floor = noise_floor(case.sigma, case.seed)
+    return case
+
+
+def read_hex(path):
+    lines = Path(path).read_text().splitlines()
+    return [int(line, 16) for line in lines if line.strip() and not line.startswith("//")]
+
+
+def load(name, root=CASE_ROOT):
+    meta = read_hex(Path(root) / name / "meta.hex")
+    return build(name, meta[3])
+
+
+# ------------------------------------------------------------------ expected records
+def expected_records(name, root=CASE_ROOT, cycles=None):
+    """Expected record stream of a generated case.
+
+    Frames come as a set of frame-record tuples (order free). Summary and
+    trace records follow the job order, with the column cycle count left
+    at 0 because the model has no timing. cycles overrides the power
+    cycles of the case definition.
+    """
+    case = load(name, root)
+    if cycles is not None:
+        case.cycles = cycles
+    result = case.model().run(case.beats())
+    frames = {tuple(records.frame_record(f.length, f.payload, f.crc, f.start_seq, f.bin, f.pass_number))
+              for f in result.frames}
+
+    summaries, traces = [], []
+    dropped = 0
+    trace_seq = 0
+    for job in result.jobs:
+        if job.outcome.status == records.DROPPED:
+            dropped += 1
+        summaries.append(power.summary(job.outcome, job.number & 0xFF, dropped))
+        if result.trace:
+            for seq in job.outcome.cancelled:
+                traces.append(records.trace_record(trace_seq, seq, 0))
+                trace_seq += 1
+
+    columns, status = [], []
+    for config in result.configs:
+        if config.opcode == records.COLUMN_READ:
+            seq = config.value & 0xFF
+            columns.append(records.column_record(seq, result.live[seq]))
+        elif config.opcode == records.STATUS_READ:
+            status.append(records.status_record(0, 0, 0, 0, 0))
+    return {"frames": frames, "summaries": summaries, "traces": traces,
+            "columns": columns, "status": status, "result": result}
+
+
+# ------------------------------------------------------------------ checks
+VARIANTS = {"plain": {}, "bridged": {"bridge": True}, "early floor": {"floor_lag": 2},
+            "re-tracked": {"retrack": True}}
+
+
+def run_variant(case, beats, options):
+    options = dict(options)
+    if options.pop("retrack", False):
+        return receiver.SliceModel(truth=[], cycles=case.cycles, **options).run(beats)
+    return case.model(**options).run(beats)
+
+
+def check(case, beats=None, variants=VARIANTS):
+    """Problems that make a case unsafe for a real receiver, empty when sound."""
+    beats = case.beats() if beats is None else beats
+    problems = []
+    wanted = {(len(b.payload), b.payload, b.crc): b for b in case.bursts}
+    for label, options in variants.items():
+        result = run_variant(case, beats, options)
+        found = {}
+        for decoded in result.frames:
+            found[(decoded.length, decoded.payload, decoded.crc)] = decoded
+        for key, burst_truth in wanted.items():
+            decoded = found.get(key)
+            if decoded is None:
+                problems.append(f"{label}: frame at column {burst_truth.first_column} not decoded")
+                continue
+            if burst_truth.hidden != (decoded.pass_number > 0):
+                problems.append(f"{label}: frame at column {burst_truth.first_column} decoded in pass {decoded.pass_number}")
+            if decoded.bin != burst_truth.bin:
+                problems.append(f"{label}: frame at column {burst_truth.first_column} tracked from bin {decoded.bin}")
+        for key in found:
+            if key not in wanted:
+                problems.append(f"{label}: unexpected frame {key}")
+        if result.search_drops:
+            problems.append(f"{label}: {result.search_drops} detections dropped")
+    return problems
+
+
+def rewritten_columns(result):
+    columns = set()
+    for job in result.jobs:
+        columns.update(range(job.first_seq - 1, job.last_seq + 2))
+    return columns
+
+
+def checked_columns(case, result, count=6):
+    span = range(max(0, case.columns - 200), case.columns)
+    free = [seq for seq in span if seq not in rewritten_columns(result)]
+    busy = [seq for seq in free if result.live[seq].max() >= 150]
+    quiet = [seq for seq in free if result.live[seq].max() < 150]
+
+    def spread(values, wanted):
+        if len(values) <= wanted:
+            return list(values)
+        return [values[round(n * (len(values) - 1) / max(1, wanted - 1))] for n in range(wanted)]
+
+    chosen = spread(busy, count // 2)
+    chosen += spread(quiet, count - len(chosen))
+    return sorted(set(chosen))
