@@ -1,0 +1,242 @@
+.. ============================================================================
+.. verification.rst : top-level testbench, checks and runs
+.. ============================================================================
+
+=====================================
+Yellowfin-UNBRX slice top-level bench
+=====================================
+
+1 Testbench
+===========
+
+The testbench ``unbrx_tb`` (tb/unbrx_tb.sv) instantiates ``unbrx_slice`` as
+``dut`` and sees only its ports. It was written from the interface datasheet
+and not from the RTL. clk_core runs at the period given by ``+period_ns``
+(9.765625 ns by default) and clk_host at 20 ns, started 3.7 ns late so that
+the two clocks drift against each other. Every run starts from a power-on
+reset of both domains and of the partition.
+
+The bench is built from these parts:
+
+* a sample stream driver that offers one beat in every clk_core cycle and
+  honours s_axis_tready, with a queue of configuration beats of its own that
+  are slipped in between case beats;
+* a host model that drives m_axis_tready from a ready pattern and passes
+  every beat to a record parser;
+* record checkers for frames, cancel summaries, trace, column and status
+  records;
+* a power handshake driver, reset drivers and a memory BIST sequence;
+* a watchdog that fails a run past its cycle budget (1,200,000 clk_core
+  cycles unless ``+budget`` is given) or with s_axis stalled for 60,000
+  cycles.
+
+A run prints ``BENCH PASS`` as its last line when no check failed. The first
+failure prints ``BENCH FAIL`` with the cycle and the step of the run, and ends
+the run. A run that cancels prints ``FIGURE cancel_column_cycles N``, the
+largest column count seen in summary and trace records.
+
+2 Input cases
+=============
+
+The reference model writes each case into tests/cases/NAME/, read with
+``$readmemh`` from the project root. A case that is missing fails the run.
+The next table lists the words of meta.hex.
+
+=====  ======================================================================
+Word   Content
+=====  ======================================================================
+0      stimulus beats in stim.hex
+1      expected frames in frames.hex
+2      checked columns in columns.hex
+3      seed of the case
+4      iteration limit
+5      first column sequence at which a power-down may start (0 if none)
+6      hidden frames
+7      0
+=====  ======================================================================
+
+stim.hex holds one s_axis beat a line, tuser in bit 16 and tdata in bits 15
+to 0. frames.hex holds eight words a frame: start column and length, bin and
+flags (bit 0 hidden, bit 1 optional), four payload words and the CRC.
+columns.hex holds 33 words a column: the sequence number and the 32 beats of
+its column record. Columns are read after all records have stopped, so they
+hold the final waterfall, after every rewrite.
+
+The bench inserts a trace-on beat ahead of every case and, in some runs,
+status reads, no-operation and reserved beats. None of them enters the ring,
+so the samples reach the slice exactly as the model fed them.
+
+3 Checks
+========
+
+3.1 Ports
+---------
+
+The following table lists the checks made in every cycle.
+
+=====================  =====================================================
+Port or group          Check
+=====================  =====================================================
+s_axis                 no beat taken while rst_core_n is asserted, tready
+                       low at the first three clk_core edges after release
+m_axis                 tvalid low while rst_host_n is asserted and for two
+                       clk_host edges after, tvalid, tdata and tlast held
+                       until taken, tdata known while tvalid is high
+pwr_ack                high only after pwr_req was high at the previous
+                       edge, so it falls in the cycle after pwr_req falls,
+                       and low while rst_core_n is asserted
+control outputs        s_axis_tready, m_axis_tvalid, m_axis_tlast, pwr_ack,
+                       mbist_done and mbist_fail never unknown once reset
+                       has acted
+=====================  =====================================================
+
+Column record data beats may be unknown, because a column that was never
+written can be read.
+
+3.2 Records
+-----------
+
+The parser takes the record type from each header and knows the beat count
+of every type, so tlast must come exactly on the last beat and records can
+never interleave unnoticed. An abort beat is accepted only to end a record
+that a core reset cut short, and after the reset only that abort beat may
+follow. A record cut by a core reset must end with that abort beat before the
+run goes on, and no record may start while rst_core_n is asserted. Status
+and column records must answer a read in order, once each. Reads issued
+before a reset may be lost.
+
+The next table lists the checks of each record type.
+
+=========  ==================================================================
+Record     Check
+=========  ==================================================================
+frame      reserved bits and padding zero, CRC recomputed by the bench over
+           the length byte and payload, payload, length and CRC equal to an
+           expected frame whose start is within 2 columns and bin within 2
+           bins, no frame matched twice and no unmatched frame, hidden
+           frames decoded with pass 1 or more, every frame that is neither
+           optional nor hidden decoded
+summary    one record per job number, status 1 only after a domain reset or
+           early clamp of a column in flight, with that column and at most
+           32 words, status 2 only after VDD_SW was off, jobs-dropped count
+           never falling, a complete job matching a decoded frame in start
+           and column count, largest count between 71 and 850
+trace      trace on, count between 71 and 850, sequence number never
+           repeated, gaps summed as drops, and the cross-check of 3.3
+column     header column, all 32 beats equal to columns.hex where checked
+status     header and reserved bits, counters never falling since reset,
+           all zero after a core reset, trace drops equal to the gaps seen
+=========  ==================================================================
+
+At the end of a case the bench reads the status record. The number of
+summary records may not exceed the decodes that can have queued a job, and
+together with the full-queue count it must cover every decode that surely
+queued one. A decode counts as sure when its pass is below the iteration
+limit and no power event or change of the limit came within 3,000 cycles of
+its record.
+
+3.3 Column cycle cross-check
+----------------------------
+
+The partition starts a column only after the previous one is done, so the
+count of column k+1 can never exceed the time between the done events of
+columns k and k+1. The bench sees these events only as record arrivals. The
+check is therefore made on two trace records with consecutive sequence
+numbers when the first one arrived on an idle stream (m_axis_tvalid low in
+the clk_host cycle before its header, so it waited behind no other record)
+and no power pin changed and no reset came within 1,000 cycles before it. The
+count of the second must then be at most the clk_core cycles between the two
+headers plus 16 cycles for the crossing jitter. A count that is too high by
+more than this margin fails the run. Delays of the second record only make
+the check weaker, never wrong. The summary of each job must give a largest
+count no smaller than any trace count of its columns, and equal to the
+largest when every column was traced.
+
+3.4 Power handshake
+-------------------
+
+The bench drives the sequence of the datasheet, section 9. For power-down it
+raises pwr_req, waits up to 4,000 cycles for pwr_ack, then raises
+pwr_iso_en and lowers pwr_sw_rst_n. For power-up it holds pwr_sw_rst_n low
+for 20 cycles, raises it, lowers pwr_iso_en two cycles later and pwr_req two
+cycles after that. At most one trace record may arrive between pwr_req and
+300 cycles after pwr_ack, and none from then until power-up. After power-up
+the first trace record must be the column after the last one seen before,
+unless the job ended. A domain reset or early clamp is placed 10 to 90
+cycles after a trace record, inside the next column's subtract.
+
+4 Runs
+======
+
+The sign-off configuration runs the following entries, each with
+``+period_ns`` appended. The review column names the finding of the design
+review that the run answers.
+
+=============================  ==========  ==============================================  ===========
+Plusargs                       Case        Covers                                          Review
+=============================  ==========  ==============================================  ===========
++test=workload +seed=1         workload    collision-heavy traffic with continuous         R4
+                                           cancellation, the throughput figure
++test=single +seed=1           single      one burst at iteration limit 0, random
++ready_pct=70                              m_axis_tready at 70%
++test=collision +seed=1        collision   drifting burst over a weaker one, hidden        R3
+                                           frame decoded after cancellation
++test=overlap +seed=1          overlap     two overlapping 168-bit frames and a hidden     R1
+                                           third, each decoded exactly once
++test=power +seed=1            power       withdrawn request, power cycle during a         R4, R10
+                                           subtract, resume at the saved column
++test=longoff +seed=1          longoff     VDD_SW off for 260 columns, job reported        R2
+                                           dropped, no resume
++test=midcol +seed=1           midcol      burst at a mid-column offset, last column       R8
+                                           and its rewrite
++test=resets +seed=3           workload,   host reset just after a frame, domain reset     R5, R9
+                               single      and early clamp at three word positions,
+                                           core reset in mid-record, first-cycle access,
+                                           clean restart
++test=resets_min +seed=4       none        both resets at minimum length from a random     R5
+                                           start, each reset in every cycle of a status
+                                           record transfer, one in every cycle of a
+                                           column record transfer
++test=backpressure +seed=1     midcol      host stalls of 9,000 clk_host cycles, full      R4
+                                           FIFO, trace drops as sequence gaps, reads
+                                           during stalls
++test=config +seed=1           config      configuration beats mid-burst, reserved and
+                                           no-operation beats, status and column reads
++test=mbist +seed=1            noise       memory BIST with VDD_SW on, off (bits 13 and
+                                           14 set) and on again, then noise only
+=============================  ==========  ==============================================  ===========
+
+Every case run also checks the waterfall columns of its case. The minimum
+reset lengths are 16 clk_core cycles for rst_core_n and pwr_sw_rst_n and 8
+clk_host cycles for rst_host_n. The reset runs apply them measured on the
+clock as it runs, because delays are rounded to 1 ps.
+
+5 Options
+=========
+
+The following plusargs are read.
+
+================  ===========================================================
+Plusarg           Meaning
+================  ===========================================================
++test=NAME        run of section 4
++seed=N           seed of $urandom
++case=NAME        case used in place of the run's own
++ready_pct=N      share of clk_host cycles with m_axis_tready high (100)
++stall_high=N     with stall_low, a ready pattern of N cycles high
++stall_low=N      and N cycles low
++budget=N         watchdog limit in clk_core cycles
++max_errors=N     failures printed before the run ends (1)
++verbose          every record and configuration beat reported
++period_ns=T      clk_core period, added by the sign-off tool
+================  ===========================================================
+
+6 Limits
+========
+
+The bench cannot see a column's start, so the cross-check of 3.3 bounds each
+count from above and by the 71-cycle lease from below. A count that is low
+but above 71 is not caught. The deliberately wrong count asked for by the
+design review is left to the mutation runs of sign-off. Scan is not
+exercised here. The four-state power-cycling check of the design review
+(R6) needs a netlist simulation and is outside this bench.

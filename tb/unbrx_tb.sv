@@ -1,0 +1,1824 @@
+`timescale 1ns/1ps
+// ============================================================================
+// unbrx_tb.sv : self-checking top-level testbench of the slice
+// ============================================================================
+module unbrx_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int STIM_MAX       = 1 << 19;
+  localparam int FRAME_MAX      = 64;
+  localparam int CHECKED_MAX    = 64;
+  localparam int SEEN_MAX       = 512;
+  localparam int RECORD_MAX     = 40;
+  localparam int COLUMN_LIMIT   = 850;
+  localparam int LEASE_CYCLES   = 71;
+  localparam int ARRIVAL_SLACK  = 16;
+  localparam int POWER_SETTLE   = 3000;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int HOST_RESET_MIN = 8;
+  localparam int SW_RESET_MIN   = 16;
+  localparam int BIST_CYCLES    = 10250;
+  localparam real HOST_PERIOD   = 20.0;
+
+  localparam int READY_PATTERN = 0;
+  localparam int READY_HIGH    = 1;
+  localparam int READY_SLOW    = 2;
+
+  localparam int TAG_NONE      = -1;
+  localparam int TAG_ZERO      = -2;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+  real    period_ns    = 9.765625;
+  string  test_name    = "single";
+  string  case_option  = "";
+  int     seed         = 1;
+  int     ready_pct    = 100;
+  int     stall_high   = 0;
+  int     stall_low    = 0;
+  int     max_errors   = 1;
+  bit     verbose      = 1'b0;
+  longint cycle_budget = 0;
+
+  // ==========================================================================
+  // Clocks and ports
+  // ==========================================================================
+  logic        clk_core      = 1'b0;
+  logic        clk_host      = 1'b0;
+  logic        rst_core_n    = 1'b0;
+  logic        rst_host_n    = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [15:0] s_axis_tdata  = 16'h0;
+  logic        s_axis_tuser  = 1'b0;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic        pwr_req       = 1'b0;
+  logic        pwr_ack;
+  logic        pwr_iso_en    = 1'b0;
+  logic        pwr_sw_rst_n  = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [12:0] scan_in       = 13'h0;
+  logic [12:0] scan_out;
+  logic        mbist_run     = 1'b0;
+  logic        mbist_done;
+  logic [14:0] mbist_fail;
+
+  // Delays round to 1 ps, so reset lengths are taken from the period that
+  // the clock actually runs at.
+  real core_period = 9.766;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period = 2.0 * real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // The host clock starts 3.7 ns late so that its edges never line up with
+  // the core clock's at the start.
+  initial begin
+    #3.7;
+    forever #(HOST_PERIOD / 2.0) clk_host = ~clk_host;
+  end
+
+  unbrx_slice dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .clk_host      (clk_host),
+    .rst_host_n    (rst_host_n),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .pwr_req       (pwr_req),
+    .pwr_ack       (pwr_ack),
+    .pwr_iso_en    (pwr_iso_en),
+    .pwr_sw_rst_n  (pwr_sw_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_run     (mbist_run),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // ==========================================================================
+  // Result and cycle count
+  // ==========================================================================
+  int     errors        = 0;
+  longint core_cycle    = 0;
+  longint host_cycle    = 0;
+  bit     cancel_seen   = 1'b0;
+  int     column_cycles = 0;
+  bit     finished      = 1'b0;
+  string  phase         = "reset";
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_host) host_cycle <= host_cycle + 1;
+
+  // A process may run on after $finish until its next wait, so every report is
+  // printed once and later failures are ignored.
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (cancel_seen)
+      $display("FIGURE cancel_column_cycles %0d", column_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    if (finished)
+      return;
+    errors++;
+    $display("BENCH FAIL at %0t ps, core cycle %0d, %s: %s", $time, core_cycle, phase, message);
+    if (errors >= max_errors)
+      finish_run();
+  endfunction
+
+  function automatic void note(input string message);
+    if (!finished)
+      $display("note at core cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (cycle_budget != 0 && core_cycle > cycle_budget) begin
+      fail($sformatf("watchdog: run exceeded its budget of %0d cycles", cycle_budget));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  logic [31:0] meta_mem    [0:7];
+  logic [16:0] stim_mem    [0:STIM_MAX-1];
+  logic [31:0] frame_mem   [0:FRAME_MAX*8-1];
+  logic [31:0] column_mem  [0:CHECKED_MAX*33-1];
+  string       case_loaded = "";
+  int          stim_count  = 0;
+  int          frame_count = 0;
+  int          check_count = 0;
+  int          iter_case   = 1;
+  int          power_col   = 0;
+  int          hidden_count = 0;
+
+  bit          frame_found    [0:FRAME_MAX-1];
+  int          frame_seen     [0:FRAME_MAX-1];
+  bit          frames_checked = 1'b0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    dir = {"tests/cases/", name, "/"};
+    if (!file_exists({dir, "meta.hex"}) || !file_exists({dir, "stim.hex"})) begin
+      fail({"case ", name, " is missing (", dir, "meta.hex, stim.hex)"});
+      finish_run();
+      return;
+    end
+    $readmemh({dir, "meta.hex"}, meta_mem);
+    stim_count   = int'(meta_mem[0]);
+    frame_count  = int'(meta_mem[1]);
+    check_count  = int'(meta_mem[2]);
+    iter_case    = int'(meta_mem[4]);
+    power_col    = int'(meta_mem[5]);
+    hidden_count = int'(meta_mem[6]);
+    if (stim_count <= 0 || stim_count > STIM_MAX || frame_count > FRAME_MAX || check_count > CHECKED_MAX) begin
+      fail($sformatf("case %s has sizes out of range: %0d beats, %0d frames, %0d columns",
+                     name, stim_count, frame_count, check_count));
+      finish_run();
+      return;
+    end
+    $readmemh({dir, "stim.hex"}, stim_mem, 0, stim_count - 1);
+    if (frame_count > 0) begin
+      if (!file_exists({dir, "frames.hex"})) begin
+        fail({"case ", name, " has no frames.hex"});
+        finish_run();
+        return;
+      end
+      $readmemh({dir, "frames.hex"}, frame_mem, 0, frame_count * 8 - 1);
+    end
+    if (check_count > 0) begin
+      if (!file_exists({dir, "columns.hex"})) begin
+        fail({"case ", name, " has no columns.hex"});
+        finish_run();
+        return;
+      end
+      $readmemh({dir, "columns.hex"}, column_mem, 0, check_count * 33 - 1);
+    end
+    for (int i = 0; i < FRAME_MAX; i++) begin
+      frame_found[i] = 1'b0;
+      frame_seen[i]  = 0;
+    end
+    frames_checked = 1'b1;
+    case_loaded    = name;
+    note($sformatf("case %s: %0d beats, %0d frames (%0d hidden), %0d columns, iteration limit %0d, power column %0d",
+                   name, stim_count, frame_count, hidden_count, check_count, iter_case, power_col));
+  endtask
+
+  function automatic logic [15:0] crc16_update(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] value;
+    value = crc ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++)
+      value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Bench model of the configuration
+  // ==========================================================================
+  int     cfg_iter           = 1;
+  bit     cfg_trace          = 1'b0;
+  longint iter_change_cycle  = 0;
+  longint trace_change_cycle = 0;
+  bit     trace_always_on    = 1'b0;
+
+  // ==========================================================================
+  // Sample stream driver
+  // ==========================================================================
+  logic [16:0] insert_q     [$];
+  int          insert_tag_q [$];
+  logic [16:0] beat_value   = 17'h0;
+  int          beat_tag     = TAG_NONE;
+  bit          beat_held    = 1'b0;
+  bit          feed_on      = 1'b0;
+  int          stim_index   = 0;
+  longint      samples_taken = 0;
+  longint      beats_taken  = 0;
+  longint      last_take_cycle = 0;
+  longint      stall_cycles = 0;
+  int          status_issued = 0;
+  int          column_issued = 0;
+
+  int          column_req_col  [$];
+  int          column_req_tag  [$];
+  int          column_maybe_col[$];
+  int          status_req_tag  [$];
+  int          status_maybe    = 0;
+
+  function automatic logic [16:0] config_beat(input int opcode, input int value);
+    return {1'b1, 4'(opcode), 12'(value)};
+  endfunction
+
+  function automatic void push_beat(input logic [16:0] value, input int tag);
+    insert_q.push_back(value);
+    insert_tag_q.push_back(tag);
+  endfunction
+
+  function automatic void beat_taken(input logic [16:0] value, input int tag);
+    beats_taken++;
+    if (verbose && value[16])
+      note($sformatf("configuration beat %04h taken", value[15:0]));
+    last_take_cycle = core_cycle;
+    if (!value[16]) begin
+      samples_taken++;
+      return;
+    end
+    case (value[15:12])
+      4'h3: begin
+        if (cfg_iter != int'(value[1:0]))
+          iter_change_cycle = core_cycle;
+        cfg_iter = int'(value[1:0]);
+      end
+      4'h4: begin
+        if (cfg_trace != value[0])
+          trace_change_cycle = core_cycle;
+        cfg_trace = value[0];
+        if (!value[0])
+          trace_always_on = 1'b0;
+      end
+      4'h5: begin
+        column_req_col.push_back(int'(value[7:0]));
+        column_req_tag.push_back(tag);
+        column_issued++;
+      end
+      4'h6: begin
+        status_req_tag.push_back(tag);
+        status_issued++;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (!rst_core_n)
+        fail("s_axis beat taken while rst_core_n is asserted");
+      beat_taken(beat_value, beat_tag);
+      beat_held = 1'b0;
+    end
+    if (s_axis_tvalid && !s_axis_tready)
+      stall_cycles++;
+    else
+      stall_cycles = 0;
+    if (stall_cycles > 60000)
+      fail("s_axis_tready held low for 60000 cycles");
+    if (!beat_held) begin
+      if (insert_q.size() != 0) begin
+        beat_value = insert_q.pop_front();
+        beat_tag   = insert_tag_q.pop_front();
+        beat_held  = 1'b1;
+      end else if (feed_on && stim_index < stim_count) begin
+        beat_value = stim_mem[stim_index];
+        beat_tag   = TAG_NONE;
+        beat_held  = 1'b1;
+        stim_index++;
+      end
+    end
+    s_axis_tvalid <= beat_held;
+    s_axis_tdata  <= beat_value[15:0];
+    s_axis_tuser  <= beat_value[16];
+  end
+
+  // ==========================================================================
+  // Reset and power event log
+  // ==========================================================================
+  longint core_reset_cycle  = -100000;
+  longint host_reset_cycle  = -100000;
+  longint power_event_cycle = -100000;
+  longint core_reset_host   = -100000;
+  bit     power_off_seen    = 1'b0;
+  bit     vdd_off           = 1'b0;
+  int     core_release_edges = 100;
+  int     host_release_edges = 100;
+  bit     armed_core        = 1'b0;
+  bit     armed_host        = 1'b0;
+  bit     trace_drop_valid  = 1'b1;
+  bit     accounting_valid  = 1'b1;
+
+  always @(pwr_req or pwr_iso_en or pwr_sw_rst_n)
+    power_event_cycle = core_cycle;
+
+  // ==========================================================================
+  // Record bookkeeping
+  // ==========================================================================
+  longint last_record_cycle = 0;
+  int     records_total     = 0;
+  int     frames_total      = 0;
+  int     aborts_seen       = 0;
+  int     status_rx         = 0;
+  int     columns_rx        = 0;
+
+  // frames decoded since the last core reset
+  int     seen_count        = 0;
+  int     seen_start  [0:SEEN_MAX-1];
+  int     seen_length [0:SEEN_MAX-1];
+  int     seen_bin    [0:SEEN_MAX-1];
+  int     seen_crc    [0:SEEN_MAX-1];
+  int     seen_pass   [0:SEEN_MAX-1];
+
+  // cancel jobs since the last core reset
+  int     jobs_owed_min     = 0;
+  int     jobs_owed_max     = 0;
+  int     summaries         = 0;
+  int     summaries_dropped = 0;
+  int     summaries_aborted = 0;
+  int     dropped_last      = 0;
+  bit     job_number_used [0:255];
+  int     abort_expected    = 0;
+  int     abort_column      = -1;
+  int     abort_words       = -1;
+  longint abort_cycle       = -100000;
+  int     last_summary_status = -1;
+  int     last_summary_column = -1;
+  longint last_summary_cycle  = -100000;
+
+  // trace records since the last reset
+  int     trace_rx          = 0;
+  bit     trace_have_last   = 1'b0;
+  int     trace_last_seq    = 0;
+  int     trace_last_col    = 0;
+  longint trace_last_cycle  = 0;
+  bit     trace_last_fresh  = 1'b0;
+  int     trace_first_seq   = -1;
+  int     trace_gaps        = 0;
+  int     trace_pairs       = 0;
+  int     job_trace_col [$];
+  int     job_trace_cnt [$];
+  longint no_trace_after    = 0;
+  bit     no_trace_window   = 1'b0;
+  longint req_rise_cycle    = 0;
+  int     traces_at_req     = 0;
+
+  // status counters since the last core reset
+  int     status_last [0:4];
+
+  function automatic void clear_core_state();
+    seen_count        = 0;
+    jobs_owed_min     = 0;
+    jobs_owed_max     = 0;
+    summaries         = 0;
+    summaries_dropped = 0;
+    summaries_aborted = 0;
+    dropped_last      = 0;
+    abort_expected    = 0;
+    abort_column      = -1;
+    power_off_seen    = 1'b0;
+    trace_have_last   = 1'b0;
+    trace_first_seq   = -1;
+    trace_gaps        = 0;
+    trace_drop_valid  = 1'b1;
+    job_trace_col.delete();
+    job_trace_cnt.delete();
+    for (int i = 0; i < 256; i++)
+      job_number_used[i] = 1'b0;
+    for (int i = 0; i < 5; i++)
+      status_last[i] = 0;
+    cfg_iter        = 1;
+    cfg_trace       = 1'b0;
+    trace_always_on = 1'b0;
+  endfunction
+
+  function automatic void requests_to_maybe();
+    while (column_req_col.size() != 0) begin
+      column_maybe_col.push_back(column_req_col.pop_front());
+      void'(column_req_tag.pop_front());
+    end
+    status_maybe += status_req_tag.size();
+    status_req_tag.delete();
+  endfunction
+
+  // ==========================================================================
+  // Record parser
+  // ==========================================================================
+  logic [31:0] record_beat [0:RECORD_MAX-1];
+  bit          in_record     = 1'b0;
+  int          record_pos    = 0;
+  int          record_length = 0;
+  int          record_type   = 0;
+  longint      record_cycle  = 0;
+  bit          record_fresh  = 1'b0;
+  bit          record_cut    = 1'b0;
+  longint      record_cut_host = 0;
+  bit          host_prev_valid = 1'b0;
+  bit          host_prev_ready = 1'b0;
+  logic [31:0] host_prev_data  = 32'h0;
+  bit          host_prev_last  = 1'b0;
+
+  function automatic int record_beats(input logic [31:0] header);
+    case (header[31:28])
+      4'h1: begin
+        if (header[23:16] < 8'd1 || header[23:16] > 8'd16)
+          return -1;
+        return 3 + (int'(header[23:16]) + 3) / 4;
+      end
+      4'h2:    return 3;
+      4'h3:    return 2;
+      4'h4:    return 33;
+      4'h6:    return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic void host_beat(input logic [31:0] data, input bit last);
+    bit is_abort;
+    is_abort = (data == 32'h5000_0000) && last;
+    if (!in_record) begin
+      if (data[31:28] == 4'h5) begin
+        fail($sformatf("abort beat %08h outside a record", data));
+        return;
+      end
+      if (!rst_core_n && host_cycle - core_reset_host > 6)
+        fail("record started while rst_core_n is asserted");
+      record_length = record_beats(data);
+      if (record_length < 0) begin
+        fail($sformatf("record header %08h has an unknown type or length", data));
+        return;
+      end
+      record_type  = int'(data[31:28]);
+      record_pos   = 0;
+      record_cycle = core_cycle;
+      record_fresh = !host_prev_valid;
+      record_cut   = !rst_core_n || host_cycle - core_reset_host <= 8;
+      record_cut_host = core_reset_host;
+      in_record    = 1'b1;
+    end else if (record_cut && host_cycle - record_cut_host > 6 && !is_abort) begin
+      fail($sformatf("beat %08h of a record after a core reset, not an abort beat", data));
+    end
+    if (in_record && is_abort && record_pos > 0 && record_cut) begin
+      in_record = 1'b0;
+      aborts_seen++;
+      last_record_cycle = core_cycle;
+      note($sformatf("abort beat ended a type %0d record after %0d beats", record_type, record_pos));
+      return;
+    end
+    record_beat[record_pos] = data;
+    record_pos++;
+    if (last) begin
+      in_record = 1'b0;
+      if (record_pos != record_length) begin
+        fail($sformatf("tlast on beat %0d (%08h) of a type %0d record of %0d beats",
+                       record_pos, data, record_type, record_length));
+        return;
+      end
+      last_record_cycle = core_cycle;
+      records_total++;
+      record_done();
+    end else if (record_pos >= record_length) begin
+      fail($sformatf("tlast missing on beat %0d of a type %0d record", record_pos, record_type));
+      in_record = 1'b0;
+    end
+  endfunction
+
+  function automatic void record_done();
+    if (verbose)
+      note($sformatf("record type %0d, %0d beats, header %08h", record_type, record_pos, record_beat[0]));
+    case (record_type)
+      1: check_frame();
+      2: check_summary();
+      3: check_trace();
+      4: check_column();
+      6: check_status();
+      default: ;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Frame records
+  // ==========================================================================
+  function automatic int wrap_distance(input int a, input int b);
+    int d;
+    d = (a - b) & 16'hffff;
+    if (d >= 32768)
+      d = 65536 - d;
+    return d;
+  endfunction
+
+  function automatic void check_frame();
+    int          length;
+    int          pass;
+    int          start;
+    int          bin;
+    logic [15:0] crc;
+    logic [15:0] crc_rx;
+    logic [7:0]  byte_value;
+    int          words;
+    int          match;
+    bit          uncertain;
+    logic [31:0] mask;
+    int          e;
+
+    frames_total++;
+    length = int'(record_beat[0][23:16]);
+    pass   = int'(record_beat[0][27:26]);
+    start  = int'(record_beat[0][15:0]);
+    bin    = int'(record_beat[1][8:2]);
+    words  = (length + 3) / 4;
+    crc_rx = record_beat[2 + words][15:0];
+    if (record_beat[0][25:24] != 2'b00 || record_beat[1][15:9] != 7'h0 || record_beat[1][1:0] != 2'b00)
+      fail($sformatf("frame record reserved bits set: %08h %08h", record_beat[0], record_beat[1]));
+    if (record_beat[2 + words][31:16] != 16'h0)
+      fail($sformatf("frame CRC beat %08h has upper bits set", record_beat[2 + words]));
+
+    crc = crc16_update(16'hffff, 8'(length));
+    for (int i = 0; i < length; i++) begin
+      byte_value = record_beat[2 + i / 4][8 * (i % 4) +: 8];
+      crc = crc16_update(crc, byte_value);
+    end
+    for (int i = length; i < 4 * words; i++)
+      if (record_beat[2 + i / 4][8 * (i % 4) +: 8] != 8'h0)
+        fail($sformatf("frame at column %0d: padding byte %0d not zero", start, i));
+    if (crc != crc_rx)
+      fail($sformatf("frame at column %0d: CRC %04h, bench computes %04h", start, crc_rx, crc));
+
+    // duplicate against every frame since reset
+    for (int i = 0; i < seen_count && i < SEEN_MAX; i++)
+      if (seen_crc[i] == int'(crc_rx) && seen_length[i] == length &&
+          wrap_distance(seen_start[i], start) <= 2 && seen_bin[i] - bin <= 2 && bin - seen_bin[i] <= 2)
+        fail($sformatf("duplicate frame: column %0d bin %0d CRC %04h pass %0d, first seen pass %0d",
+                       start, bin, crc_rx, pass, seen_pass[i]));
+    if (seen_count < SEEN_MAX) begin
+      seen_start[seen_count]  = start;
+      seen_length[seen_count] = length;
+      seen_bin[seen_count]    = bin;
+      seen_crc[seen_count]    = int'(crc_rx);
+      seen_pass[seen_count]   = pass;
+      seen_count++;
+    end
+
+    // expected frame
+    match = -1;
+    if (frames_checked) begin
+      for (e = 0; e < frame_count; e++) begin
+        if (int'(frame_mem[8*e][23:16]) != length || frame_mem[8*e+6][15:0] != crc_rx)
+          continue;
+        if (wrap_distance(int'(frame_mem[8*e][15:0]), start) > 2)
+          continue;
+        if (int'(frame_mem[8*e+1][7:0]) - bin > 2 || bin - int'(frame_mem[8*e+1][7:0]) > 2)
+          continue;
+        mask = 32'h0;
+        for (int k = 0; k < words; k++) begin
+          mask = (length - 4 * k >= 4) ? 32'hffff_ffff : ((32'h1 << (8 * (length - 4 * k))) - 1);
+          if ((frame_mem[8*e+2+k] & mask) != (record_beat[2+k] & mask))
+            break;
+          if (k == words - 1)
+            match = e;
+        end
+        if (match >= 0)
+          break;
+      end
+      if (match < 0) begin
+        fail($sformatf("unexpected frame: column %0d bin %0d length %0d CRC %04h pass %0d",
+                       start, bin, length, crc_rx, pass));
+      end else begin
+        frame_seen[match]++;
+        frame_found[match] = 1'b1;
+        if (frame_mem[8*match+1][8] && pass < 1)
+          fail($sformatf("hidden frame at column %0d decoded with pass 0", start));
+      end
+    end
+    note($sformatf("frame: column %0d bin %0d length %0d pass %0d CRC %04h%s", start, bin, length, pass, crc_rx,
+                   (match >= 0) ? $sformatf(" = expected frame %0d", match) : ""));
+
+    // cancel jobs owed for this decode
+    uncertain = pwr_req || vdd_off || (core_cycle - power_event_cycle < POWER_SETTLE) ||
+                (core_cycle - iter_change_cycle < POWER_SETTLE);
+    if (uncertain || pass < cfg_iter)
+      jobs_owed_max++;
+    if (!uncertain && pass < cfg_iter)
+      jobs_owed_min++;
+  endfunction
+
+  // ==========================================================================
+  // Cancel summary records
+  // ==========================================================================
+  function automatic void check_summary();
+    int status;
+    int job;
+    int done;
+    int largest;
+    int last_col;
+    int words;
+    int dropped;
+    int first_col;
+    int in_range;
+    int range_max;
+    bit matched;
+
+    status   = int'(record_beat[0][27:24]);
+    job      = int'(record_beat[0][23:16]);
+    done     = int'(record_beat[0][15:0]);
+    largest  = int'(record_beat[1][31:16]);
+    last_col = int'(record_beat[1][15:0]);
+    words    = int'(record_beat[2][23:16]);
+    dropped  = int'(record_beat[2][15:0]);
+    cancel_seen = 1'b1;
+    summaries++;
+    note($sformatf("summary: job %0d status %0d columns %0d largest %0d last column %0d words %0d dropped %0d",
+                   job, status, done, largest, last_col, words, dropped));
+
+    if (record_beat[2][31:24] != 8'h0)
+      fail($sformatf("summary beat 2 %08h has upper bits set", record_beat[2]));
+    if (job_number_used[job])
+      fail($sformatf("second summary record for job %0d", job));
+    job_number_used[job] = 1'b1;
+    if (largest > column_cycles)
+      column_cycles = largest;
+    if (largest > COLUMN_LIMIT)
+      fail($sformatf("job %0d: column took %0d cycles, above %0d", job, largest, COLUMN_LIMIT));
+    if (dropped < dropped_last)
+      fail($sformatf("jobs dropped fell from %0d to %0d", dropped_last, dropped));
+    dropped_last = dropped;
+
+    case (status)
+      0: begin
+        if (done == 0)
+          fail($sformatf("complete job %0d reports no columns", job));
+        if (largest < LEASE_CYCLES)
+          fail($sformatf("complete job %0d: largest column count %0d below the %0d-cycle lease", job, largest, LEASE_CYCLES));
+        first_col = (last_col - done + 1) & 16'hffff;
+        matched   = 1'b0;
+        for (int i = 0; i < seen_count && i < SEEN_MAX; i++)
+          if (wrap_distance(seen_start[i], first_col) <= 2 &&
+              done >= 40 + 8 * seen_length[i] && done <= 43 + 8 * seen_length[i])
+            matched = 1'b1;
+        if (!matched)
+          fail($sformatf("complete job %0d (columns %0d to %0d) matches no decoded frame", job, first_col, last_col));
+      end
+      1: begin
+        summaries_aborted++;
+        if (abort_expected == 0)
+          fail($sformatf("job %0d aborted without a domain reset or early clamp", job));
+        else begin
+          abort_expected--;
+          abort_words = words;
+          if (words > 32)
+            fail($sformatf("aborted job %0d reports %0d words written back", job, words));
+          if (abort_column >= 0 && last_col != abort_column)
+            fail($sformatf("aborted job %0d: column %0d, the column in flight was %0d", job, last_col, abort_column));
+        end
+      end
+      2: begin
+        summaries_dropped++;
+        if (!power_off_seen)
+          fail($sformatf("job %0d dropped although VDD_SW was never off", job));
+        if (dropped < summaries_dropped)
+          fail($sformatf("summary counts %0d jobs dropped, %0d dropped summaries seen", dropped, summaries_dropped));
+      end
+      default:
+        fail($sformatf("summary of job %0d has status %0d", job, status));
+    endcase
+
+    // trace records of this job
+    if (status <= 1) begin
+      in_range  = 0;
+      range_max = 0;
+      first_col = (last_col - done + 1) & 16'hffff;
+      for (int i = 0; i < job_trace_col.size(); i++) begin
+        if (((job_trace_col[i] - first_col) & 16'hffff) < done) begin
+          in_range++;
+          if (job_trace_cnt[i] > range_max)
+            range_max = job_trace_cnt[i];
+        end
+      end
+      if (range_max > largest)
+        fail($sformatf("job %0d: trace count %0d above the summary's largest %0d", job, range_max, largest));
+      if (status == 0 && in_range == done && range_max != largest)
+        fail($sformatf("job %0d: every column traced, largest %0d, summary gives %0d", job, range_max, largest));
+      job_trace_col.delete();
+      job_trace_cnt.delete();
+      last_summary_status = status;
+      last_summary_column = last_col;
+      last_summary_cycle  = core_cycle;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Trace records
+  // ==========================================================================
+  function automatic void check_trace();
+    int seq;
+    int col;
+    int count;
+    int gap;
+    longint interval;
+
+    seq   = int'(record_beat[0][27:16]);
+    col   = int'(record_beat[0][15:0]);
+    count = int'(record_beat[1][15:0]);
+    cancel_seen = 1'b1;
+    trace_rx++;
+
+    if (record_beat[1][31:16] != 16'h0)
+      fail($sformatf("trace beat 1 %08h has upper bits set", record_beat[1]));
+    if (!cfg_trace && core_cycle - trace_change_cycle > POWER_SETTLE)
+      fail("trace record while trace is off");
+    if (count > COLUMN_LIMIT)
+      fail($sformatf("trace: column %0d took %0d cycles, above %0d", col, count, COLUMN_LIMIT));
+    if (count < LEASE_CYCLES && core_cycle - abort_cycle > POWER_SETTLE)
+      fail($sformatf("trace: column %0d count %0d below the %0d-cycle lease", col, count, LEASE_CYCLES));
+    if (count > column_cycles)
+      column_cycles = count;
+    if (no_trace_window && core_cycle > no_trace_after)
+      fail($sformatf("trace record of column %0d while the partition is powered down", col));
+
+    if (trace_have_last) begin
+      gap = (seq - trace_last_seq) & 12'hfff;
+      if (gap == 0)
+        fail($sformatf("trace sequence number %0d repeated", seq));
+      else
+        trace_gaps += gap - 1;
+
+      // A column starts only after the previous one is done, so a count can
+      // never exceed the time between two consecutive records, provided the
+      // first one was not held behind other records and no power event or
+      // reset came in between.
+      interval = record_cycle - trace_last_cycle;
+      if (gap == 1 && trace_last_fresh &&
+          power_event_cycle < trace_last_cycle - 1000 &&
+          core_reset_cycle < trace_last_cycle && host_reset_cycle < trace_last_cycle) begin
+        trace_pairs++;
+        if (count > interval + ARRIVAL_SLACK)
+          fail($sformatf("trace: column %0d count %0d exceeds the %0d cycles seen since the previous record",
+                         col, count, interval));
+      end
+    end else if (trace_first_seq < 0) begin
+      trace_first_seq = seq;
+    end
+    trace_have_last  = 1'b1;
+    trace_last_seq   = seq;
+    trace_last_col   = col;
+    trace_last_cycle = record_cycle;
+    trace_last_fresh = record_fresh;
+    job_trace_col.push_back(col);
+    job_trace_cnt.push_back(count);
+  endfunction
+
+  // ==========================================================================
+  // Column and status records
+  // ==========================================================================
+  function automatic void check_column();
+    int col;
+    int tag;
+    int base;
+    col = int'(record_beat[0][7:0]);
+    columns_rx++;
+    if (record_beat[0][31:8] != 24'h400000)
+      fail($sformatf("column record header %08h", record_beat[0]));
+    if (column_maybe_col.size() != 0 && column_maybe_col[0] == col) begin
+      void'(column_maybe_col.pop_front());
+      return;
+    end
+    column_maybe_col.delete();
+    if (column_req_col.size() == 0) begin
+      fail($sformatf("column record of column %0d without a column read", col));
+      return;
+    end
+    tag = column_req_tag.pop_front();
+    if (column_req_col.pop_front() != col)
+      fail($sformatf("column record of column %0d out of order", col));
+    if (tag >= 0) begin
+      base = 33 * tag;
+      if (int'(column_mem[base][7:0]) != col)
+        fail($sformatf("column record of column %0d answers the read of %0d", col, column_mem[base][7:0]));
+      for (int k = 0; k < 32; k++)
+        if (record_beat[1 + k] !== column_mem[base + 1 + k]) begin
+          fail($sformatf("column %0d (sequence %0d) beat %0d: %08h, expected %08h",
+                         col, column_mem[base][15:0], 1 + k, record_beat[1 + k], column_mem[base + 1 + k]));
+          break;
+        end
+    end
+  endfunction
+
+  function automatic void check_status();
+    int value [0:4];
+    int tag;
+    status_rx++;
+    if (record_beat[0] != 32'h6000_0000)
+      fail($sformatf("status record header %08h", record_beat[0]));
+    if (record_beat[2][31:8] != 24'h0)
+      fail($sformatf("status beat 2 %08h has upper bits set", record_beat[2]));
+    value[0] = int'(record_beat[1][31:24]);
+    value[1] = int'(record_beat[1][23:16]);
+    value[2] = int'(record_beat[1][15:8]);
+    value[3] = int'(record_beat[1][7:0]);
+    value[4] = int'(record_beat[2][7:0]);
+    note($sformatf("status: ts_drop %0d dup %0d jq_full %0d trace_drop %0d job_drop %0d",
+                   value[0], value[1], value[2], value[3], value[4]));
+    if (status_maybe > 0 && host_cycle - core_reset_host <= 8) begin
+      status_maybe--;
+    end else if (status_req_tag.size() != 0) begin
+      tag = status_req_tag.pop_front();
+      if (tag == TAG_ZERO && (value[0] | value[1] | value[2] | value[3] | value[4]) != 0)
+        fail("status counters not cleared by reset");
+      for (int i = 0; i < 5; i++)
+        if (value[i] < status_last[i])
+          fail($sformatf("status counter %0d fell from %0d to %0d", i, status_last[i], value[i]));
+      for (int i = 0; i < 5; i++)
+        status_last[i] = value[i];
+    end else if (status_maybe > 0) begin
+      status_maybe--;
+    end else begin
+      fail("status record without a status read");
+    end
+  endfunction
+
+  // ==========================================================================
+  // Host side: ready pattern, beat capture and port checks
+  // ==========================================================================
+  int     ready_mode  = READY_PATTERN;
+  int     stall_phase = 0;
+
+  always @(posedge clk_host) begin
+    if (!rst_host_n) begin
+      host_release_edges = 0;
+      if (armed_host && m_axis_tvalid)
+        fail("m_axis_tvalid high while rst_host_n is asserted");
+      in_record = 1'b0;
+    end else begin
+      if (host_release_edges < 100)
+        host_release_edges++;
+      if (host_release_edges <= 2 && m_axis_tvalid)
+        fail("m_axis_tvalid high before the host reset synchronizer released");
+      if (armed_host && $isunknown({m_axis_tvalid, m_axis_tlast}))
+        fail("m_axis_tvalid or m_axis_tlast unknown");
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata) && !(in_record && record_type == 4))
+        fail("m_axis_tdata unknown while m_axis_tvalid is high");
+      if (host_prev_valid && !host_prev_ready && host_cycle - core_reset_host > 8 && rst_core_n) begin
+        if (!m_axis_tvalid)
+          fail("m_axis_tvalid withdrawn before the beat was taken");
+        else if (m_axis_tdata != host_prev_data || m_axis_tlast != host_prev_last)
+          fail("m_axis beat changed before it was taken");
+      end
+      if (m_axis_tvalid && m_axis_tready)
+        host_beat(m_axis_tdata, m_axis_tlast);
+    end
+    host_prev_valid = rst_host_n && (m_axis_tvalid === 1'b1);
+    host_prev_ready = m_axis_tready;
+    host_prev_data  = m_axis_tdata;
+    host_prev_last  = m_axis_tlast;
+
+    case (ready_mode)
+      READY_HIGH: m_axis_tready <= 1'b1;
+      READY_SLOW: m_axis_tready <= (host_cycle % 4) == 0;
+      default: begin
+        if (stall_high > 0) begin
+          stall_phase = (stall_phase + 1) % (stall_high + stall_low);
+          m_axis_tready <= stall_phase < stall_high;
+        end else begin
+          m_axis_tready <= ($urandom % 100) < ready_pct;
+        end
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Core side port checks
+  // ==========================================================================
+  bit req_prev = 1'b0;
+  bit ack_prev = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_release_edges = 0;
+      if (armed_core && s_axis_tready)
+        fail("s_axis_tready high while rst_core_n is asserted");
+      if (armed_core && pwr_ack)
+        fail("pwr_ack high while rst_core_n is asserted");
+    end else begin
+      if (core_release_edges < 100)
+        core_release_edges++;
+      if (core_release_edges <= 3 && s_axis_tready)
+        fail($sformatf("s_axis_tready high at edge %0d after rst_core_n release", core_release_edges));
+      if (armed_core && pwr_ack && !req_prev)
+        fail("pwr_ack high in the cycle after pwr_req was low");
+    end
+    if (armed_core && $isunknown({s_axis_tready, pwr_ack, mbist_done, mbist_fail}))
+      fail($sformatf("control output unknown: tready %b ack %b done %b fail %b",
+                     s_axis_tready, pwr_ack, mbist_done, mbist_fail));
+    if (verbose && (pwr_req != req_prev || pwr_ack != ack_prev))
+      note($sformatf("pwr_req %b pwr_ack %b", pwr_req, pwr_ack));
+    req_prev = pwr_req;
+    ack_prev = pwr_ack;
+  end
+
+  // ==========================================================================
+  // Reset actions
+  // ==========================================================================
+  always @(negedge rst_core_n) begin
+    core_reset_cycle = core_cycle;
+    core_reset_host  = host_cycle;
+    if (in_record) begin
+      record_cut      = 1'b1;
+      record_cut_host = host_cycle;
+    end
+    requests_to_maybe();
+    clear_core_state();
+  end
+
+  always @(negedge rst_host_n) begin
+    host_reset_cycle = core_cycle;
+    in_record        = 1'b0;
+    requests_to_maybe();
+    trace_have_last  = 1'b0;
+    trace_drop_valid = 1'b0;
+    accounting_valid = 1'b0;
+  end
+
+  function automatic real core_phase();
+    return core_period * (0.25 + 0.5 * real'($urandom % 1000) / 1000.0);
+  endfunction
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_host(input int cycles);
+    repeat (cycles) @(posedge clk_host);
+  endtask
+
+  // Both resets, with a random gap to the clock edges.
+  task automatic reset_both(input int core_cycles, input int host_cycles);
+    @(posedge clk_core);
+    #(core_phase());
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    fork
+      begin
+        #(core_period * core_cycles);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(HOST_PERIOD * host_cycles);
+        rst_host_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic reset_core(input int cycles);
+    @(posedge clk_core);
+    #(core_phase());
+    rst_core_n = 1'b0;
+    #(core_period * cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reset_host(input int cycles);
+    @(posedge clk_host);
+    #(HOST_PERIOD * 0.35);
+    rst_host_n = 1'b0;
+    #(HOST_PERIOD * cycles);
+    rst_host_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_core_n   = 1'b0;
+    rst_host_n   = 1'b0;
+    pwr_sw_rst_n = 1'b0;
+    wait_core(2);
+    armed_core = 1'b1;
+    wait_host(2);
+    armed_host = 1'b1;
+    wait_core(40);
+    #(core_phase());
+    rst_core_n   = 1'b1;
+    rst_host_n   = 1'b1;
+    @(posedge clk_core);
+    pwr_sw_rst_n <= 1'b1;
+    wait_core(16);
+    clear_core_state();
+    ready_mode = READY_PATTERN;
+  endtask
+
+  // ==========================================================================
+  // Waiting helpers
+  // ==========================================================================
+  task automatic wait_requests(input int limit, input string what);
+    longint deadline;
+    deadline = core_cycle + limit;
+    while (status_req_tag.size() != 0 || column_req_col.size() != 0 || insert_q.size() != 0 || in_record) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("%s: %0d status and %0d column reads unanswered after %0d cycles",
+                       what, status_req_tag.size(), column_req_col.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_traces(input int count, input longint limit, output bit ok);
+    longint deadline;
+    deadline = core_cycle + limit;
+    ok = 1'b1;
+    while (trace_rx < count) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic issue_status(input int tag);
+    push_beat(config_beat(6, 0), tag);
+  endtask
+
+  // ==========================================================================
+  // Power handshake
+  // ==========================================================================
+  int     power_cycles_done = 0;
+  longint up_cycle          = 0;
+  bit     background_busy   = 1'b0;
+
+  task automatic power_down();
+    longint deadline;
+    phase = "power-down";
+    @(posedge clk_core);
+    pwr_req <= 1'b1;
+    req_rise_cycle = core_cycle;
+    traces_at_req  = trace_rx;
+    deadline = core_cycle + 4000;
+    while (!pwr_ack) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("pwr_ack did not rise within 4000 cycles of pwr_req");
+        return;
+      end
+    end
+    no_trace_after  = core_cycle + 300;
+    no_trace_window = 1'b1;
+    @(posedge clk_core);
+    pwr_iso_en <= 1'b1;
+    @(posedge clk_core);
+    pwr_sw_rst_n <= 1'b0;
+    vdd_off        = 1'b1;
+    power_off_seen = 1'b1;
+    note("VDD_SW off");
+  endtask
+
+  task automatic power_up();
+    phase = "power-up";
+    @(posedge clk_core);
+    vdd_off = 1'b0;
+    wait_core(SW_RESET_MIN + 4);
+    pwr_sw_rst_n <= 1'b1;
+    wait_core(2);
+    pwr_iso_en <= 1'b0;
+    wait_core(2);
+    if (!pwr_ack)
+      fail("pwr_ack fell before pwr_req");
+    pwr_req <= 1'b0;
+    wait_core(1);
+    no_trace_window = 1'b0;
+    up_cycle = core_cycle;
+    power_cycles_done++;
+    note("VDD_SW on");
+  endtask
+
+  task automatic check_mbist_clamps();
+    wait_core(4);
+    if (mbist_fail[14:13] !== 2'b11)
+      fail($sformatf("mbist_fail[14:13] = %b while VDD_SW is off", mbist_fail[14:13]));
+  endtask
+
+  // Abort one column in flight, by the domain reset or by an early clamp.
+  task automatic abort_in_flight(input bit by_clamp, input int offset, output bit done);
+    int     traced;
+    longint deadline;
+    bit     ok;
+    traced = trace_rx;
+    phase  = by_clamp ? "early clamp" : "domain reset";
+    wait_traces(traced + 1, 60000, ok);
+    done = 1'b0;
+    if (!ok)
+      return;
+    wait_core(offset);
+    abort_expected++;
+    abort_column = (trace_last_col + 1) & 16'hffff;
+    abort_cycle  = core_cycle;
+    abort_words  = -1;
+    @(posedge clk_core);
+    if (by_clamp) begin
+      pwr_iso_en <= 1'b1;
+      wait_core(2);
+      pwr_sw_rst_n <= 1'b0;
+      wait_core(40);
+      pwr_sw_rst_n <= 1'b1;
+      wait_core(2);
+      pwr_iso_en <= 1'b0;
+    end else begin
+      pwr_sw_rst_n <= 1'b0;
+      wait_core(SW_RESET_MIN);
+      pwr_sw_rst_n <= 1'b1;
+    end
+    deadline = core_cycle + 4000;
+    while (abort_expected > 0) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("no summary of status 1 after the %s at offset %0d", by_clamp ? "clamp" : "domain reset", offset));
+        return;
+      end
+    end
+    note($sformatf("%s %0d cycles after a trace record: column %0d, %0d words written back",
+                   by_clamp ? "early clamp" : "domain reset", offset, abort_column, abort_words));
+    done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Case replay
+  // ==========================================================================
+  bit     frames_required  = 1'b1;
+  longint case_start_cycle = 0;
+  bit hidden_required = 1'b1;
+  bit columns_checked = 1'b1;
+
+  task automatic start_case(input string name);
+    phase = {"case ", name};
+    load_case(name);
+    stim_index = 0;
+    push_beat(config_beat(4, 1), TAG_NONE);
+    trace_always_on  = 1'b1;
+    case_start_cycle = core_cycle;
+    samples_taken    = 0;
+    feed_on = 1'b1;
+  endtask
+
+  task automatic wait_stimulus();
+    while (stim_index < stim_count || beat_held || insert_q.size() != 0)
+      @(posedge clk_core);
+  endtask
+
+  function automatic bit frames_complete();
+    for (int e = 0; e < frame_count; e++) begin
+      if (frame_mem[8*e+1][9])
+        continue;
+      if (frame_mem[8*e+1][8] && !hidden_required)
+        continue;
+      if (!frame_found[e])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Ingest may run up to 256 columns ahead of the live FFT, so the stimulus
+  // ends long before the columns are processed. Quiet time counts from the
+  // moment the live FFT can have caught up at its budget of 640 cycles.
+  task automatic drain();
+    longint quiet;
+    longint deadline;
+    longint earliest;
+    earliest = case_start_cycle + 680 * (samples_taken / 128);
+    phase    = {"case ", case_loaded, " drain"};
+    deadline = core_cycle + 400000;
+    forever begin
+      @(posedge clk_core);
+      quiet = core_cycle - ((last_record_cycle > earliest) ? last_record_cycle : earliest);
+      if (quiet > 4000 && !background_busy && (!frames_required || frames_complete()) &&
+          summaries >= jobs_owed_min && in_record == 1'b0)
+        break;
+      if (quiet > (cfg_trace ? 30000 : 150000) && !background_busy)
+        break;
+      if (core_cycle > deadline) begin
+        fail("records still arriving 400000 cycles after the stimulus");
+        break;
+      end
+    end
+  endtask
+
+  task automatic final_checks();
+    int base;
+    phase = {"case ", case_loaded, " final checks"};
+
+    // frames
+    if (frames_required)
+      for (int e = 0; e < frame_count; e++) begin
+        base = 8 * e;
+        if (frame_mem[base+1][9])
+          continue;
+        if (frame_mem[base+1][8] && !hidden_required)
+          continue;
+        if (!frame_found[e])
+          fail($sformatf("%sframe %0d (column %0d, bin %0d, length %0d, CRC %04h) not decoded",
+                         frame_mem[base+1][8] ? "hidden " : "", e, frame_mem[base][15:0],
+                         frame_mem[base+1][7:0], frame_mem[base][23:16], frame_mem[base+6][15:0]));
+      end
+
+    // status and job accounting
+    issue_status(TAG_NONE);
+    wait_requests(60000, "final status read");
+    if (accounting_valid) begin
+      if (summaries > jobs_owed_max)
+        fail($sformatf("%0d summary records for at most %0d jobs", summaries, jobs_owed_max));
+      if (summaries + status_last[2] < jobs_owed_min)
+        fail($sformatf("%0d summary records and %0d full-queue drops for %0d jobs",
+                       summaries, status_last[2], jobs_owed_min));
+    end
+    if (trace_drop_valid && trace_always_on && trace_have_last) begin
+      if (status_last[3] != ((trace_gaps > 255) ? 255 : trace_gaps) &&
+          status_last[3] != ((trace_gaps + trace_first_seq > 255) ? 255 : trace_gaps + trace_first_seq))
+        fail($sformatf("status counts %0d trace drops, the bench sees %0d gaps (first sequence %0d)",
+                       status_last[3], trace_gaps, trace_first_seq));
+    end
+    if (status_last[4] < summaries_dropped)
+      fail($sformatf("status counts %0d dropped jobs, %0d dropped summaries seen", status_last[4], summaries_dropped));
+
+    // waterfall columns
+    if (columns_checked)
+      for (int c = 0; c < check_count; c++) begin
+        push_beat(config_beat(5, int'(column_mem[33*c][7:0])), c);
+        wait_requests(60000, "column read");
+      end
+    note($sformatf("%0d records, %0d frames, %0d summaries, %0d traces (%0d gaps, %0d pairs cross-checked), largest column %0d cycles",
+                   records_total, frames_total, summaries, trace_rx, trace_gaps, trace_pairs, column_cycles));
+  endtask
+
+  task automatic run_case(input string name);
+    start_case(name);
+    wait_stimulus();
+    drain();
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  function automatic string case_for(input string fallback);
+    return (case_option != "") ? case_option : fallback;
+  endfunction
+
+  task automatic test_plain(input string name, input bit expect_cancel);
+    power_on_reset();
+    run_case(case_for(name));
+    if (expect_cancel && !cancel_seen)
+      fail("no cancellation in this run");
+  endtask
+
+  task automatic power_sequence();
+    bit     ok;
+    int     traced;
+    int     column;
+    longint deadline;
+    background_busy = 1'b1;
+
+    // request withdrawn before pwr_ack
+    phase = "withdrawn power request";
+    wait_traces(1, 250000, ok);
+    if (!ok) begin
+      fail("no trace record, so no column to power down");
+      background_busy = 1'b0;
+      return;
+    end
+    traced = trace_rx;
+    wait_traces(traced + 1, 20000, ok);
+    wait_core(20);
+    column = trace_last_col;
+    @(posedge clk_core);
+    pwr_req <= 1'b1;
+    wait_core(40);
+    if (pwr_ack)
+      fail("pwr_ack rose with a column in flight");
+    pwr_req <= 1'b0;
+    traced = trace_rx;
+    wait_traces(traced + 1, 20000, ok);
+    if (ok && trace_last_col != ((column + 1) & 16'hffff) && last_summary_cycle < req_rise_cycle)
+      note($sformatf("after a withdrawn request the next column is %0d, not %0d", trace_last_col, column + 1));
+
+    // power cycle during a subtract
+    phase = "power cycle";
+    deadline = core_cycle + 400000;
+    while (samples_taken / 128 < power_col) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline)
+        break;
+    end
+    traced = trace_rx;
+    wait_traces(traced + 1, 60000, ok);
+    if (!ok) begin
+      fail($sformatf("no cancellation after column %0d to power down", power_col));
+      background_busy = 1'b0;
+      return;
+    end
+    wait_core(20);
+    column = trace_last_col;
+    power_down();
+    wait_core(300);
+    if (trace_rx - traces_at_req > 1)
+      fail($sformatf("%0d columns completed after pwr_req", trace_rx - traces_at_req));
+    if (trace_rx == traces_at_req && last_summary_cycle < req_rise_cycle)
+      fail("the column in flight at pwr_req did not complete");
+    column = trace_last_col;
+    wait_core(2000);
+    power_up();
+    note($sformatf("resumed at cycle %0d", core_cycle));
+
+    // resume
+    traced = trace_rx;
+    wait_traces(traced + 1, 20000, ok);
+    if (last_summary_cycle < req_rise_cycle) begin
+      if (!ok)
+        fail("cancellation did not resume after power-up");
+      else if (trace_last_col != ((column + 1) & 16'hffff))
+        fail($sformatf("resumed at column %0d, the saved column was %0d", trace_last_col, column + 1));
+    end
+    background_busy = 1'b0;
+  endtask
+
+  task automatic long_off_sequence();
+    bit     ok;
+    int     traced;
+    int     column;
+    int     dropped;
+    longint off_column;
+    longint deadline;
+    background_busy = 1'b1;
+    while (samples_taken / 128 < power_col)
+      @(posedge clk_core);
+    traced = trace_rx;
+    wait_traces(traced + 1, 200000, ok);
+    if (!ok) begin
+      fail($sformatf("no cancellation after column %0d to power down", power_col));
+      background_busy = 1'b0;
+      return;
+    end
+    wait_core(20);
+    power_down();
+    wait_core(300);
+    column     = trace_last_col;
+    dropped    = summaries_dropped;
+    off_column = samples_taken / 128;
+    while (samples_taken / 128 < off_column + 260) begin
+      @(posedge clk_core);
+      if (stim_index >= stim_count && !beat_held) begin
+        fail($sformatf("case ends %0d columns after the power-down, 260 needed", samples_taken / 128 - off_column));
+        break;
+      end
+    end
+    power_up();
+    deadline = core_cycle + 8000;
+    while (summaries_dropped == dropped && core_cycle < deadline)
+      @(posedge clk_core);
+    if (summaries_dropped == dropped)
+      fail("saved job not reported dropped after VDD_SW was off for 260 columns");
+    traced = trace_rx;
+    wait_traces(traced + 1, 8000, ok);
+    if (ok && trace_last_col == ((column + 1) & 16'hffff))
+      fail($sformatf("overwritten job resumed at column %0d", trace_last_col));
+    background_busy = 1'b0;
+  endtask
+
+  task automatic test_power();
+    power_on_reset();
+    ready_mode = READY_HIGH;
+    load_case(case_for("power"));
+    if (power_col == 0)
+      fail("power case has no power-down column");
+    fork
+      power_sequence();
+    join_none
+    run_case(case_for("power"));
+    if (power_cycles_done == 0)
+      fail("no power cycle made");
+  endtask
+
+  task automatic test_longoff();
+    power_on_reset();
+    ready_mode = READY_HIGH;
+    load_case(case_for("longoff"));
+    if (power_col == 0)
+      fail("longoff case has no power-down column");
+    fork
+      long_off_sequence();
+    join_none
+    run_case(case_for("longoff"));
+    if (summaries_dropped == 0)
+      fail("no dropped job reported");
+  endtask
+
+  task automatic test_resets();
+    bit     ok;
+    int     offsets [3];
+    int     aborts;
+    int     frames_before;
+    longint deadline;
+    power_on_reset();
+    ready_mode      = READY_HIGH;
+    frames_required = 1'b0;
+    hidden_required = 1'b0;
+    start_case(case_for("workload"));
+
+    // host reset just after a delivery
+    phase    = "host reset after a delivery";
+    deadline = core_cycle + 400000;
+    while (frames_total == 0 && core_cycle < deadline)
+      @(posedge clk_core);
+    if (frames_total == 0)
+      fail("no frame delivered before the host reset");
+    @(posedge clk_host);
+    #(HOST_PERIOD * 0.35);
+    rst_host_n = 1'b0;
+    #(HOST_PERIOD * HOST_RESET_MIN);
+    rst_host_n = 1'b1;
+    wait_host(10);
+    issue_status(TAG_NONE);
+    wait_requests(20000, "status read after the host reset");
+    note("host reset after a frame delivery done");
+
+    // domain reset and early clamp mid-column
+    offsets[0] = 10 + $urandom % 20;
+    offsets[1] = 40 + $urandom % 20;
+    offsets[2] = 70 + $urandom % 20;
+    aborts = 0;
+    for (int i = 0; i < 3; i++) begin
+      abort_in_flight(i == 2, offsets[i], ok);
+      if (ok)
+        aborts++;
+    end
+    if (aborts < 2)
+      fail($sformatf("only %0d columns aborted of 3", aborts));
+
+    // core reset in mid-record, first-cycle access after it
+    phase   = "core reset in mid-record";
+    feed_on = 1'b0;
+    while (beat_held || insert_q.size() != 0)
+      @(posedge clk_core);
+    wait_requests(20000, "reads before the core reset");
+    ready_mode = READY_SLOW;
+    push_beat(config_beat(5, 3), TAG_NONE);
+    deadline = core_cycle + 20000;
+    while (!(in_record && record_type == 4 && record_pos >= 6) && core_cycle < deadline)
+      @(posedge clk_core);
+    if (!in_record)
+      fail("no column record in flight for the core reset");
+    @(posedge clk_core);
+    #(core_phase());
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(core_period * CORE_RESET_MIN);
+        rst_core_n = 1'b1;
+      end
+      begin
+        wait_core(2);
+        issue_status(TAG_ZERO);
+      end
+    join
+    ready_mode = READY_HIGH;
+    deadline = core_cycle + 100;
+    while (insert_q.size() != 0 || beat_held) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("beat held over the core reset not taken within 100 cycles of release");
+        break;
+      end
+    end
+    wait_host(40);
+    if (in_record)
+      fail("record cut by the core reset was not ended");
+    if (aborts_seen == 0)
+      fail("no abort beat after a core reset in mid-record");
+    wait_requests(20000, "status read after the core reset");
+
+    // clean restart
+    frames_required = 1'b1;
+    frames_before   = frames_total;
+    start_case("single");
+    deadline = core_cycle + 300000;
+    while (!frames_complete() && core_cycle < deadline)
+      @(posedge clk_core);
+    if (!frames_complete())
+      fail("frames of the single case not decoded after the core reset");
+    feed_on = 1'b0;
+    wait_core(2000);
+  endtask
+
+  // Status or column record cut by a reset at every core cycle of its transfer.
+  task automatic sweep_record(input bit column, input int kinds);
+    longint taken;
+    longint span;
+    int     issued;
+    int     kind;
+
+    wait_requests(20000, "sweep start");
+    issued = status_rx + columns_rx;
+    push_beat(column ? config_beat(5, 17) : config_beat(6, 0), TAG_NONE);
+    while (insert_q.size() != 0 || beat_held)
+      @(posedge clk_core);
+    taken = core_cycle;
+    wait_requests(20000, "sweep calibration");
+    span = last_record_cycle - taken;
+    note($sformatf("%s record transfer takes %0d core cycles", column ? "column" : "status", span));
+
+    for (int offset = 0; offset <= span + 2; offset++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        if (kinds != 3 && kind != (offset % 3))
+          continue;
+        phase = $sformatf("%s sweep, reset kind %0d at offset %0d", column ? "column" : "status", kind, offset);
+        push_beat(column ? config_beat(5, 17) : config_beat(6, 0), TAG_NONE);
+        while (insert_q.size() != 0 || beat_held)
+          @(posedge clk_core);
+        wait_core(offset);
+        #(core_phase());
+        if (kind != 1)
+          rst_core_n = 1'b0;
+        if (kind != 0)
+          rst_host_n = 1'b0;
+        fork
+          begin
+            if (kind != 1) begin
+              wait_core(2);
+              issue_status(TAG_ZERO);
+            end
+          end
+          begin
+            if (kind != 1) begin
+              #(core_period * CORE_RESET_MIN);
+              rst_core_n = 1'b1;
+            end
+          end
+          begin
+            if (kind != 0) begin
+              #(HOST_PERIOD * HOST_RESET_MIN);
+              rst_host_n = 1'b1;
+            end
+          end
+        join
+        wait_host(12);
+        if (kind == 1)
+          issue_status(TAG_NONE);
+        wait_requests(20000, $sformatf("status read after reset kind %0d at offset %0d", kind, offset));
+      end
+    end
+  endtask
+
+  task automatic test_resets_min();
+    int     traffic;
+    int     value;
+    longint stop;
+    power_on_reset();
+    ready_mode = READY_PATTERN;
+    ready_pct  = 50 + $urandom % 50;
+
+    // random traffic from a random start
+    phase   = "random traffic";
+    traffic = 4000 + $urandom % 16000;
+    stop    = core_cycle + traffic;
+    while (core_cycle < stop) begin
+      @(posedge clk_core);
+      if (insert_q.size() < 4) begin
+        value = $urandom;
+        case (value % 64)
+          0:       push_beat(config_beat(1, 16 + ($urandom % 32)), TAG_NONE);
+          1:       push_beat(config_beat(2, 40 + ($urandom % 60)), TAG_NONE);
+          2:       push_beat(config_beat(4, $urandom % 2), TAG_NONE);
+          3:       push_beat(config_beat(5, $urandom % 256), TAG_NONE);
+          4:       push_beat(config_beat(6, 0), TAG_NONE);
+          5:       push_beat(config_beat(3, $urandom % 4), TAG_NONE);
+          default: push_beat({1'b0, 8'($urandom % 5 - 2), 8'($urandom % 5 - 2)}, TAG_NONE);
+        endcase
+      end
+    end
+    note($sformatf("both resets at minimum length after %0d cycles of random traffic", traffic));
+    phase = "both resets at minimum length";
+    @(posedge clk_core);
+    #(core_phase());
+    insert_q.delete();
+    insert_tag_q.delete();
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    fork
+      begin
+        #(core_period * CORE_RESET_MIN);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(HOST_PERIOD * HOST_RESET_MIN);
+        rst_host_n = 1'b1;
+      end
+      begin
+        wait_core(2);
+        issue_status(TAG_ZERO);
+      end
+    join
+    ready_mode = READY_HIGH;
+    wait_requests(20000, "status read after both resets");
+    push_beat(config_beat(5, 200), TAG_NONE);
+    wait_requests(20000, "column read after both resets");
+
+    // every cycle of a record transfer
+    sweep_record(1'b0, 3);
+    sweep_record(1'b1, 1);
+    note($sformatf("%0d abort beats seen in the sweeps", aborts_seen));
+  endtask
+
+  task automatic backpressure_reads();
+    background_busy = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      wait_core(20000);
+      issue_status(TAG_NONE);
+    end
+    background_busy = 1'b0;
+  endtask
+
+  task automatic test_backpressure();
+    power_on_reset();
+    if (stall_high == 0) begin
+      stall_high = 1500;
+      stall_low  = 9000;
+    end
+    fork
+      backpressure_reads();
+    join_none
+    run_case(case_for("midcol"));
+    if (trace_gaps == 0)
+      fail("no trace record dropped under host back-pressure");
+    if (status_last[3] == 0)
+      fail("status reports no trace drops under host back-pressure");
+  endtask
+
+  task automatic config_noise();
+    int value;
+    background_busy = 1'b1;
+    while (stim_index < stim_count) begin
+      wait_core(2000 + $urandom % 4000);
+      value = $urandom;
+      case (value % 4)
+        0:       push_beat(config_beat(0, $urandom % 4096), TAG_NONE);
+        1:       push_beat(config_beat(6, 0), TAG_NONE);
+        default: push_beat(config_beat(7 + $urandom % 9, $urandom % 4096), TAG_NONE);
+      endcase
+    end
+    background_busy = 1'b0;
+  endtask
+
+  task automatic test_config();
+    power_on_reset();
+    ready_pct = 80;
+    start_case(case_for("config"));
+    issue_status(TAG_ZERO);
+    fork
+      config_noise();
+    join_none
+    wait_stimulus();
+    drain();
+    final_checks();
+  endtask
+
+  task automatic mbist_pass(input logic [14:0] expected);
+    longint start;
+    longint deadline;
+    phase = $sformatf("memory BIST, expecting %04h", expected);
+    @(posedge clk_core);
+    mbist_run <= 1'b1;
+    start = core_cycle;
+    wait_core(4);
+    mbist_run <= 1'b0;
+    wait_core(4);
+    if (mbist_done)
+      fail("mbist_done still high 8 cycles after a new run started");
+    deadline = start + BIST_CYCLES + 400;
+    while (!mbist_done) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("mbist_done did not rise");
+        return;
+      end
+    end
+    if (core_cycle - start < BIST_CYCLES - 100)
+      fail($sformatf("memory BIST done after %0d cycles", core_cycle - start));
+    note($sformatf("memory BIST done after %0d cycles, mbist_fail %04h", core_cycle - start, mbist_fail));
+    if (mbist_fail !== expected)
+      fail($sformatf("mbist_fail %04h, expected %04h", mbist_fail, expected));
+    wait_core(200);
+    if (!mbist_done || mbist_fail !== expected)
+      fail("memory BIST result not held");
+  endtask
+
+  task automatic test_mbist();
+    power_on_reset();
+    ready_mode = READY_HIGH;
+    mbist_pass(15'h0000);
+    power_down();
+    check_mbist_clamps();
+    mbist_pass(15'h6000);
+    power_up();
+    mbist_pass(15'h0000);
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case(case_for("noise"));
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_option));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ready_pct=%d", ready_pct));
+    void'($value$plusargs("stall_high=%d", stall_high));
+    void'($value$plusargs("stall_low=%d", stall_low));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("budget=%d", cycle_budget));
+    void'($urandom(seed));
+    if (cycle_budget == 0)
+      cycle_budget = (test_name == "longoff") ? 900000 : 700000;
+    phase = test_name;
+    note($sformatf("test %s, seed %0d, clk_core %0.6f ns", test_name, seed, period_ns));
+
+    case (test_name)
+      "workload":     test_plain("workload", 1'b1);
+      "single":       test_plain("single", 1'b0);
+      "collision":    test_plain("collision", 1'b1);
+      "overlap":      test_plain("overlap", 1'b1);
+      "midcol":       test_plain("midcol", 1'b1);
+      "power":        test_power();
+      "longoff":      test_longoff();
+      "resets":       test_resets();
+      "resets_min":   test_resets_min();
+      "backpressure": test_backpressure();
+      "config":       test_config();
+      "mbist":        test_mbist();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    wait_requests(20000, "end of run");
+    if (pwr_ack || vdd_off)
+      fail("run ends with the partition powered down");
+    finish_run();
+  end
+
+endmodule
