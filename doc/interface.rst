@@ -90,7 +90,10 @@ again at the next record. A frame is lost only in these two cases.
 
 A beat with s_axis_tuser high is a configuration beat. It does not enter the
 ring. Bits [15:12] hold the opcode and bits [11:0] the value. A configuration
-beat takes effect in the cycle after it is taken. Thresholds and the floor
+beat takes effect in the cycle after it is taken. A column read or status
+read beat is not taken (s_axis_tready stays low) while a read of either kind
+is still waiting to start, so reads are never lost and their records leave in
+the order of their beats. Thresholds and the floor
 apply from the next column that search reads, so a beat in the middle of a
 burst changes detection only from that column.
 
@@ -335,7 +338,8 @@ the job is aborted: the column keeps the words already written back, which
 pwr_ctrl counts from the bank-side write strobe, and the summary record gives
 status 1, the column and the word count. No cancel job is queued while pwr_req
 or pwr_ack is high, so the slice runs single-pass while VDD_SW is off.
-pwr_ack falls in the cycle after pwr_req falls.
+pwr_ack is a register: when pwr_req is sampled low at a clk_core edge, pwr_ack
+is low after that same edge, so it is seen low one cycle after pwr_req.
 
 10 Memory BIST
 ==============
