@@ -23,8 +23,8 @@ module cancel_regen (
   input  logic signed [23:0] inc_correction,
   input  logic signed [17:0] amp_correction,
 
-  output logic [79:0]        regen_word,
-  output logic [31:0]        reference_pair,
+  output logic [71:0]        regen_word,
+  output logic [15:0]        reference,
   output logic [15:0]        amp_state,
   output logic [15:0]        phase_out,
   output logic [15:0]        inc_out,
@@ -38,19 +38,26 @@ module cancel_regen (
   logic [23:0] phase_pending;
   logic [23:0] inc_pending;
 
-  logic [23:0] word_base;
-  logic [23:0] odd_phase;
-  logic [23:0] next_phase;
+  logic        advance;
   logic        consume;
+  logic [23:0] double_inc;
+  logic [23:0] word_base;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [23:0] odd_phase;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [23:0] next_phase;
   logic [23:0] phase_pending_kept;
   logic [23:0] inc_pending_kept;
 
-  assign word_base  = phase_state + (step_second ? {inc_state[22:0], 1'b0} : 24'd0);
+  // The second step of a word moves the phase on by four samples. Outside the column the
+  // same adders fold pending corrections in at once.
+  assign advance    = step && step_second;
+  assign consume    = advance || !active;
+  assign double_inc = {inc_state[22:0], 1'b0};
+  assign word_base  = phase_state + (advance ? double_inc : 24'd0);
   assign odd_phase  = word_base + inc_state;
-  assign next_phase = word_base + {inc_state[22:0], 1'b0} + phase_pending;
+  assign next_phase = word_base + (advance ? double_inc : 24'd0) + phase_pending;
 
-  // Pending corrections are folded in at the second step of a word, and at once outside the column.
-  assign consume            = (step && step_second) || !active;
   assign phase_pending_kept = consume ? 24'd0 : phase_pending;
   assign inc_pending_kept   = consume ? 24'd0 : inc_pending;
 
@@ -66,11 +73,8 @@ module cancel_regen (
       phase_pending <= '0;
       inc_pending   <= '0;
     end else begin
-      if (step && step_second) begin
+      if (consume) begin
         phase_state <= next_phase;
-        inc_state   <= inc_state + inc_pending;
-      end else if (!active) begin
-        phase_state <= phase_state + phase_pending;
         inc_state   <= inc_state + inc_pending;
       end
       if (correction_valid) begin
@@ -139,12 +143,15 @@ module cancel_regen (
   end
 
   // ------------------------------------------------------------------ carrier
+  // Only the top 9 bits of the table values are used, see the signed carrier below.
   logic               carrier_valid;
   logic               carrier_valid_odd;
+  // verilator lint_off UNUSEDSIGNAL
   logic signed [11:0] cos_even;
   logic signed [11:0] sin_even;
   logic signed [11:0] cos_odd;
   logic signed [11:0] sin_odd;
+  // verilator lint_on UNUSEDSIGNAL
 
   nco_sincos u_nco_even (
     .clk       (clk),
@@ -186,54 +193,44 @@ module cancel_regen (
   end
 
   // ------------------------------------------------------------------ signed carrier
-  logic signed [11:0] carrier [4];
-
-  assign carrier[0] = negate_2[0] ? -cos_even : cos_even;
-  assign carrier[1] = negate_2[0] ? -sin_even : sin_even;
-  assign carrier[2] = negate_2[1] ? -cos_odd : cos_odd;
-  assign carrier[3] = negate_2[1] ? -sin_odd : sin_odd;
-
-  // ------------------------------------------------------------------ multiply stage 1: partial products
-  // The 12x12 product is split on the amplitude's halves to fit one clock a stage.
-  logic [11:0]        amp_sample;
-  logic signed [6:0]  amp_high;
-  logic signed [6:0]  amp_low;
-  logic signed [18:0] partial_high [4];
-  logic signed [18:0] partial_low [4];
-  logic               product_valid;
-  logic               product_second;
-
-  assign amp_sample = amp_state[15:4];
-  assign amp_high   = $signed({1'b0, amp_sample[11:6]});
-  assign amp_low    = $signed({1'b0, amp_sample[5:0]});
+  // The carrier is cut to 9 bits (scale 256), and the symbol sign is taken as a ones' complement
+  // whose missing unit is added back in the product below.
+  logic [8:0] carrier [4];
+  logic [3:0] carrier_negate;
+  logic       carrier_ready;
+  logic       carrier_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid  <= 1'b0;
-      product_second <= 1'b0;
-      for (int lane = 0; lane < 4; lane++) begin
-        partial_high[lane] <= '0;
-        partial_low[lane]  <= '0;
-      end
+      carrier_ready  <= 1'b0;
+      carrier_second <= 1'b0;
+      carrier_negate <= '0;
+      for (int lane = 0; lane < 4; lane++)
+        carrier[lane] <= '0;
     end else begin
-      product_valid  <= carrier_valid && carrier_valid_odd;
-      product_second <= second_2;
-      for (int lane = 0; lane < 4; lane++) begin
-        partial_high[lane] <= carrier[lane] * amp_high;
-        partial_low[lane]  <= carrier[lane] * amp_low;
-      end
+      carrier_ready  <= carrier_valid && carrier_valid_odd;
+      carrier_second <= second_2;
+      carrier_negate <= {negate_2[1], negate_2[1], negate_2[0], negate_2[0]};
+      carrier[0]     <= cos_even[11:3] ^ {9{negate_2[0]}};
+      carrier[1]     <= sin_even[11:3] ^ {9{negate_2[0]}};
+      carrier[2]     <= cos_odd[11:3] ^ {9{negate_2[1]}};
+      carrier[3]     <= sin_odd[11:3] ^ {9{negate_2[1]}};
     end
   end
 
-  // ------------------------------------------------------------------ multiply stage 2: sum and round
-  logic signed [25:0] product_sum [4];
-  logic signed [9:0]  sample_value [4];
+  // ------------------------------------------------------------------ amplitude product
+  logic [11:0]        amp_sample;
+  logic signed [21:0] product [4];
+  logic signed [8:0]  sample_value [4];
   logic               sample_valid;
   logic               sample_second;
 
+  assign amp_sample = amp_state[15:4];
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      product_sum[lane] = (26'(partial_high[lane]) <<< 6) + 26'(partial_low[lane]) + 26'sd16384;
+      product[lane] = 22'($signed(carrier[lane])) * $signed({1'b0, amp_sample})
+                    + (carrier_negate[lane] ? $signed({10'd0, amp_sample}) : 22'sd0) + 22'sd2048;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,52 +240,51 @@ module cancel_regen (
       for (int lane = 0; lane < 4; lane++)
         sample_value[lane] <= '0;
     end else begin
-      sample_valid  <= product_valid;
-      sample_second <= product_second;
+      sample_valid  <= carrier_ready;
+      sample_second <= carrier_second;
       for (int lane = 0; lane < 4; lane++)
-        sample_value[lane] <= product_sum[lane][24:15];
+        sample_value[lane] <= product[lane][20:12];
     end
   end
 
   // ------------------------------------------------------------------ regenerated word
-  // Sample k of the word holds I in bits [20k+9:20k] and Q in bits [20k+19:20k+10].
+  // Sample k of the word holds I in bits [18k+8:18k] and Q in bits [18k+17:18k+9].
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       regen_word <= '0;
     else if (sample_valid && !sample_second)
-      regen_word[39:0] <= {sample_value[3], sample_value[2], sample_value[1], sample_value[0]};
+      regen_word[35:0] <= {sample_value[3], sample_value[2], sample_value[1], sample_value[0]};
     else if (sample_valid && sample_second)
-      regen_word[79:40] <= {sample_value[3], sample_value[2], sample_value[1], sample_value[0]};
+      regen_word[71:36] <= {sample_value[3], sample_value[2], sample_value[1], sample_value[0]};
   end
 
   // ------------------------------------------------------------------ unit reference for the correlator
-  // The top byte of each signed carrier is delayed to meet the ring samples of its pair.
-  logic [31:0] reference_delay [4];
+  // The correlator takes the first sample of each pair, at scale 128, delayed to meet its ring sample.
+  logic [15:0] reference_delay [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 4; stage++)
+      for (int stage = 0; stage < 3; stage++)
         reference_delay[stage] <= '0;
     end else begin
-      reference_delay[0] <= {carrier[3][11:4], carrier[2][11:4], carrier[1][11:4], carrier[0][11:4]};
-      for (int stage = 1; stage < 4; stage++)
+      reference_delay[0] <= {carrier[1][8:1], carrier[0][8:1]};
+      for (int stage = 1; stage < 3; stage++)
         reference_delay[stage] <= reference_delay[stage-1];
     end
   end
 
-  assign reference_pair = reference_delay[3];
+  assign reference = reference_delay[2];
 
   // ------------------------------------------------------------------ state for the next column
-  logic [23:0] phase_rounded;
+  // Phase and amplitude are truncated, which is far below a step of the carrier table.
+  // verilator lint_off UNUSEDSIGNAL
   logic [23:0] inc_rounded;
-  logic [16:0] amp_rounded;
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign phase_rounded = phase_state + 24'd128;
-  assign inc_rounded   = inc_state + 24'd128;
-  assign amp_rounded   = {1'b0, amp_state} + 17'd8;
+  assign inc_rounded = inc_state + 24'd128;
 
-  assign phase_out = phase_rounded[23:8];
+  assign phase_out = phase_state[23:8];
   assign inc_out   = inc_rounded[23:8];
-  assign amp_out   = amp_rounded[16] ? 12'hFFF : amp_rounded[15:4];
+  assign amp_out   = amp_state[15:4];
 
 endmodule

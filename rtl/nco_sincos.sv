@@ -5,7 +5,9 @@ module nco_sincos (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               in_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]        phase,
+  // verilator lint_on UNUSEDSIGNAL
   output logic               out_valid,
   output logic signed [11:0] cos_out,
   output logic signed [11:0] sin_out
