@@ -137,50 +137,80 @@ module live_fft (
   end
 
   // ------------------------------------------------------------------ ring reads
-  // Requests are spaced by at least two cycles. The ring answers at a fixed
-  // latency, so the words also return two cycles apart and each one is written
-  // to the buffer as two words before the next arrives.
+  // The ring answers in request order but at no fixed latency, so two words
+  // can return in consecutive cycles. Each word takes two buffer writes, so
+  // returns wait in a small queue, and a read is raised only while a queue
+  // place is free for its answer.
+  localparam int RETURN_DEPTH = 4;
+
   logic        request_done;
-  logic [63:0] ring_word_q;
-  logic        ring_low_write;
-  logic        ring_high_write;
+  logic        raise;
+  logic [2:0]  reserved;
+  logic [2:0]  queued;
+  logic [63:0] return_queue [RETURN_DEPTH];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [63:0] queue_word;
+  logic        load_write;
+  logic        write_high;
+  logic        word_written;
   logic [4:0]  return_word;
 
-  assign rd_col    = load_seq[7:0];
-  assign load_last = ring_high_write && (return_word == 5'd31);
+  assign rd_col       = load_seq[7:0];
+  assign raise        = !rd_valid && !request_done && (reserved != 3'(RETURN_DEPTH))
+                        && ((buffer_state == BUF_LOAD) || ((buffer_state == BUF_EMPTY) && column_ready));
+  assign queue_word   = return_queue[queue_head];
+  assign load_write   = (queued != 3'd0);
+  assign word_written = load_write && write_high;
+  assign load_last    = word_written && (return_word == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid     <= 1'b0;
       rd_word      <= '0;
       request_done <= 1'b0;
-    end else if (buffer_state == BUF_EMPTY) begin
-      rd_valid     <= column_ready;
-      rd_word      <= '0;
-      request_done <= 1'b0;
-    end else if (rd_valid && rd_ready) begin
-      rd_valid <= 1'b0;
-      rd_word  <= rd_word + 5'd1;
-      if (rd_word == 5'd31)
-        request_done <= 1'b1;
-    end else if (buffer_state == BUF_LOAD && !request_done) begin
-      rd_valid <= 1'b1;
+    end else begin
+      if (raise)
+        rd_valid <= 1'b1;
+      else if (rd_ready)
+        rd_valid <= 1'b0;
+
+      if (rd_valid && rd_ready) begin
+        rd_word <= rd_word + 5'd1;
+        if (rd_word == 5'd31)
+          request_done <= 1'b1;
+      end else if (load_last) begin
+        request_done <= 1'b0;
+      end
     end
   end
 
+  // return queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_word_q     <= '0;
-      ring_low_write  <= 1'b0;
-      ring_high_write <= 1'b0;
-      return_word     <= '0;
+      for (int entry = 0; entry < RETURN_DEPTH; entry++)
+        return_queue[entry] <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queued      <= '0;
+      reserved    <= '0;
+      write_high  <= 1'b0;
+      return_word <= '0;
     end else begin
-      if (rd_data_valid)
-        ring_word_q <= rd_data;
-      ring_low_write  <= rd_data_valid;
-      ring_high_write <= ring_low_write;
-      if (ring_high_write)
+      if (rd_data_valid) begin
+        return_queue[queue_tail] <= rd_data;
+        queue_tail               <= queue_tail + 2'd1;
+      end
+
+      if (load_write)
+        write_high <= !write_high;
+      if (word_written) begin
+        queue_head  <= queue_head + 2'd1;
         return_word <= return_word + 5'd1;
+      end
+
+      queued   <= queued + 3'(rd_data_valid) - 3'(word_written);
+      reserved <= reserved + 3'(raise) - 3'(word_written);
     end
   end
 
@@ -526,13 +556,13 @@ module live_fft (
       port_ren  <= 1'b0;
       port_addr <= '0;
       port_din  <= '0;
-    end else if (ring_low_write || ring_high_write) begin
+    end else if (load_write) begin
       port_men  <= 1'b1;
       port_wen  <= 1'b1;
       port_ren  <= 1'b0;
-      port_addr <= {return_word, ring_high_write};
-      port_din  <= ring_high_write ? {sample_point(ring_word_q[63:48]), sample_point(ring_word_q[47:32])}
-                                   : {sample_point(ring_word_q[31:16]), sample_point(ring_word_q[15:0])};
+      port_addr <= {return_word, write_high};
+      port_din  <= write_high ? {sample_point(queue_word[63:48]), sample_point(queue_word[47:32])}
+                              : {sample_point(queue_word[31:16]), sample_point(queue_word[15:0])};
     end else if (final_read) begin
       port_men  <= 1'b1;
       port_wen  <= 1'b0;

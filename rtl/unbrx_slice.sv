@@ -62,6 +62,7 @@ module unbrx_slice
   logic        cfg_wf_read;
   logic [7:0]  cfg_wf_col;
   logic        cfg_status_read;
+  logic        cfg_read_ready;
 
   // ------------------------------------------------------------------ ingest to ring
   logic        ing_wr_valid;
@@ -420,6 +421,7 @@ module unbrx_slice
     .cfg_wf_read    (cfg_wf_read),
     .cfg_wf_col     (cfg_wf_col),
     .cfg_status_read(cfg_status_read),
+    .cfg_read_ready (cfg_read_ready),
     .ts_drop_count  (ts_drop_count),
     .be_dup_count   (be_dup_count),
     .jq_full_count  (jq_full_count),

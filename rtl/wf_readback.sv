@@ -7,6 +7,7 @@ module wf_readback (
   input  logic        cfg_wf_read,
   input  logic [7:0]  cfg_wf_col,
   input  logic        cfg_status_read,
+  output logic        cfg_read_ready,
   input  logic [7:0]  ts_drop_count,
   input  logic [7:0]  be_dup_count,
   input  logic [7:0]  jq_full_count,
@@ -36,70 +37,64 @@ module wf_readback (
     REC_STAT_JOBS
   } record_state_t;
 
-  // ------------------------------------------------------------------ request queues
-  // Each kind holds the request being served and one more. A request of a kind
-  // whose two places are both taken is ignored.
-  logic        col_active;
-  logic [7:0]  col_active_col;
-  logic        col_queued;
-  logic [7:0]  col_queued_col;
-  logic        stat_active;
-  logic [39:0] stat_active_counts;
-  logic        stat_queued;
-  logic [39:0] stat_queued_counts;
-  logic        col_finish;
-  logic        stat_finish;
-  logic [39:0] counts_now;
+  // ------------------------------------------------------------------ request queue
+  // Requests of both kinds share one queue, served in arrival order from
+  // entry 0. A status entry holds the counters seen at its request, a column
+  // entry the column in its low byte.
+  localparam int QUEUE_DEPTH = 3;
 
-  assign counts_now = {ts_drop_count, be_dup_count, jq_full_count, tr_drop_count, job_drop_count};
+  logic [QUEUE_DEPTH-1:0] entry_status;
+  logic [39:0]            entry_payload [QUEUE_DEPTH];
+  logic [1:0]             queued;
+  logic [1:0]             queued_next;
+  logic                   request;
+  logic                   queue_full;
+  logic [39:0]            request_payload;
+  logic                   record_done;
+  logic                   reads_waiting;
+  logic                   head_status;
+  logic [7:0]             head_col;
+  logic [39:0]            head_counts;
+
+  assign queue_full      = (queued == 2'(QUEUE_DEPTH)) && !record_done;
+  assign request         = (cfg_wf_read || cfg_status_read) && !queue_full;
+  assign request_payload = cfg_status_read ? {ts_drop_count, be_dup_count, jq_full_count, tr_drop_count, job_drop_count}
+                                           : {32'd0, cfg_wf_col};
+  assign queued_next     = queued + 2'(request) - 2'(record_done);
+  assign head_status     = entry_status[0];
+  assign head_col        = entry_payload[0][7:0];
+  assign head_counts     = entry_payload[0];
+
+  // Ingest takes a read beat while cfg_read_ready is high and the request
+  // arrives one cycle later, so one more request can follow the one that
+  // lowers it. The queue has room for the record being served and two more,
+  // and a request beyond that (ingest ignoring cfg_read_ready) is dropped.
+  assign cfg_read_ready = !reads_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      col_active         <= 1'b0;
-      col_active_col     <= '0;
-      col_queued         <= 1'b0;
-      col_queued_col     <= '0;
-      stat_active        <= 1'b0;
-      stat_active_counts <= '0;
-      stat_queued        <= 1'b0;
-      stat_queued_counts <= '0;
+      entry_status  <= '0;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+        entry_payload[entry] <= '0;
+      queued        <= '0;
+      reads_waiting <= 1'b0;
     end else begin
-      if (col_finish) begin
-        col_active     <= col_queued || cfg_wf_read;
-        col_active_col <= col_queued ? col_queued_col : cfg_wf_col;
-        col_queued     <= col_queued && cfg_wf_read;
-        col_queued_col <= cfg_wf_col;
-      end else if (cfg_wf_read) begin
-        if (!col_active) begin
-          col_active     <= 1'b1;
-          col_active_col <= cfg_wf_col;
-        end else if (!col_queued) begin
-          col_queued     <= 1'b1;
-          col_queued_col <= cfg_wf_col;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (request && (2'(entry) == queued - 2'(record_done))) begin
+          entry_status[entry]  <= cfg_status_read;
+          entry_payload[entry] <= request_payload;
+        end else if (record_done && (entry < QUEUE_DEPTH - 1)) begin
+          entry_status[entry]  <= entry_status[entry + 1];
+          entry_payload[entry] <= entry_payload[entry + 1];
         end
       end
-
-      if (stat_finish) begin
-        stat_active        <= stat_queued || cfg_status_read;
-        stat_active_counts <= stat_queued ? stat_queued_counts : counts_now;
-        stat_queued        <= stat_queued && cfg_status_read;
-        stat_queued_counts <= counts_now;
-      end else if (cfg_status_read) begin
-        if (!stat_active) begin
-          stat_active        <= 1'b1;
-          stat_active_counts <= counts_now;
-        end else if (!stat_queued) begin
-          stat_queued        <= 1'b1;
-          stat_queued_counts <= counts_now;
-        end
-      end
+      queued        <= queued_next;
+      reads_waiting <= (queued_next > 2'd1);
     end
   end
 
   // ------------------------------------------------------------------ record sequencer
-  // The two kinds take turns when both are waiting.
   record_state_t state;
-  logic          last_was_status;
   logic [3:0]    group;
   logic [63:0]   group_data;
   logic          can_push;
@@ -108,8 +103,7 @@ module wf_readback (
   logic          push_last;
 
   assign can_push    = !rec_valid || rec_ready;
-  assign col_finish  = (state == REC_COL_HIGH) && can_push && (group == 4'd15);
-  assign stat_finish = (state == REC_STAT_JOBS) && can_push;
+  assign record_done = can_push && (((state == REC_COL_HIGH) && (group == 4'd15)) || (state == REC_STAT_JOBS));
 
   always_comb begin
     push      = 1'b0;
@@ -118,7 +112,7 @@ module wf_readback (
     case (state)
       REC_COL_HEADER: begin
         push      = 1'b1;
-        push_data = {4'h4, 20'h0, col_active_col};
+        push_data = {4'h4, 20'h0, head_col};
       end
       REC_COL_LOW: begin
         push      = 1'b1;
@@ -135,11 +129,11 @@ module wf_readback (
       end
       REC_STAT_COUNTS: begin
         push      = 1'b1;
-        push_data = stat_active_counts[39:8];
+        push_data = head_counts[39:8];
       end
       REC_STAT_JOBS: begin
         push      = 1'b1;
-        push_data = {24'h0, stat_active_counts[7:0]};
+        push_data = {24'h0, head_counts[7:0]};
         push_last = 1'b1;
       end
       default: begin
@@ -150,30 +144,24 @@ module wf_readback (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= REC_IDLE;
-      last_was_status <= 1'b0;
-      group           <= '0;
-      group_data      <= '0;
-      wf_valid        <= 1'b0;
-      wf_col          <= '0;
-      wf_group        <= '0;
+      state      <= REC_IDLE;
+      group      <= '0;
+      group_data <= '0;
+      wf_valid   <= 1'b0;
+      wf_col     <= '0;
+      wf_group   <= '0;
     end else begin
       case (state)
         REC_IDLE: begin
-          if (col_active && (!stat_active || last_was_status)) begin
-            state           <= REC_COL_HEADER;
-            last_was_status <= 1'b0;
-          end else if (stat_active) begin
-            state           <= REC_STAT_HEADER;
-            last_was_status <= 1'b1;
-          end
+          if (queued != 2'd0)
+            state <= head_status ? REC_STAT_HEADER : REC_COL_HEADER;
         end
         REC_COL_HEADER: begin
           if (can_push) begin
             state    <= REC_COL_READ;
             group    <= '0;
             wf_valid <= 1'b1;
-            wf_col   <= col_active_col;
+            wf_col   <= head_col;
             wf_group <= '0;
           end
         end
