@@ -4,7 +4,7 @@
 package unbrx_pkg;
 
   // ------------------------------------------------------------------ sizes
-  localparam int SEARCH_LANES  = 16;
+  localparam int SEARCH_LANES  = 8;
   localparam int COLUMNS       = 256;
   localparam int BINS          = 128;
   localparam int WORDS_PER_COL = 32;

@@ -287,7 +287,8 @@ module unbrx_slice
     .cfg_trace       (cfg_trace),
     .cfg_wf_read     (cfg_wf_read),
     .cfg_wf_col      (cfg_wf_col),
-    .cfg_status_read (cfg_status_read)
+    .cfg_status_read (cfg_status_read),
+    .cfg_read_ready  (cfg_read_ready)
   );
 
   // ------------------------------------------------------------------ sample ring
