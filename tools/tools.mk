@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence commands
+# ============================================================================
+
+# ---------------------------------------------------------------- commands
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+
+# ---------------------------------------------------------------- synthesis
+# synthesize LEVEL,OUT,SOURCES,LIBS,BLACKBOX
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(4)" \
+  SYNTH_BLACKBOX="$(5)" SYNTH_SDC=constraints/$(1).sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) TECH_LEF=$(TECH_LEF) THREADS=$(THREADS) SIGNOFF_MODE=func \
+  $(SYNTH_TOOL) tools/synth.tcl
+
+# ---------------------------------------------------------------- layout
+layout = $(LAYOUT_TOOL) -exit
+
+# ---------------------------------------------------------------- equivalence
+# equivalence LEVEL,NETLIST,WORKDIR,CLOCKS,LIBS,BLACKBOXES,REMOVED_PORTS,RTL
+equivalence = tools/eqcheck/run.sh $(1) $(2) $(BUILD)/$(1)/stages $(3) "$(4)" "$(5)" "$(6)" "$(7)" $(8)
+
+# ---------------------------------------------------------------- messages that fail a stage
+# Unmatched SDC objects, empty exceptions and open timing checks.
+SDC_UNMATCHED := STA-036[0-9]|STA-0471|not found
+UNCONSTRAINED := ^Warning: There (is|are) [0-9]+
