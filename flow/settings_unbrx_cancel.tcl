@@ -1,0 +1,36 @@
+# ============================================================================
+# settings_unbrx_cancel.tcl : flow settings of the partition
+# ============================================================================
+
+# ---------------------------------------------------------------- all stages
+set thread_count      4
+set signal_layers     {Metal2 Metal5}
+set grid_layers       {Metal1 Metal5 TopMetal1}
+set power_net         VDD_SW
+set ground_net        VSS
+
+# ---------------------------------------------------------------- floorplan
+# Scan flops and repair grew the partition's cells by 1.17 up to placement,
+# and the clock tree adds a few points more, so 1.20 sizes it.
+set utilization       0.52
+set growth            1.20
+set strap_reach       60.0
+set core_margin       7.56
+set macro_gap         40.0
+set macro_halo        20.0
+set row_halo          20.0
+set pin_layer_ew      Metal3
+set pin_layer_ns      Metal2
+set pin_margin        20.0
+
+# ---------------------------------------------------------------- grid
+set rail_width        0.44
+set stripe_width      2.0
+set stripe_pitch      20.0
+set strap_width       6.0
+
+# ---------------------------------------------------------------- placement
+set place_density     0.62
+set scan_groups       {{clk_core 0 4}}
+set scan_chain_limit  800
+set dont_use          {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}

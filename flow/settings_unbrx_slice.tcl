@@ -1,0 +1,40 @@
+# ============================================================================
+# settings_unbrx_slice.tcl : flow settings of the slice top level
+# ============================================================================
+
+# ---------------------------------------------------------------- all stages
+set thread_count      4
+set signal_layers     {Metal2 Metal5}
+set grid_layers       {Metal1 Metal5 TopMetal1}
+set power_net         VDD
+set ground_net        VSS
+set switched_net      VDD_SW
+
+# ---------------------------------------------------------------- floorplan
+# The partition counts as a macro of its full outline, and the 1.25 growth
+# allows for scan flops, the clock tree and repair.
+set utilization       0.52
+set growth            1.25
+set aspect            4.0
+set core_margin       7.56
+set macro_gap         40.0
+set macro_halo        40.0
+set block_halo        10.0
+# Rows stop 10 um short of every macro, the partition included. The SRAMs
+# keep their wider halo by placement blockages.
+set row_halo          10.0
+set pin_layer_ew      Metal3
+set pin_layer_ns      Metal2
+set pin_margin        40.0
+
+# ---------------------------------------------------------------- grid
+set rail_width        0.44
+set stripe_width      2.0
+set stripe_pitch      20.0
+set strap_width       6.0
+
+# ---------------------------------------------------------------- placement
+set place_density     0.55
+set scan_groups       {{clk_core 0 18} {clk_host 18 1}}
+set scan_chain_limit  800
+set dont_use          {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}

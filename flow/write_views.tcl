@@ -1,0 +1,37 @@
+# ============================================================================
+# write_views.tcl : abstract and timing view of the partition
+# ============================================================================
+source $::env(SETTINGS)
+set_thread_count $thread_count
+
+# One corner a session, because with several loaded every view takes the
+# slow clock-to-output and hides hold misses at the top.
+set role $::env(VIEW_ROLE)
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_DB)
+
+# Views are written without the port driver, so the top does not count the
+# driving cell into every arc.
+set views_without_driver 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name unbrx_cancel_$role $::env(VIEW_DIR)/unbrx_cancel_$role.lib
+
+# The partition's TopMetal1 holds only its supply straps, which the slice's
+# straps of the same net overlay. The abstract therefore keeps no TopMetal1
+# obstruction, so the slice's straps may cross the partition.
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/unbrx_cancel.lef
+  set lef_file $::env(VIEW_DIR)/unbrx_cancel.lef
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  regsub {\n    LAYER TopMetal1 ;\n(     RECT[^\n]*\n)+} $text "\n" text
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+}
