@@ -20,7 +20,8 @@ if {$mode eq "shift"} {
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+# 3% of the period, rounded up to the picosecond
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks clk_core]
 set_clock_uncertainty -hold  0.05                           [get_clocks clk_core]
 
 set_timing_derate -early 0.95

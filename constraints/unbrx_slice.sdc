@@ -23,8 +23,9 @@ if {$mode eq "shift"} {
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_host -period $host_period [get_ports clk_host]
 
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $host_period}] [get_clocks clk_host]
+# 3% of each period, rounded up to the picosecond
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $host_period) / 1000.0}] [get_clocks clk_host]
 set_clock_uncertainty -hold  0.05                           [get_clocks {clk_core clk_host}]
 
 set_timing_derate -early 0.95
@@ -47,10 +48,12 @@ switch $mode {
   shift {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports pwr_iso_en]
   }
   capture {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports pwr_iso_en]
   }
 }
 
@@ -66,8 +69,8 @@ set host_outside [at_mean_arrival clk_host]
 # ---------------------------------------------------------------- clock-domain crossings
 # Crossings pass synchronizers or the Gray-coded FIFO pointers. Each is held to
 # one clk_core period and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay 9.765625 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay 9.765625 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 
@@ -79,18 +82,24 @@ set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
 if {$mode eq "shift"} {
 
   # -------------------------------------------------------------- shift: every port at 50% of 40 ns
-  set host_ports [get_ports {m_axis_* scan_in[8] scan_out[8]}]
-  set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser pwr_req pwr_iso_en pwr_sw_rst_n test_mode scan_en mbist_run scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
-  set core_outputs [get_ports {s_axis_tready pwr_ack mbist_done mbist_fail* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+  # Chains 0 to 17 and the partition's 19 to 22 shift on clk_core, chain 18 on clk_host.
+  set core_scan_in  {}
+  set core_scan_out {}
+  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 19 20 21 22} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+  set core_inputs  [concat [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser pwr_req pwr_iso_en pwr_sw_rst_n test_mode scan_en mbist_run}] [get_ports $core_scan_in]]
+  set core_outputs [concat [get_ports {s_axis_tready pwr_ack mbist_done mbist_fail*}] [get_ports $core_scan_out]]
 
   set_input_delay  {*}$core_outside -max 20.0 $core_inputs
   set_input_delay  {*}$core_outside -min 0.0  $core_inputs
   set_output_delay {*}$core_outside -max 20.0 $core_outputs
   set_output_delay {*}$core_outside -min 0.0  $core_outputs
-  set_input_delay  {*}$host_outside -max 20.0 [get_ports {m_axis_tready scan_in[8]}]
-  set_input_delay  {*}$host_outside -min 0.0  [get_ports {m_axis_tready scan_in[8]}]
-  set_output_delay {*}$host_outside -max 20.0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[8]}]
-  set_output_delay {*}$host_outside -min 0.0  [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[8]}]
+  set_input_delay  {*}$host_outside -max 20.0 [get_ports {m_axis_tready scan_in[18]}]
+  set_input_delay  {*}$host_outside -min 0.0  [get_ports {m_axis_tready scan_in[18]}]
+  set_output_delay {*}$host_outside -max 20.0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[18]}]
+  set_output_delay {*}$host_outside -min 0.0  [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[18]}]
 
 } else {
 
@@ -115,4 +124,9 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_outside -min 0.0                          $control_inputs
   set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $control_outputs
   set_output_delay {*}$core_outside -min 0.0                          $control_outputs
+
+  # The partition's chain outputs pass the clamps, so pwr_iso_en reaches
+  # scan_out[22:19] without a register. Those outputs carry data only in
+  # shift, where pwr_iso_en is held low, so the path is cut outside shift.
+  set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 }

@@ -212,13 +212,16 @@ Scan flops replace every flop after the floorplan, and chains are stitched by
 placement. Chains never mix clocks or power domains, and none is longer than
 800 flops. Shift at 25 MHz leaves 20 ns for each chain's port paths.
 
-=======  ===========  ==========  ===========================
-Chains   Clock        Domain      Ports
-=======  ===========  ==========  ===========================
-0 to 7   clk_core     VDD         scan_in[7:0], scan_out[7:0]
-8        clk_host     VDD         scan_in[8], scan_out[8]
-9 to 12  clk_core     VDD_SW      scan_in[12:9], scan_out[12:9]
-=======  ===========  ==========  ===========================
+=========  ===========  ==========  ==============================
+Chains     Clock        Domain      Ports
+=========  ===========  ==========  ==============================
+0 to 17    clk_core     VDD         scan_in[17:0], scan_out[17:0]
+18         clk_host     VDD         scan_in[18], scan_out[18]
+19 to 22   clk_core     VDD_SW      scan_in[22:19], scan_out[22:19]
+=========  ===========  ==========  ==============================
+
+The always-on logic holds about 13,300 flops after synthesis, so 18 chains of
+at most 800 are needed on clk_core, with room for about 1,100 more flops.
 
 Clock gates take scan_en or test_mode on their test pin, and resets are taken
 from the port when test_mode is 1. Memory BIST broadcasts one March C- to all

@@ -26,8 +26,8 @@ module unbrx_slice
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [12:0] scan_in,
-  output logic [12:0] scan_out,
+  input  logic [22:0] scan_in,
+  output logic [22:0] scan_out,
   input  logic        mbist_run,
   output logic        mbist_done,
   output logic [14:0] mbist_fail
@@ -595,7 +595,7 @@ module unbrx_slice
     .rst_n          (cx_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[12:9]),
+    .scan_in        (scan_in[22:19]),
     .scan_out       (raw_scan_out),
     .job_start      (job_start),
     .job_col        (job_col),
@@ -739,7 +739,7 @@ module unbrx_slice
 
   // ------------------------------------------------------------------ scan outputs
   // The always-on chains are stitched after placement; until then their outputs are held low.
-  assign scan_out[8:0]  = '0;
-  assign scan_out[12:9] = cx_scan_out;
+  assign scan_out[18:0]  = '0;
+  assign scan_out[22:19] = cx_scan_out;
 
 endmodule

@@ -35,9 +35,18 @@ modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# the ring and waterfall banks of the rest of the slice, which the bench runs around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
