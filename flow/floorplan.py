@@ -178,7 +178,7 @@ def slice_pins(plan, settings):
                   + ["rst_host_n", "clk_host",
                      "pwr_req", "pwr_ack", "pwr_iso_en", "pwr_sw_rst_n",
                      "test_mode", "scan_en"]
-                  + [bit for index in range(13) for bit in (f"scan_in[{index}]", f"scan_out[{index}]")]
+                  + [bit for index in range(int(settings["scan_ports"])) for bit in (f"scan_in[{index}]", f"scan_out[{index}]")]
                   + ["mbist_run", "mbist_done"] + bus("mbist_fail", 15))
     east = spread(east_order, y1 - margin, y0 + margin)
     return [(name, "west", y) for name, y in west] + [(name, "east", y) for name, y in east]
