@@ -1,0 +1,71 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+==============
+Run table
+==============
+
+Each row is one run that decided something. Timing is at slow_1p08V_125C with
+ideal clocks until the clock tree exists. Cells are standard cells without
+fill, tap and decap cells. Overflow and DRC count need a routed layout and
+are not yet measured (n/m).
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r01
+     - ebde730
+     - units
+     - synthesis of each unit
+     - see record
+     -
+     - n/m
+     - n/m
+     - n/m
+     - see record
+     -
+   * - r02
+     - e58bc32
+     - unbrx_cancel
+     - placement
+     - +0.885
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 19,629
+     - 275,627
+   * - r02
+     - e58bc32
+     - unbrx_slice
+     - placement
+     - -1.566
+     - -79.7
+     - n/m
+     - n/m
+     - n/m
+     - 77,713
+     - n/r
+   * - r03
+     - c2d6ff1
+     - unbrx_slice
+     - placement
+     - -2.833
+     - -103.2
+     - n/m
+     - n/m
+     - n/m
+     - 76,526
+     - 1,411,124
