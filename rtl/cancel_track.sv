@@ -1,10 +1,12 @@
 // ============================================================================
 // cancel_track.sv : decision-directed phase and amplitude error detector
 // ============================================================================
+// The loops settle in a few hertz. That still follows warm-up drift, but not the beat of a
+// weaker burst a fraction of a bin away, which would otherwise be subtracted with the strong one.
 module cancel_track #(
-  parameter int PHASE_SHIFT = 13,
-  parameter int INC_SHIFT   = 8,
-  parameter int AMP_SHIFT   = 4
+  parameter int PHASE_SHIFT = 10,
+  parameter int INC_SHIFT   = 9,
+  parameter int AMP_SHIFT   = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -96,6 +98,8 @@ module cancel_track #(
 
   // ------------------------------------------------------------------ amplitude error
   // With the reference at 128 and amplitude A times 256 in amp_state, 2 z_re matches count times amp_state.
+  localparam logic signed [20:0] AMP_HALF = 21'sd1 <<< (AMP_SHIFT - 1);
+
   logic [17:0]        amp_times_count;
   logic signed [20:0] amp_error;
 
@@ -107,7 +111,9 @@ module cancel_track #(
     endcase
   end
 
-  assign amp_error = (21'(real_word) <<< 1) - $signed({3'b000, amp_times_count});
+  // Half a step of the correction is added here so that the shift below rounds. A floor
+  // would leave the amplitude about one percent low.
+  assign amp_error = (21'(real_word) <<< 1) - $signed({3'b000, amp_times_count}) + AMP_HALF;
 
   // ------------------------------------------------------------------ phase error
   // The imaginary sum is divided by the amplitude's leading power of two, so the loop gain
