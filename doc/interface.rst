@@ -305,7 +305,7 @@ SEARCH_LANES/8 groups is granted only when all its banks are free.
 s_axis_tready is low while the next sample word would enter a ring column
 whose sequence number is 256 below a column still held. Columns are held by
 the live FFT (the oldest column not yet loaded), by open candidates (the
-oldest first column), by the burst engine (the track being decoded and those
+column before the oldest first column, which the burst engine reads too), by the burst engine (the track being decoded and those
 waiting), and by queued or active cancel jobs while VDD_SW is on and pwr_req is
 low. A job or saved progress whose first column is overwritten is marked
 dropped at once, and ends with a summary record of status 2.

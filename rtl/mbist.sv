@@ -32,9 +32,10 @@ module mbist (
   input  logic [1:0]  cx_fail
 );
 
-  // The last compare reaches its fail flag four cycles after the read leaves
-  // here, and the flags take one more register to reach mbist_fail.
-  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+  // The last compare of a large macro reaches its fail flag five cycles after
+  // the read leaves here, and the flags take one more register to reach
+  // mbist_fail.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
 
   logic       run_sampled;
   logic       run_previous;

@@ -117,13 +117,15 @@ module ring_bank (
   assign busy = req_men | macro_lf | macro_be | rdata_lf | rdata_be;
 
   // ------------------------------------------------------------------ BIST compare
+  // The comparator reads the capture register, one cycle after the macro
+  // output, because the 7.7 ns read access leaves no room for the compare.
   mbist_cmp u_cmp (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (bist_clear),
     .compare    (bist_cmp),
     .expect_bit (bist_expect),
-    .dout       (dout),
+    .dout       (rdata),
     .fail       (bist_fail)
   );
 

@@ -163,8 +163,8 @@ module ring_ctrl (
   logic [9:0] bist_addr_q;
   logic       bist_data_q;
   logic       bist_clear_q;
-  logic [1:0] bist_cmp_q;
-  logic [1:0] bist_expect_q;
+  logic [2:0] bist_cmp_q;
+  logic [2:0] bist_expect_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,8 +175,8 @@ module ring_ctrl (
       bist_addr_q   <= 10'd0;
       bist_data_q   <= 1'b0;
       bist_clear_q  <= 1'b0;
-      bist_cmp_q    <= 2'b00;
-      bist_expect_q <= 2'b00;
+      bist_cmp_q    <= 3'b000;
+      bist_expect_q <= 3'b000;
     end else begin
       bist_en_q     <= bist_en;
       bist_men_q    <= bist_men;
@@ -185,8 +185,8 @@ module ring_ctrl (
       bist_addr_q   <= bist_addr;
       bist_data_q   <= bist_data;
       bist_clear_q  <= bist_clear;
-      bist_cmp_q    <= {bist_cmp_q[0], bist_cmp};
-      bist_expect_q <= {bist_expect_q[0], bist_expect};
+      bist_cmp_q    <= {bist_cmp_q[1:0], bist_cmp};
+      bist_expect_q <= {bist_expect_q[1:0], bist_expect};
     end
   end
 
@@ -223,8 +223,8 @@ module ring_ctrl (
       .bist_addr   (bist_addr_q),
       .bist_data   (bist_data_q),
       .bist_clear  (bist_clear_q),
-      .bist_cmp    (bist_cmp_q[1]),
-      .bist_expect (bist_expect_q[1]),
+      .bist_cmp    (bist_cmp_q[2]),
+      .bist_expect (bist_expect_q[2]),
       .bist_fail   (bist_fail[b])
     );
   end
@@ -291,9 +291,11 @@ module ring_ctrl (
     end
   end
 
+  // The burst engine reads its window from one column before a track's first
+  // column, so the candidate hold of search also covers that column.
   always_comb begin
     for (int h = 0; h < 4; h++)
-      hold_hit[h] = hold_valid_q[h] && (seq_q - hold_seq_q[h]) >= 16'd256;
+      hold_hit[h] = hold_valid_q[h] && (seq_q - hold_seq_q[h]) >= (h == 1 ? 16'd255 : 16'd256);
   end
 
   assign ing_guard = |hold_hit;

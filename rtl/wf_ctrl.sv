@@ -224,8 +224,8 @@ module wf_ctrl
   logic [9:0]  strip_addr   [2];
   logic        strip_data   [2];
   logic        strip_clear  [2];
-  logic [1:0]  strip_cmp    [2];
-  logic [1:0]  strip_expect [2];
+  logic [2:0]  strip_cmp    [2];
+  logic [2:0]  strip_expect [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,8 +249,8 @@ module wf_ctrl
         strip_addr[strip]   <= bist_addr;
         strip_data[strip]   <= bist_data;
         strip_clear[strip]  <= bist_clear;
-        strip_cmp[strip]    <= {strip_cmp[strip][0], bist_cmp};
-        strip_expect[strip] <= {strip_expect[strip][0], bist_expect};
+        strip_cmp[strip]    <= {strip_cmp[strip][1:0], bist_cmp};
+        strip_expect[strip] <= {strip_expect[strip][1:0], bist_expect};
       end
     end
   end
@@ -274,13 +274,15 @@ module wf_ctrl
       .bist_data (strip_data[STRIP])
     );
 
+    // The comparator reads the capture register, one cycle after the macro
+    // output, because the 7.7 ns read access leaves no room for the compare.
     mbist_cmp u_check (
       .clk        (clk),
       .rst_n      (rst_n),
       .clear      (strip_clear[STRIP]),
-      .compare    (strip_cmp[STRIP][1]),
-      .expect_bit (strip_expect[STRIP][1]),
-      .dout       (bank_dout[bank]),
+      .compare    (strip_cmp[STRIP][2]),
+      .expect_bit (strip_expect[STRIP][2]),
+      .dout       (bank_read[bank]),
       .fail       (bist_fail[bank])
     );
 
