@@ -241,14 +241,23 @@ it.
 7.4 Track linking
 -----------------
 
-The candidate table has 32 entries. A detection at bin k extends the open
-candidate whose last bin is within one bin of k and whose last column is the
-previous column; the strongest detection wins a candidate, and other
-detections open new candidates. A candidate closes when it has no detection
-for two columns, or when it reaches 170 columns. A closed candidate of 40
-columns or more is passed to the burst engine; shorter ones are discarded.
-When the table is full, a new detection is dropped and counted. Live columns
-and rescans have separate sets of open candidates, marked by pass.
+The candidate table has 32 entries. A candidate can be extended in a column
+when its last column is the previous column and its last bin is within one
+bin of a detection. Detections are linked in order of falling log power, and
+of equal powers the lower bin first. Each detection extends the candidate at
+its own bin if there is one, else the older of the candidates one bin below
+and one bin above that no stronger detection has extended. The older
+candidate is the one with the earlier first column, and of two opened in the
+same column the one opened first. A detection that extends no candidate opens
+a new one. A candidate is extended at most once a column.
+
+A candidate closes at the end of the second column without a detection, so a
+candidate that misses one column is never extended again. It also closes when
+it reaches 170 columns. A closed candidate of 40 columns or more is passed to
+the burst engine, and shorter ones are discarded. When the table is full, a
+new detection is dropped and counted. Live columns and rescans have separate
+sets of open candidates, marked by pass, and the last column of a rescan
+closes every candidate of its set.
 
 7.5 Burst decode
 ----------------

@@ -9,7 +9,6 @@ module search_entry
 
   input  entry_t     entry_in,
   output entry_t     entry,
-  output entry_t     entry_out,
 
   input  logic       link_live,
   input  logic [6:0] bin,
@@ -17,13 +16,9 @@ module search_entry
   input  logic [6:0] bin_above,
   input  logic       below_ok,
   input  logic       above_ok,
-  input  logic [7:0] level,
   output logic       hit_at,
   output logic       hit_below,
-  output logic       hit_above,
-  input  logic       extend_at,
-  input  logic       extend_below,
-  input  logic       extend_above
+  output logic       hit_above
 );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,23 +30,10 @@ module search_entry
 
   // ------------------------------------------------------------------ match
   logic candidate;
-  logic extend;
 
   assign candidate = entry.state == ENTRY_OPEN && entry.age == 2'd1 && (entry.pass == 2'd0) == link_live;
   assign hit_at    = candidate && entry.bin_last == bin;
   assign hit_below = candidate && below_ok && entry.bin_last == bin_below;
   assign hit_above = candidate && above_ok && entry.bin_last == bin_above;
-  assign extend    = (extend_at & hit_at) | (extend_below & hit_below) | (extend_above & hit_above);
-
-  // ------------------------------------------------------------------ extension on the way to the next position
-  always_comb begin
-    entry_out = entry;
-    if (extend) begin
-      entry_out.age      = 2'd0;
-      entry_out.bin_last = bin;
-      if (level > entry.peak)
-        entry_out.peak = level;
-    end
-  end
 
 endmodule

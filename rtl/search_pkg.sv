@@ -7,7 +7,8 @@ package search_pkg;
   localparam logic [1:0] ENTRY_OPEN = 2'd1;
   localparam logic [1:0] ENTRY_DONE = 2'd2;
 
-  // age counts the columns of the entry's own set since its last detection
+  // age counts the columns of the entry's own set since its last detection,
+  // and length holds the opening level until the entry is closed
   typedef struct packed {
     logic [1:0]  state;
     logic [1:0]  age;
