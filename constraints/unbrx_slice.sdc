@@ -124,9 +124,4 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_outside -min 0.0                          $control_inputs
   set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $control_outputs
   set_output_delay {*}$core_outside -min 0.0                          $control_outputs
-
-  # The partition's chain outputs pass the clamps, so pwr_iso_en reaches
-  # scan_out[22:19] without a register. Those outputs carry data only in
-  # shift, where pwr_iso_en is held low, so the path is cut outside shift.
-  set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 }

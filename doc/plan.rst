@@ -200,7 +200,9 @@ VDD feeds the always-on logic, all twelve 1024x64 macros and the live FFT
 buffer. VDD_SW feeds unbrx_cancel alone. VSS is shared and joined in metal.
 Clamps are AND or OR gates in the always-on logic at the partition edge: every
 output clamps to 0 but the two BIST fail flags, which clamp to 1 so that a
-switched-off buffer reads as failed. Inputs are not clamped. Every partition
+switched-off buffer reads as failed. The partition's chain outputs are also
+held low outside test mode, so pwr_iso_en has no path to the scan outputs in
+the functional modes. Inputs are not clamped. Every partition
 output comes from a register with reset, and the partition clock runs while
 the domain reset is asserted, so no unknown reaches a clamp when the clamps
 open. The UPF in upf/ describes both domains.

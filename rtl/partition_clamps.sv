@@ -3,6 +3,7 @@
 // ============================================================================
 module partition_clamps (
   input  logic        iso_en,
+  input  logic        test_mode,
   input  logic         raw_job_busy,
   input  logic         raw_job_done,
   input  logic [15:0]  raw_job_inc,
@@ -136,8 +137,14 @@ module partition_clamps (
     .q      (bist_fail)
   );
 
+  // Chain outputs are also held low outside test mode, so that the clamp
+  // enable has no path to the scan outputs in functional modes.
+  logic scan_iso_en;
+
+  assign scan_iso_en = iso_en | ~test_mode;
+
   clamp_lo #(.WIDTH(4)) u_scan_out (
-    .iso_en (iso_en),
+    .iso_en (scan_iso_en),
     .d      (raw_scan_out),
     .q      (scan_out)
   );

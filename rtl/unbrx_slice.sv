@@ -642,6 +642,7 @@ module unbrx_slice
   // ------------------------------------------------------------------ clamps on every partition output
   partition_clamps u_clamps (
     .iso_en         (pwr_iso_en),
+    .test_mode      (test_mode),
     .raw_job_busy   (raw_job_busy),
     .raw_job_done   (raw_job_done),
     .raw_job_inc    (raw_job_inc),
