@@ -118,7 +118,7 @@ endef
 define level_rules
 $(call stage_rules,$(1),floorplan,floorplan,$(BUILD)/plan.json $(BUILD)/$(1)/synth.v,flow/scan_replace.tcl $(2))
 $(call stage_rules,$(1),pdn,pdn,$(BUILD)/$(1)/floorplan.def,)
-$(call stage_rules,$(1),gplace,place,$(BUILD)/$(1)/pdn.def,flow/scan_stitch.tcl)
+$(call stage_rules,$(1),gplace,place,$(BUILD)/$(1)/pdn.def,flow/sram_regions.tcl flow/scan_stitch.tcl)
 $(call stage_rules,$(1),place,repair,$(BUILD)/$(1)/gplace.def,)
 $(call stage_rules,$(1),gplace_checks,report_placed,$(BUILD)/$(1)/gplace.def,,rpt)
 $(call stage_rules,$(1),place_checks,report_placed,$(BUILD)/$(1)/place.def,,rpt)
@@ -153,9 +153,13 @@ $(VIEWS)/unbrx_cancel.lef $(VIEWS)/unbrx_cancel_slow.lib &: $(VIEWS)/views.hash
 views: $(VIEWS)/unbrx_cancel.lef
 
 # ---------------------------------------------------------------- picture
-$(BUILD)/unbrx_slice.png: $(SLICE)/place.def
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS_unbrx_slice)" DEF=$< IMAGE=$@ \
-	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+# KLayout's Python draws the picture, with the cells binned into a map of
+# density.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/unbrx_slice.png: $(SLICE)/place.def flow/picture.py flow/cells.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $< $(foreach lef,$(LEFS_unbrx_slice),--lef $(lef)) --out $@ \
+	  > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 picture: $(BUILD)/unbrx_slice.png
 

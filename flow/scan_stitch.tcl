@@ -105,8 +105,11 @@ foreach group $scan_groups {
   }
 
   # Each chain takes a band of the core in x and runs through it in a
-  # serpentine of rows, so its wires stay short.
-  set units [lsort -integer -index 0 $units]
+  # serpentine of rows, so its wires stay short. Folded chains take a band
+  # in y instead, run out along its lower half and back along its upper
+  # half, so both ends lie at the east edge, where the scan ports are.
+  set folded [expr {[info exists scan_folded] && $scan_folded}]
+  set units [lsort -integer -index [expr {$folded ? 1 : 0}] $units]
   set per_chain [expr {int(ceil(double($total) / $count))}]
   set band_height 40000
   set chains {}
@@ -126,11 +129,22 @@ foreach group $scan_groups {
   set index $first
   foreach chain $chains {
     set keyed {}
-    foreach unit $chain {
-      lassign $unit x y members
-      set band [expr {$y / $band_height}]
-      set key [expr {$band % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $band $key $members]
+    if {$folded} {
+      set half [expr {[llength $chain] / 2}]
+      set position 0
+      foreach unit $chain {
+        lassign $unit x y members
+        set band [expr {$position < $half ? 0 : 1}]
+        lappend keyed [list $band [expr {$band == 0 ? -$x : $x}] $members]
+        incr position
+      }
+    } else {
+      foreach unit $chain {
+        lassign $unit x y members
+        set band [expr {$y / $band_height}]
+        set key [expr {$band % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $band $key $members]
+      }
     }
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]

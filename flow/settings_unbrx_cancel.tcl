@@ -31,6 +31,8 @@ set strap_width       6.0
 
 # ---------------------------------------------------------------- placement
 set place_density     0.62
+set region_density    0.55
 set scan_groups       {{clk_core 0 4}}
 set scan_chain_limit  800
+set scan_folded       1
 set dont_use          {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}

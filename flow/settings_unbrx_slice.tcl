@@ -35,6 +35,7 @@ set strap_width       6.0
 
 # ---------------------------------------------------------------- placement
 set place_density     0.55
+set region_density    0.55
 set scan_groups       {{clk_core 0 18} {clk_host 18 1}}
 set scan_chain_limit  800
 set scan_ports        23
