@@ -123,10 +123,14 @@ module cancel_rewrite (
         staged <= '0;
       else if (group_write)
         staged <= staged + 5'd1;
-      if (power_valid && (power_byte != 3'd7) && !power_high)
-        pack_low[8*power_byte +: 8] <= power;
-      if (power_valid && (power_byte != 3'd7) && power_high)
-        pack_high[8*power_byte +: 8] <= power;
+      // Constant byte positions, so that every reader of the RTL sees the
+      // same byte lanes as written.
+      for (int lane = 0; lane < 7; lane++) begin
+        if (power_valid && power_byte == 3'(lane) && !power_high)
+          pack_low[8*lane +: 8] <= power;
+        if (power_valid && power_byte == 3'(lane) && power_high)
+          pack_high[8*lane +: 8] <= power;
+      end
     end
   end
 

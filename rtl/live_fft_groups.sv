@@ -109,10 +109,14 @@ module live_fft_groups (
         high_group[slot] <= '0;
       end
     end else if (level_valid) begin
+      // Constant byte positions, so that every reader of the RTL sees the
+      // same byte lanes as written.
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (write_slot[slot]) begin
-          low_group[slot][8*reverse3(write_word) +: 8]  <= level_low;
-          high_group[slot][8*reverse3(write_word) +: 8] <= level_high;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (write_slot[slot] && reverse3(write_word) == 3'(lane)) begin
+            low_group[slot][8*lane +: 8]  <= level_low;
+            high_group[slot][8*lane +: 8] <= level_high;
+          end
         end
       end
     end
