@@ -26,9 +26,15 @@ The bench is built from these parts:
 * record checkers for frames, cancel summaries, trace, column and status
   records;
 * a power handshake driver, reset drivers and a memory BIST sequence;
-* a watchdog that fails a run past its cycle budget (1,200,000 clk_core
-  cycles unless ``+budget`` is given) or with s_axis stalled for 60,000
-  cycles.
+* a watchdog that fails a run past its cycle budget (700,000 clk_core
+  cycles, 900,000 for longoff, unless ``+budget`` is given) or with s_axis
+  stalled for 150,000 cycles while no record arrived.
+
+The stall limit follows from the overwrite guard. An open candidate holds
+its first column until it closes 170 columns later, and the live FFT needs
+up to 640 cycles a column, so ingest can legally wait 172 x 640 = 110,080
+cycles plus the decode with no record on m_axis. Once a job runs, its trace
+records show progress.
 
 A run prints ``BENCH PASS`` as its last line when no check failed. The first
 failure prints ``BENCH FAIL`` with the cycle and the step of the run, and ends
@@ -82,16 +88,19 @@ s_axis                 no beat taken while rst_core_n is asserted, tready
 m_axis                 tvalid low while rst_host_n is asserted and for two
                        clk_host edges after, tvalid, tdata and tlast held
                        until taken, tdata known while tvalid is high
-pwr_ack                high only after pwr_req was high at the previous
-                       edge, so it falls in the cycle after pwr_req falls,
-                       and low while rst_core_n is asserted
+pwr_ack                sampled at each clk_core fall, high only when
+                       pwr_req was high at the previous fall, so it is low
+                       after the first rise that samples pwr_req low, and
+                       low while rst_core_n is asserted
 control outputs        s_axis_tready, m_axis_tvalid, m_axis_tlast, pwr_ack,
                        mbist_done and mbist_fail never unknown once reset
                        has acted
 =====================  =====================================================
 
 Column record data beats may be unknown, because a column that was never
-written can be read.
+written can be read. The power pins are sampled at the fall because the
+bench drives pwr_req at a rise, and a driving task can commit that update
+before an always block at the same rise reads the pin.
 
 3.2 Records
 -----------
@@ -102,8 +111,10 @@ never interleave unnoticed. An abort beat is accepted only to end a record
 that a core reset cut short, and after the reset only that abort beat may
 follow. A record cut by a core reset must end with that abort beat before the
 run goes on, and no record may start while rst_core_n is asserted. Status
-and column records must answer a read in order, once each. Reads issued
-before a reset may be lost.
+and column records must answer a read in order, once each. A read counts
+as issued when the slice takes its beat, and the bench waits for a held
+read beat before it checks the answer. Reads issued before a reset may be
+lost.
 
 The next table lists the checks of each record type.
 
@@ -140,17 +151,40 @@ its record.
 
 The partition starts a column only after the previous one is done, so the
 count of column k+1 can never exceed the time between the done events of
-columns k and k+1. The bench sees these events only as record arrivals. The
-check is therefore made on two trace records with consecutive sequence
-numbers when the first one arrived on an idle stream (m_axis_tvalid low in
-the clk_host cycle before its header, so it waited behind no other record)
-and no power pin changed and no reset came within 1,000 cycles before it. The
-count of the second must then be at most the clk_core cycles between the two
-headers plus 16 cycles for the crossing jitter. A count that is too high by
-more than this margin fails the run. Delays of the second record only make
-the check weaker, never wrong. The summary of each job must give a largest
-count no smaller than any trace count of its columns, and equal to the
-largest when every column was traced.
+columns k and k+1. The bench sees these events only as record arrivals. A
+record is fresh when m_axis_tvalid was low in the clk_host cycle before its
+header, so it waited behind no other record and reached m_axis after a fixed
+delay plus the jitter of the clock crossing. The plan (section 7) counts a
+column from its lease request to its last waterfall write, and pwr_ctrl
+issues the next column of a job as soon as the previous one is done, so
+between two columns of one job only the issue latency is left uncounted.
+
+The checks are made on two trace records with consecutive sequence numbers
+when no power pin changed and no reset came within 1,000 cycles before the
+first one. The interval is the number of clk_core cycles between their
+headers. A pair is back to back when both records are fresh, no other record
+came between them and their columns follow each other. The next table lists
+the bounds on the count of the second record.
+
+========================  =====================================  =================
+Pair                      Bound                                  Catches
+========================  =====================================  =================
+first record fresh        count <= interval + 16                 count too high
+back to back              count >= interval - 24                 count too low
+chain of back-to-back     sum of counts <= sum of intervals + 8  count high by a
+pairs                                                            few cycles
+========================  =====================================  =================
+
+The 16 and 8 cycles cover the crossing jitter, which is at most about two
+clk_host cycles. Along a chain the arrival delays cancel, so the jitter
+enters the sum once. The 24 cycles allow for the issue latency, which is 1
+to 5 cycles in the current design. The summary of each job must give a
+largest count no smaller than any trace count of its columns, and equal to
+the largest when every column was traced.
+
+The fault tests/faults/wrong_column_count.patch halves every count that the
+slice reports, in trace and summary records alike. The workload, collision
+and power runs then fail on the back-to-back bound.
 
 3.4 Power handshake
 -------------------
@@ -231,12 +265,22 @@ Plusarg           Meaning
 +period_ns=T      clk_core period, added by the sign-off tool
 ================  ===========================================================
 
-6 Limits
-========
+6 Known weaknesses
+==================
 
-The bench cannot see a column's start, so the cross-check of 3.3 bounds each
-count from above and by the 71-cycle lease from below. A count that is low
-but above 71 is not caught. The deliberately wrong count asked for by the
-design review is left to the mutation runs of sign-off. Scan is not
-exercised here. The four-state power-cycling check of the design review
-(R6) needs a netlist simulation and is outside this bench.
+The bench has these known weaknesses:
+
+* A column count that is off by less than the issue latency (too high by up
+  to 3 cycles) or too low by up to about 20 cycles is not caught, and the
+  lower bound rests on the count as the plan defines it, which the datasheet
+  does not give.
+* The bench cannot see a column's start or the live FFT's progress, so a
+  stall of s_axis that goes on while records still arrive is caught only by
+  the cycle budget.
+* Columns are read only after all records have stopped, so a waterfall
+  column before its rewrite is never compared.
+* The longoff case relies on ingest being held by the overwrite guard near
+  column 261 at the power-down. The case holds 540 columns, so the
+  power-down may come up to 20 columns later before the run fails.
+* Scan is not exercised. The four-state power-cycling check of the design
+  review (R6) needs a netlist simulation and is outside this bench.

@@ -181,9 +181,9 @@ def power_cycle(seed):
 def longoff(seed):
     rng = np.random.default_rng(seed)
     bursts = [strong(rng, 2 * 128, 1, pick_bin(rng, []))]
-    case = Case("longoff", seed, 5.0, 518, 1, bursts, trace=True, power_column=4,
-                description="48-bit frame, then noise to column 517 while VDD_SW is off, iteration limit 1; "
-                            "the cancel job must end dropped.")
+    case = Case("longoff", seed, 5.0, 540, 1, bursts, trace=True, power_column=4,
+                description="48-bit frame, then noise to column 539, VDD_SW off for more than 256 of them, "
+                            "iteration limit 1. The cancel job must end dropped.")
     case.cycles = {0: power.PowerCycle(columns_before=2, highest_open_seq=case.columns - 1)}
     return case
 

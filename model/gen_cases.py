@@ -104,9 +104,11 @@ missed.
 -------------
 
 The power case expects its cancel job to complete after the power cycle.
-The longoff case expects the job to end dropped, so pwr_req must stay high
-until the stimulus has ended. Checked columns are never rewritten by
-cancellation and are still in the ring at the end of the stimulus.
+The longoff case expects the job to end dropped. Its power-down follows the
+first trace record of the job, when ingest has reached about column 261
+against the overwrite guard, and VDD_SW must stay off for 260 further
+columns, so the case holds 540 columns. Checked columns are never rewritten
+by cancellation and are still in the ring at the end of the stimulus.
 """
 
 

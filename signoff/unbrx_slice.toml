@@ -45,3 +45,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# ---------------------------------------------------------------- faults of this design
+# A column cycle count halved in the records must fail the bench's cross-check.
+[[fault]]
+patch = "tests/faults/wrong_column_count.patch"
+fails = "bench"

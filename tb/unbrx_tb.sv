@@ -15,11 +15,15 @@ module unbrx_tb;
   localparam int COLUMN_LIMIT   = 850;
   localparam int LEASE_CYCLES   = 71;
   localparam int ARRIVAL_SLACK  = 16;
+  localparam int ARRIVAL_JITTER = 8;
+  localparam int ISSUE_SLACK    = 24;
   localparam int POWER_SETTLE   = 3000;
   localparam int CORE_RESET_MIN = 16;
   localparam int HOST_RESET_MIN = 8;
   localparam int SW_RESET_MIN   = 16;
   localparam int BIST_CYCLES    = 10250;
+  localparam int STALL_LIMIT    = 150000;
+  localparam int OFF_COLUMNS    = 260;
   localparam real HOST_PERIOD   = 20.0;
 
   localparam int READY_PATTERN = 0;
@@ -259,19 +263,20 @@ module unbrx_tb;
   // ==========================================================================
   // Sample stream driver
   // ==========================================================================
-  logic [16:0] insert_q     [$];
-  int          insert_tag_q [$];
-  logic [16:0] beat_value   = 17'h0;
-  int          beat_tag     = TAG_NONE;
-  bit          beat_held    = 1'b0;
-  bit          feed_on      = 1'b0;
-  int          stim_index   = 0;
-  longint      samples_taken = 0;
-  longint      beats_taken  = 0;
-  longint      last_take_cycle = 0;
-  longint      stall_cycles = 0;
-  int          status_issued = 0;
-  int          column_issued = 0;
+  logic [16:0] insert_q          [$];
+  int          insert_tag_q      [$];
+  logic [16:0] beat_value        = 17'h0;
+  int          beat_tag          = TAG_NONE;
+  bit          beat_held         = 1'b0;
+  bit          feed_on           = 1'b0;
+  int          stim_index        = 0;
+  longint      samples_taken     = 0;
+  longint      beats_taken       = 0;
+  longint      last_take_cycle   = 0;
+  longint      last_record_cycle = 0;
+  longint      stall_cycles      = 0;
+  int          status_issued     = 0;
+  int          column_issued     = 0;
 
   int          column_req_col  [$];
   int          column_req_tag  [$];
@@ -334,8 +339,11 @@ module unbrx_tb;
       stall_cycles++;
     else
       stall_cycles = 0;
-    if (stall_cycles > 60000)
-      fail("s_axis_tready held low for 60000 cycles");
+    // A candidate may hold the ring until the live FFT has closed it 172
+    // columns on, so a stall only fails while no record shows progress.
+    if (stall_cycles > STALL_LIMIT && core_cycle - last_record_cycle > STALL_LIMIT)
+      fail($sformatf("s_axis_tready held low for %0d cycles, the last %0d with no record",
+                     stall_cycles, STALL_LIMIT));
     if (!beat_held) begin
       if (insert_q.size() != 0) begin
         beat_value = insert_q.pop_front();
@@ -375,7 +383,6 @@ module unbrx_tb;
   // ==========================================================================
   // Record bookkeeping
   // ==========================================================================
-  longint last_record_cycle = 0;
   int     records_total     = 0;
   int     frames_total      = 0;
   int     aborts_seen       = 0;
@@ -413,6 +420,10 @@ module unbrx_tb;
   int     trace_last_col    = 0;
   longint trace_last_cycle  = 0;
   bit     trace_last_fresh  = 1'b0;
+  int     trace_last_record = 0;
+  int     chain_excess      = 0;
+  int     chain_pairs       = 0;
+  int     tight_pairs       = 0;
   int     trace_first_seq   = -1;
   int     trace_gaps        = 0;
   int     trace_pairs       = 0;
@@ -775,12 +786,16 @@ module unbrx_tb;
     int count;
     int gap;
     longint interval;
+    bit back_to_back;
 
     seq   = int'(record_beat[0][27:16]);
     col   = int'(record_beat[0][15:0]);
     count = int'(record_beat[1][15:0]);
     cancel_seen = 1'b1;
     trace_rx++;
+    if (verbose)
+      note($sformatf("trace: sequence %0d column %0d count %0d, header at core cycle %0d%s",
+                     seq, col, count, record_cycle, record_fresh ? ", idle stream" : ""));
 
     if (record_beat[1][31:16] != 16'h0)
       fail($sformatf("trace beat 1 %08h has upper bits set", record_beat[1]));
@@ -795,6 +810,7 @@ module unbrx_tb;
     if (no_trace_window && core_cycle > no_trace_after)
       fail($sformatf("trace record of column %0d while the partition is powered down", col));
 
+    back_to_back = 1'b0;
     if (trace_have_last) begin
       gap = (seq - trace_last_seq) & 12'hfff;
       if (gap == 0)
@@ -814,15 +830,39 @@ module unbrx_tb;
         if (count > interval + ARRIVAL_SLACK)
           fail($sformatf("trace: column %0d count %0d exceeds the %0d cycles seen since the previous record",
                          col, count, interval));
+        back_to_back = record_fresh && records_total == trace_last_record + 1 &&
+                       col == ((trace_last_col + 1) & 16'hffff);
+      end
+
+      // Two columns of one job in a row, both records on an idle stream with
+      // nothing between them: the interval is the second count plus the issue
+      // latency, within the crossing jitter. Over a chain of such pairs the
+      // jitter does not add up, so the counts may exceed the time seen by one
+      // jitter at most.
+      if (back_to_back) begin
+        tight_pairs++;
+        chain_pairs++;
+        chain_excess += int'(interval) - count;
+        if (interval - count > ISSUE_SLACK)
+          fail($sformatf("trace: column %0d count %0d is more than %0d cycles below the %0d cycles since column %0d",
+                         col, count, ISSUE_SLACK, interval, trace_last_col));
+        if (chain_excess < -ARRIVAL_JITTER)
+          fail($sformatf("trace: the counts of %0d back-to-back columns up to column %0d exceed the time seen by %0d cycles",
+                         chain_pairs, col, -chain_excess));
       end
     end else if (trace_first_seq < 0) begin
       trace_first_seq = seq;
     end
-    trace_have_last  = 1'b1;
-    trace_last_seq   = seq;
-    trace_last_col   = col;
-    trace_last_cycle = record_cycle;
-    trace_last_fresh = record_fresh;
+    if (!back_to_back) begin
+      chain_excess = 0;
+      chain_pairs  = 0;
+    end
+    trace_have_last   = 1'b1;
+    trace_last_seq    = seq;
+    trace_last_col    = col;
+    trace_last_cycle  = record_cycle;
+    trace_last_fresh  = record_fresh;
+    trace_last_record = records_total;
     job_trace_col.push_back(col);
     job_trace_cnt.push_back(count);
   endfunction
@@ -951,6 +991,18 @@ module unbrx_tb;
   bit req_prev = 1'b0;
   bit ack_prev = 1'b0;
 
+  // The bench drives pwr_req at clk_core rises, and a driving task may commit
+  // its update before an always block at the same rise reads the pin. Both
+  // power pins are therefore sampled at the fall, where they are stable.
+  always @(negedge clk_core) begin
+    if (rst_core_n && armed_core && pwr_ack === 1'b1 && !req_prev)
+      fail("pwr_ack high after a clk_core edge that sampled pwr_req low");
+    if (verbose && (pwr_req != req_prev || pwr_ack != ack_prev))
+      note($sformatf("pwr_req %b pwr_ack %b", pwr_req, pwr_ack));
+    req_prev = pwr_req;
+    ack_prev = pwr_ack;
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_release_edges = 0;
@@ -963,16 +1015,10 @@ module unbrx_tb;
         core_release_edges++;
       if (core_release_edges <= 3 && s_axis_tready)
         fail($sformatf("s_axis_tready high at edge %0d after rst_core_n release", core_release_edges));
-      if (armed_core && pwr_ack && !req_prev)
-        fail("pwr_ack high in the cycle after pwr_req was low");
     end
     if (armed_core && $isunknown({s_axis_tready, pwr_ack, mbist_done, mbist_fail}))
       fail($sformatf("control output unknown: tready %b ack %b done %b fail %b",
                      s_axis_tready, pwr_ack, mbist_done, mbist_fail));
-    if (verbose && (pwr_req != req_prev || pwr_ack != ack_prev))
-      note($sformatf("pwr_req %b pwr_ack %b", pwr_req, pwr_ack));
-    req_prev = pwr_req;
-    ack_prev = pwr_ack;
   end
 
   // ==========================================================================
@@ -1066,14 +1112,20 @@ module unbrx_tb;
   // ==========================================================================
   // Waiting helpers
   // ==========================================================================
+  // A read beat leaves insert_q when the driver offers it, and counts as
+  // issued only once the slice takes it, so a held configuration beat is
+  // waited for too.
   task automatic wait_requests(input int limit, input string what);
     longint deadline;
     deadline = core_cycle + limit;
-    while (status_req_tag.size() != 0 || column_req_col.size() != 0 || insert_q.size() != 0 || in_record) begin
+    while (status_req_tag.size() != 0 || column_req_col.size() != 0 || insert_q.size() != 0 ||
+           (beat_held && beat_value[16]) || in_record) begin
       @(posedge clk_core);
       if (core_cycle > deadline) begin
-        fail($sformatf("%s: %0d status and %0d column reads unanswered after %0d cycles",
-                       what, status_req_tag.size(), column_req_col.size(), limit));
+        fail($sformatf("%s: %0d status and %0d column reads unanswered, %s after %0d cycles",
+                       what, status_req_tag.size(), column_req_col.size(),
+                       (beat_held && beat_value[16]) ? $sformatf("beat %04h not taken", beat_value[15:0]) :
+                       "no beat held", limit));
         return;
       end
     end
@@ -1301,8 +1353,8 @@ module unbrx_tb;
         push_beat(config_beat(5, int'(column_mem[33*c][7:0])), c);
         wait_requests(60000, "column read");
       end
-    note($sformatf("%0d records, %0d frames, %0d summaries, %0d traces (%0d gaps, %0d pairs cross-checked), largest column %0d cycles",
-                   records_total, frames_total, summaries, trace_rx, trace_gaps, trace_pairs, column_cycles));
+    note($sformatf("%0d records, %0d frames, %0d summaries, %0d traces (%0d gaps, %0d pairs cross-checked, %0d back to back), largest column %0d cycles",
+                   records_total, frames_total, summaries, trace_rx, trace_gaps, trace_pairs, tight_pairs, column_cycles));
   endtask
 
   task automatic run_case(input string name);
@@ -1419,10 +1471,12 @@ module unbrx_tb;
     column     = trace_last_col;
     dropped    = summaries_dropped;
     off_column = samples_taken / 128;
-    while (samples_taken / 128 < off_column + 260) begin
+    note($sformatf("ingest at column %0d at the power-down", off_column));
+    while (samples_taken / 128 < off_column + OFF_COLUMNS) begin
       @(posedge clk_core);
       if (stim_index >= stim_count && !beat_held) begin
-        fail($sformatf("case ends %0d columns after the power-down, 260 needed", samples_taken / 128 - off_column));
+        fail($sformatf("case ends %0d columns after the power-down, %0d needed",
+                       samples_taken / 128 - off_column, OFF_COLUMNS));
         break;
       end
     end
@@ -1431,7 +1485,7 @@ module unbrx_tb;
     while (summaries_dropped == dropped && core_cycle < deadline)
       @(posedge clk_core);
     if (summaries_dropped == dropped)
-      fail("saved job not reported dropped after VDD_SW was off for 260 columns");
+      fail($sformatf("saved job not reported dropped after VDD_SW was off for %0d columns", OFF_COLUMNS));
     traced = trace_rx;
     wait_traces(traced + 1, 8000, ok);
     if (ok && trace_last_col == ((column + 1) & 16'hffff))
