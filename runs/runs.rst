@@ -69,3 +69,25 @@ are not yet measured (n/m).
      - n/m
      - 76,526
      - 1,411,124
+   * - r04
+     - 4021362
+     - unbrx_slice
+     - placement
+     - +0.206
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 75,933
+     - 1,414,962
+   * - r04
+     - 4021362
+     - unbrx_cancel
+     - placement
+     - +0.899
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 19,800
+     - 294,998
