@@ -106,7 +106,8 @@ of tb/unbrx_tb.sv named by their +test argument.
      - serious
      - A track closes at 170 columns, the longest frame, and a new one may
        start.
-     - +test=config (steady carrier), track search unit test
+     - +test=overlap (170-column tracks close and are handed over); a
+       steady carrier longer than 256 columns is not yet a bench run
    * - S2
      - Supply straps assumed along the slice, while the chip feeds it at six
        points along its length.
