@@ -93,7 +93,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=single +seed=1 +ready_pct=70",
+      "+test=collision +seed=1",
+      "+test=overlap +seed=1",
+      "+test=power +seed=1",
+      "+test=longoff +seed=1",
+      "+test=midcol +seed=1",
+      "+test=resets +seed=3",
+      "+test=resets_min +seed=4",
+      "+test=backpressure +seed=1",
+      "+test=config +seed=1",
+      "+test=mbist +seed=1"
     ],
     "instance": "dut.u_cancel"
   },

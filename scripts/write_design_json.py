@@ -79,8 +79,8 @@ def main():
     pkg_files = [rel(p) for p in package_order(packages)]
     top_files = pkg_files + sorted(rel(modules[m][0]) for m in top_modules)
     cancel_files = pkg_files + sorted(rel(modules[m][0]) for m in cancel_modules)
-    rest_files = pkg_files + sorted(rel(modules[m][0]) for m in top_modules if m not in cancel_modules or m in closure("unbrx_slice", {k: v for k, v in modules.items() if k != "unbrx_cancel"}))
-    rest_files = [f for f in rest_files if f not in ("rtl/unbrx_cancel.sv",)]
+    others = closure("unbrx_slice", {k: v for k, v in modules.items() if k != "unbrx_cancel"})
+    rest_files = pkg_files + sorted(rel(modules[m][0]) for m in others)
 
     clocks_top = [
         {"port": "clk_core", "period_ns": 9.765625, "target_ns": 9.765625},
@@ -120,8 +120,7 @@ def main():
         "clocks": [{"port": "clk_core", "period_ns": 9.765625, "target_ns": 9.765625}],
         "reset": {"port": "rst_n", "active": "low", "sync": False},
         "more_resets": [],
-        "bench": dict(bench, files=rest_files + ["tb/unbrx_tb.sv"], instance="dut.u_cancel",
-                      plusargs=["+test=workload +seed=1"]),
+        "bench": dict(bench, files=rest_files + ["tb/unbrx_tb.sv"], instance="dut.u_cancel"),
         "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
         "flow": {"config": "Makefile", "sdc": ["constraints/unbrx_cancel.sdc"]},
     })
