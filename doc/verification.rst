@@ -58,15 +58,24 @@ Word   Content
 4      iteration limit
 5      first column sequence at which a power-down may start (0 if none)
 6      hidden frames
-7      0
+7      rewritten columns in residual.hex
 =====  ======================================================================
 
 stim.hex holds one s_axis beat a line, tuser in bit 16 and tdata in bits 15
 to 0. frames.hex holds eight words a frame: start column and length, bin and
-flags (bit 0 hidden, bit 1 optional), four payload words and the CRC.
+flags (bit 0 hidden, bit 1 optional), four payload words, the CRC and the NCO
+increment of the burst's true start frequency (512 a bin, modulo 2^16).
 columns.hex holds 33 words a column: the sequence number and the 32 beats of
 its column record. Columns are read after all records have stopped, so they
-hold the final waterfall, after every rewrite.
+hold the final waterfall, after every rewrite. The columns of columns.hex are
+never rewritten and are compared exactly.
+
+residual.hex holds 129 words for each rewritten column: the sequence number
+and one word a bin with a low bound in bits [7:0], a high bound in bits [15:8]
+and a ceiling in bits [23:16]. The model picks the first, second, middle and
+last column of each complete cancel job that the ring still holds at the end,
+so the masked first and last columns of a job are covered. The generator
+derives the bounds as tests/cases/README.txt describes.
 
 The bench inserts a trace-on beat ahead of every case and, in some runs,
 status reads, no-operation and reserved beats. None of them enters the ring,
@@ -124,9 +133,10 @@ Record     Check
 frame      reserved bits and padding zero, CRC recomputed by the bench over
            the length byte and payload, payload, length and CRC equal to an
            expected frame whose start is within 2 columns and bin within 2
-           bins, no frame matched twice and no unmatched frame, hidden
-           frames decoded with pass 1 or more, every frame that is neither
-           optional nor hidden decoded
+           bins, NCO increment within 32 of the expected frame's (3.5), no
+           frame matched twice and no unmatched frame, hidden frames decoded
+           with pass 1 or more, every frame that is neither optional nor
+           hidden decoded
 summary    one record per job number, status 1 only after a domain reset or
            early clamp of a column in flight, with that column and at most
            32 words, status 2 only after VDD_SW was off, jobs-dropped count
@@ -134,7 +144,8 @@ summary    one record per job number, status 1 only after a domain reset or
            and column count, largest count between 71 and 850
 trace      trace on, count between 71 and 850, sequence number never
            repeated, gaps summed as drops, and the cross-check of 3.3
-column     header column, all 32 beats equal to columns.hex where checked
+column     header column, all 32 beats equal to columns.hex where checked,
+           rewritten columns inside the bounds of residual.hex (3.5)
 status     header and reserved bits, counters never falling since reset,
            all zero after a core reset, trace drops equal to the gaps seen
 =========  ==================================================================
@@ -199,6 +210,24 @@ the first trace record must be the column after the last one seen before,
 unless the job ended. A domain reset or early clamp is placed 10 to 90
 cycles after a trace record, inside the next column's subtract.
 
+3.5 Rewritten columns and NCO increment
+---------------------------------------
+
+After the frame and status checks of a case, the bench reads every column of
+residual.hex with a column read. No bin may be unknown or above its ceiling,
+no bin with a low bound above 0 may read 0 (a power of exactly zero), and at
+most 16 of the 128 bins may lie outside their low and high bounds.
+The slice re-tracks the burst with loops of its own, so its residual is not
+the model's. An error in its regenerated burst spreads into sidelobes at the
+symbol flips inside a column, and these few bins are allowed to leave the
+bounds. A column that was never rewritten, or whose groups were only partly
+written, leaves a burst bin above its ceiling or many bins outside.
+
+The NCO increment of a frame record is compared with 512 times the true start
+frequency of its burst in bins, within 32 (1/16 bin, 6.25 Hz). An error of
+that size turns the carrier by 22.5 degrees a symbol, which a locked carrier
+loop does not leave standing.
+
 4 Runs
 ======
 
@@ -240,7 +269,9 @@ Plusargs                       Case        Covers                               
                                            14 set) and on again, then noise only
 =============================  ==========  ==============================================  ===========
 
-Every case run also checks the waterfall columns of its case. The minimum
+Every case run also checks the waterfall columns of its case, and the
+workload, collision, overlap, power, midcol and backpressure runs read
+rewritten columns too. The minimum
 reset lengths are 16 clk_core cycles for rst_core_n and pwr_sw_rst_n and 8
 clk_host cycles for rst_host_n. The reset runs apply them measured on the
 clock as it runs, because delays are rounded to 1 ps.
@@ -279,6 +310,11 @@ The bench has these known weaknesses:
   the cycle budget.
 * Columns are read only after all records have stopped, so a waterfall
   column before its rewrite is never compared.
+* A rewritten column is checked within bounds, not exactly. A residual error
+  that keeps all but 16 bins within 24 log-power steps of the model and its
+  burst bins below their ceilings is not caught.
+* The reset runs do not check rewritten columns, so a column cancelled after
+  a domain reset or an early clamp is checked only through later decodes.
 * The longoff case relies on ingest being held by the overwrite guard near
   column 261 at the power-down. The case holds 540 columns, so the
   power-down may come up to 20 columns later before the run fails.

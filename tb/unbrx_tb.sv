@@ -10,6 +10,10 @@ module unbrx_tb;
   localparam int STIM_MAX       = 1 << 19;
   localparam int FRAME_MAX      = 64;
   localparam int CHECKED_MAX    = 64;
+  localparam int RESIDUAL_MAX   = 16;
+  localparam int RESIDUAL_TAG   = 1000;
+  localparam int NCO_SLACK      = 32;
+  localparam int OUTSIDE_MAX    = 16;
   localparam int SEEN_MAX       = 512;
   localparam int RECORD_MAX     = 40;
   localparam int COLUMN_LIMIT   = 850;
@@ -68,8 +72,8 @@ module unbrx_tb;
   logic        pwr_sw_rst_n  = 1'b0;
   logic        test_mode     = 1'b0;
   logic        scan_en       = 1'b0;
-  logic [12:0] scan_in       = 13'h0;
-  logic [12:0] scan_out;
+  logic [22:0] scan_in       = 23'h0;
+  logic [22:0] scan_out;
   logic        mbist_run     = 1'b0;
   logic        mbist_done;
   logic [14:0] mbist_fail;
@@ -174,6 +178,7 @@ module unbrx_tb;
   logic [16:0] stim_mem    [0:STIM_MAX-1];
   logic [31:0] frame_mem   [0:FRAME_MAX*8-1];
   logic [31:0] column_mem  [0:CHECKED_MAX*33-1];
+  logic [31:0] residual_mem [0:RESIDUAL_MAX*129-1];
   string       case_loaded = "";
   int          stim_count  = 0;
   int          frame_count = 0;
@@ -181,6 +186,7 @@ module unbrx_tb;
   int          iter_case   = 1;
   int          power_col   = 0;
   int          hidden_count = 0;
+  int          residual_count = 0;
 
   bit          frame_found    [0:FRAME_MAX-1];
   int          frame_seen     [0:FRAME_MAX-1];
@@ -210,9 +216,11 @@ module unbrx_tb;
     iter_case    = int'(meta_mem[4]);
     power_col    = int'(meta_mem[5]);
     hidden_count = int'(meta_mem[6]);
-    if (stim_count <= 0 || stim_count > STIM_MAX || frame_count > FRAME_MAX || check_count > CHECKED_MAX) begin
-      fail($sformatf("case %s has sizes out of range: %0d beats, %0d frames, %0d columns",
-                     name, stim_count, frame_count, check_count));
+    residual_count = int'(meta_mem[7]);
+    if (stim_count <= 0 || stim_count > STIM_MAX || frame_count > FRAME_MAX || check_count > CHECKED_MAX ||
+        residual_count > RESIDUAL_MAX) begin
+      fail($sformatf("case %s has sizes out of range: %0d beats, %0d frames, %0d columns, %0d residual columns",
+                     name, stim_count, frame_count, check_count, residual_count));
       finish_run();
       return;
     end
@@ -233,14 +241,22 @@ module unbrx_tb;
       end
       $readmemh({dir, "columns.hex"}, column_mem, 0, check_count * 33 - 1);
     end
+    if (residual_count > 0) begin
+      if (!file_exists({dir, "residual.hex"})) begin
+        fail({"case ", name, " has no residual.hex"});
+        finish_run();
+        return;
+      end
+      $readmemh({dir, "residual.hex"}, residual_mem, 0, residual_count * 129 - 1);
+    end
     for (int i = 0; i < FRAME_MAX; i++) begin
       frame_found[i] = 1'b0;
       frame_seen[i]  = 0;
     end
     frames_checked = 1'b1;
     case_loaded    = name;
-    note($sformatf("case %s: %0d beats, %0d frames (%0d hidden), %0d columns, iteration limit %0d, power column %0d",
-                   name, stim_count, frame_count, hidden_count, check_count, iter_case, power_col));
+    note($sformatf("case %s: %0d beats, %0d frames (%0d hidden), %0d columns, %0d residual columns, iteration limit %0d, power column %0d",
+                   name, stim_count, frame_count, hidden_count, check_count, residual_count, iter_case, power_col));
   endtask
 
   function automatic logic [15:0] crc16_update(input logic [15:0] crc, input logic [7:0] data);
@@ -591,12 +607,15 @@ module unbrx_tb;
     bit          uncertain;
     logic [31:0] mask;
     int          e;
+    int          increment;
+    int          increment_error;
 
     frames_total++;
     length = int'(record_beat[0][23:16]);
     pass   = int'(record_beat[0][27:26]);
     start  = int'(record_beat[0][15:0]);
     bin    = int'(record_beat[1][8:2]);
+    increment = int'(record_beat[1][31:16]);
     words  = (length + 3) / 4;
     crc_rx = record_beat[2 + words][15:0];
     if (record_beat[0][25:24] != 2'b00 || record_beat[1][15:9] != 7'h0 || record_beat[1][1:0] != 2'b00)
@@ -659,10 +678,16 @@ module unbrx_tb;
         frame_found[match] = 1'b1;
         if (frame_mem[8*match+1][8] && pass < 1)
           fail($sformatf("hidden frame at column %0d decoded with pass 0", start));
+        increment_error = wrap_distance(increment, int'(frame_mem[8*match+7][15:0]));
+        if (increment_error > NCO_SLACK)
+          fail($sformatf("frame at column %0d: NCO increment %04h, the burst starts at %04h (%0d apart, %0d allowed)",
+                         start, increment, frame_mem[8*match+7][15:0], increment_error, NCO_SLACK));
       end
     end
-    note($sformatf("frame: column %0d bin %0d length %0d pass %0d CRC %04h%s", start, bin, length, pass, crc_rx,
-                   (match >= 0) ? $sformatf(" = expected frame %0d", match) : ""));
+    note($sformatf("frame: column %0d bin %0d increment %04h length %0d pass %0d CRC %04h%s", start, bin, increment,
+                   length, pass, crc_rx,
+                   (match >= 0) ? $sformatf(" = expected frame %0d, increment %0d from the burst", match,
+                                            increment_error) : ""));
 
     // cancel jobs owed for this decode
     uncertain = pwr_req || vdd_off || (core_cycle - power_event_cycle < POWER_SETTLE) ||
@@ -890,7 +915,9 @@ module unbrx_tb;
     tag = column_req_tag.pop_front();
     if (column_req_col.pop_front() != col)
       fail($sformatf("column record of column %0d out of order", col));
-    if (tag >= 0) begin
+    if (tag >= RESIDUAL_TAG) begin
+      check_residual(col, tag - RESIDUAL_TAG);
+    end else if (tag >= 0) begin
       base = 33 * tag;
       if (int'(column_mem[base][7:0]) != col)
         fail($sformatf("column record of column %0d answers the read of %0d", col, column_mem[base][7:0]));
@@ -901,6 +928,49 @@ module unbrx_tb;
           break;
         end
     end
+  endfunction
+
+  // Re-tracking makes a rewritten column differ from the model's, so a few
+  // bins may leave their bounds. A burst bin above its ceiling always fails.
+  function automatic void check_residual(input int col, input int index);
+    int base;
+    int level;
+    int outside;
+    int first_bin;
+    logic [31:0] bound;
+    base = 129 * index;
+    if (int'(residual_mem[base][7:0]) != col)
+      fail($sformatf("column record of column %0d answers the residual read of %0d", col, residual_mem[base][7:0]));
+    outside   = 0;
+    first_bin = -1;
+    for (int k = 0; k < 128; k++) begin
+      level = int'(record_beat[1 + k / 4][8 * (k % 4) +: 8]);
+      bound = residual_mem[base + 1 + k];
+      if ($isunknown(record_beat[1 + k / 4][8 * (k % 4) +: 8])) begin
+        fail($sformatf("rewritten column %0d bin %0d unknown", col, k));
+        return;
+      end
+      // Level 0 means a power of exactly zero, which no noise bin gives.
+      if (level == 0 && bound[7:0] != 8'h0)
+        fail($sformatf("rewritten column %0d (sequence %0d) bin %0d at level 0, low bound %0d",
+                       col, residual_mem[base][15:0], k, bound[7:0]));
+      if (level > int'(bound[23:16]))
+        fail($sformatf("rewritten column %0d (sequence %0d) bin %0d at %0d, above its burst ceiling %0d",
+                       col, residual_mem[base][15:0], k, level, bound[23:16]));
+      if (level < int'(bound[7:0]) || level > int'(bound[15:8])) begin
+        outside++;
+        if (first_bin < 0)
+          first_bin = k;
+      end
+      if (verbose)
+        note($sformatf("residual column %0d bin %0d level %0d bounds %0d %0d ceiling %0d", col, k, level,
+                       bound[7:0], bound[15:8], bound[23:16]));
+    end
+    if (outside > OUTSIDE_MAX)
+      fail($sformatf("rewritten column %0d (sequence %0d): %0d bins outside the residual bounds, %0d allowed, first bin %0d",
+                     col, residual_mem[base][15:0], outside, OUTSIDE_MAX, first_bin));
+    else
+      note($sformatf("rewritten column %0d: %0d bins outside the residual bounds", col, outside));
   endfunction
 
   function automatic void check_status();
@@ -1352,6 +1422,11 @@ module unbrx_tb;
       for (int c = 0; c < check_count; c++) begin
         push_beat(config_beat(5, int'(column_mem[33*c][7:0])), c);
         wait_requests(60000, "column read");
+      end
+    if (columns_checked)
+      for (int r = 0; r < residual_count; r++) begin
+        push_beat(config_beat(5, int'(residual_mem[129*r][7:0])), RESIDUAL_TAG + r);
+        wait_requests(60000, "residual column read");
       end
     note($sformatf("%0d records, %0d frames, %0d summaries, %0d traces (%0d gaps, %0d pairs cross-checked, %0d back to back), largest column %0d cycles",
                    records_total, frames_total, summaries, trace_rx, trace_gaps, trace_pairs, tight_pairs, column_cycles));
