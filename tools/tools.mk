@@ -25,3 +25,15 @@ equivalence = tools/eqcheck/run.sh $(1) $(2) $(BUILD)/$(1)/stages $(3) "$(4)" "$
 # Unmatched SDC objects, empty exceptions and open timing checks.
 SDC_UNMATCHED := STA-036[0-9]|STA-0471|not found
 UNCONSTRAINED := ^Warning: There (is|are) [0-9]+
+
+# ---------------------------------------------------------------- simulation
+SIM_TOOL := poppy
+
+# simulate TOP,LOG,ARGUMENTS
+simulate = $(SIM_TOOL) sim --threads $(THREADS) --top $(1) $(3) > $(2) 2>&1
+
+# Netlists run on the kit's cell models with their specify blocks off, so
+# every flop starts unknown and nothing has a delay.
+sim_netlist = -nospecify
+sim_library = $(foreach file,$(1),-v $(file))
+sim_define  = $(foreach name,$(1),-D$(name))
