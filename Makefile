@@ -21,6 +21,7 @@ CELL_LEF    := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LARGE  := RM_IHPSG13_1P_1024x64_c2_bm_bist
 SRAM_SMALL  := RM_IHPSG13_1P_64x64_c2_bm_bist
 SLOW        := slow_1p08V_125C
+FAST        := fast_1p32V_m40C
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 cell_lib = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
@@ -41,7 +42,7 @@ RTL_unbrx_slice  ?= $(RTL)
 CANCEL := $(BUILD)/unbrx_cancel
 SLICE  := $(BUILD)/unbrx_slice
 VIEWS  := $(CANCEL)
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 
 LIBS_unbrx_cancel := $(call cell_lib,$(SLOW)) $(call sram_lib,$(SRAM_SMALL),$(SLOW))
 LIBS_unbrx_slice  := $(call cell_lib,$(SLOW)) $(call sram_lib,$(SRAM_LARGE),$(SLOW)) \
@@ -51,6 +52,9 @@ LEFS_unbrx_slice  := $(CELL_LEF) $(call sram_lef,$(SRAM_LARGE)) $(call sram_lef,
   $(VIEWS)/unbrx_cancel.lef
 PLACE_LIBS_unbrx_cancel := $(LIBS_unbrx_cancel)
 PLACE_LIBS_unbrx_slice  := $(LIBS_unbrx_slice) $(VIEWS)/unbrx_cancel_slow.lib
+FAST_LIBS_unbrx_cancel  := $(call cell_lib,$(FAST)) $(call sram_lib,$(SRAM_SMALL),$(FAST))
+FAST_LIBS_unbrx_slice   := $(call cell_lib,$(FAST)) $(call sram_lib,$(SRAM_LARGE),$(FAST)) \
+  $(call sram_lib,$(SRAM_SMALL),$(FAST)) $(VIEWS)/unbrx_cancel_fast.lib
 BLACKBOX_unbrx_slice := unbrx_cancel
 
 stage_env = LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
@@ -59,14 +63,14 @@ stage_env = LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) SETTINGS=flow/settings_$(1).tcl F
   PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME)
 
 # run_stage LEVEL,SCRIPT,LOG
-run_stage = $(stage_env) $(layout) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
+run_stage = $(stage_env) $$(STAGE_EXTRA_ENV) $(layout) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
 
-.PHONY: all synth floorplan place views picture ci ci-flow check-placed check-placed-bad \
+.PHONY: all synth floorplan place cts groute route gds views picture ci ci-flow check-placed check-placed-bad \
   equivalence early bench clean FORCE
 .SECONDARY:
 
-all: place $(BUILD)/unbrx_slice.png
+all: place route $(BUILD)/unbrx_slice.png
 
 FORCE:
 
@@ -104,7 +108,7 @@ $(BUILD)/plan.json: $(BUILD)/plan.hash
 define stage_rules
 $(BUILD)/$(1)/$(2).hash: $(4) $(5) FORCE
 	@$(STAMP) $$@ $(4) flow/$(3).tcl flow/settings_$(1).tcl constraints/$(1).sdc $(5) \
-	  $(TECH_LEF) $(LEFS_$(1)) $(PLACE_LIBS_$(1))
+	  $(TECH_LEF) $(LEFS_$(1)) $(PLACE_LIBS_$(1)) $(call route_mode,$(1),$(2))
 
 $(BUILD)/$(1)/$(2).$(or $(6),def): $(BUILD)/$(1)/$(2).hash
 	@echo "$(2) $(1)"
@@ -132,6 +136,54 @@ export REPORT_STAGE
 
 floorplan: $(CANCEL)/floorplan.def $(SLICE)/floorplan.def
 
+# ---------------------------------------------------------------- clock tree and routing
+# These stages time both corners. The partition's stages leave scan_en and
+# test_mode free (the SDC's flow mode), so that hold repair covers the shift
+# paths and scan_en gets a tree that is timed. The top stays in its
+# functional mode, because there its scan outputs and reset bypass would be
+# timed at the functional period. The partition is routed to GDS, the top so
+# far to global route.
+ROUTE_MODE_unbrx_cancel := flow
+ROUTE_MODE_unbrx_slice  := func
+ROUTED_STAGES := cts groute route final final_checks
+route_inputs = flow/corners.tcl flow/stage_report.tcl $(FAST_LIBS_$(1))
+route_mode = $(if $(filter $(2),$(ROUTED_STAGES)),mode=$(ROUTE_MODE_$(1)))
+
+$(eval $(call stage_rules,unbrx_cancel,cts,cts,$(CANCEL)/place.def,$(call route_inputs,unbrx_cancel)))
+$(eval $(call stage_rules,unbrx_cancel,groute,groute,$(CANCEL)/cts.def,$(call route_inputs,unbrx_cancel)))
+$(eval $(call stage_rules,unbrx_cancel,route,route,$(CANCEL)/groute.def,$(call route_inputs,unbrx_cancel)))
+$(eval $(call stage_rules,unbrx_cancel,final,final,$(CANCEL)/route.def,$(call route_inputs,unbrx_cancel)))
+$(eval $(call stage_rules,unbrx_cancel,final_checks,report_routed,$(CANCEL)/final.def,$(call route_inputs,unbrx_cancel),rpt))
+$(eval $(call stage_rules,unbrx_slice,cts,cts,$(SLICE)/place.def,$(call route_inputs,unbrx_slice)))
+$(eval $(call stage_rules,unbrx_slice,groute,groute,$(SLICE)/cts.def,$(call route_inputs,unbrx_slice)))
+
+$(addprefix $(CANCEL)/,cts.def groute.def route.def final.def final_checks.rpt): \
+  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_cancel) FAST_LIBS="$(FAST_LIBS_unbrx_cancel)"
+$(addprefix $(SLICE)/,cts.def groute.def): \
+  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_slice) FAST_LIBS="$(FAST_LIBS_unbrx_slice)"
+
+cts: $(CANCEL)/cts.def $(SLICE)/cts.def
+groute: $(CANCEL)/groute.def $(SLICE)/groute.def
+route: $(CANCEL)/final_checks.rpt $(CANCEL)/final.gds
+
+# ---------------------------------------------------------------- partition GDS
+# KLayout streams the DEF and puts the kit's cell and SRAM layouts in place
+# of their abstracts.
+GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_SMALL).gds
+
+$(CANCEL)/gds.hash: $(CANCEL)/final.def FORCE
+	@$(STAMP) $@ $(CANCEL)/final.def flow/stream_gds.py $(GDS_FILES) $(TECH_LEF) $(LEFS_unbrx_cancel) $(PLATFORM_DIR)/sg13g2.lyt
+
+$(CANCEL)/final.gds: $(CANCEL)/gds.hash
+	@echo "gds unbrx_cancel"
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(CANCEL)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(foreach lef,$(TECH_LEF) $(LEFS_unbrx_cancel),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  --out $@ > $(CANCEL)/gds.log 2>&1 || { tail -20 $(CANCEL)/gds.log; rm -f $@; exit 1; }; \
+	echo "  $$(( $$(date +%s) - start )) s" > $(CANCEL)/gds.time
+
+gds: $(CANCEL)/final.gds
+
 place: $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt
 	@for level in unbrx_cancel unbrx_slice; do \
 	  cat $(BUILD)/$$level/place_summary.txt; head -12 $(BUILD)/$$level/place_endpoints.rpt; echo; \
@@ -139,13 +191,14 @@ place: $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt
 
 # ---------------------------------------------------------------- partition views
 $(VIEWS)/views.hash: $(CANCEL)/$(VIEW_STAGE).def FORCE
-	@$(STAMP) $@ $(CANCEL)/$(VIEW_STAGE).def flow/write_views.tcl constraints/unbrx_cancel.sdc
+	@$(STAMP) $@ $(CANCEL)/$(VIEW_STAGE).def flow/write_views.tcl constraints/unbrx_cancel.sdc $(VIEW_STAGE)
 
-$(VIEWS)/unbrx_cancel.lef $(VIEWS)/unbrx_cancel_slow.lib &: $(VIEWS)/views.hash
+$(VIEWS)/unbrx_cancel.lef $(VIEWS)/unbrx_cancel_slow.lib $(VIEWS)/unbrx_cancel_typ.lib \
+  $(VIEWS)/unbrx_cancel_fast.lib &: $(VIEWS)/views.hash
 	@echo "views unbrx_cancel"
 	@for pair in $(VIEW_CORNERS); do \
 	  role=$${pair%%:*}; corner=$${pair#*:}; \
-	  $(call stage_env,unbrx_cancel) VIEW_ROLE=$$role VIEW_DB=$(CANCEL)/$(VIEW_STAGE).odb VIEW_DIR=$(VIEWS) \
+	  $(call stage_env,unbrx_cancel) VIEW_ROLE=$$role VIEW_DB=$(CANCEL)/$(VIEW_STAGE).odb VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEWS) \
 	  SLOW_LIBS="$(call cell_lib,$$corner) $(KIT)/sg13g2_sram/lib/$(SRAM_SMALL)_$$(echo $$corner | sed s/m40C/m55C/).lib" \
 	  $(layout) flow/write_views.tcl > $(VIEWS)/views_$$role.log 2>&1 || { tail -20 $(VIEWS)/views_$$role.log; exit 1; }; \
 	done
@@ -203,8 +256,8 @@ early: $(CANCEL)/place.def $(SLICE)/place.def
 
 bench:
 	@status=0; \
-	signoff run signoff/unbrx_cancel.toml --only lock,design,bench || status=1; \
-	signoff run signoff/unbrx_slice.toml --only lock,design,bench || status=1; \
+	signoff run signoff/unbrx_cancel.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/unbrx_slice.toml --only lock,design,bench,mutants || status=1; \
 	exit $$status
 
 ci-flow: $(CANCEL)/gplace_checks.rpt $(SLICE)/gplace_checks.rpt $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt
@@ -221,3 +274,159 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- design checks
+# Simulations of what sign-off does not measure: scan shift and the reset
+# of each level's netlist, the ring write-back latency and the live FFT's
+# column time in the RTL. The netlists default to the placed ones, and
+# CHECK_STAGE or NETLIST_<level> selects another.
+CHECKS      := build/checks
+CHECK_STAGE ?= place
+NETLIST_unbrx_cancel ?= $(CANCEL)/$(CHECK_STAGE).v
+NETLIST_unbrx_slice  ?= $(SLICE)/$(CHECK_STAGE).v
+GATES_unbrx_cancel = $(NETLIST_unbrx_cancel)
+GATES_unbrx_slice  = $(NETLIST_unbrx_slice) $(NETLIST_unbrx_cancel)
+DEFINES_unbrx_cancel := PARTITION
+
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM_LARGE).v $(KIT)/sg13g2_sram/verilog/$(SRAM_SMALL).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+GATE_MODELS := $(call sim_library,$(CELL_MODELS) $(SRAM_MODELS)) $(call sim_define,FUNCTIONAL) $(sim_netlist)
+RTL_MODELS  := $(call sim_library,$(SRAM_MODELS)) $(call sim_define,FUNCTIONAL)
+
+# The partition's chains reach the top at scan_in[22:19].
+SCAN_PORTS_unbrx_cancel := 4
+SCAN_PORTS_unbrx_slice  := 23
+SCAN_LISTS_unbrx_cancel = --chains $(CANCEL)/scan_chains.txt
+SCAN_LISTS_unbrx_slice  = --chains $(SLICE)/scan_chains.txt --chains $(CANCEL)/scan_chains.txt:19
+
+# run_sim TOP,LOG,ARGUMENTS keeps the simulator's exit status beside its log.
+# expect_pass LOG,WORD and expect_fail LOG,WORD then need the status and
+# the testbench's verdict line to agree.
+run_sim = { $(call simulate,$(1),$(2),$(3)); echo $$? > $(2).status; }
+expect_pass = test "$$(cat $(1).status)" = 0 && grep -q -E '^$(2) PASS' $(1) \
+  || { tail -20 $(1); exit 1; }
+expect_fail = test "$$(cat $(1).status)" != 0 && grep -q -E '$(2) FAIL' $(1) && ! grep -q -E '^$(2) PASS' $(1) \
+  || { tail -20 $(1); echo "the check passed on a faulty input"; exit 1; }
+
+# need_files FILES stops a check whose netlists or chain lists the flow has
+# not written yet.
+need_files = for file in $(1); do test -f $$file || { echo "$$file is missing, run the flow first"; exit 1; }; done
+
+# scan_shift LEVEL,DIR,NETLISTS
+scan_shift = mkdir -p $(2) && \
+  $(PYTHON) scripts/scan_chains.py $(SCAN_LISTS_$(1)) --ports $(SCAN_PORTS_$(1)) --out $(2)/lengths.hex \
+    > $(2)/chains.txt && \
+  $(call run_sim,scan_shift_tb,$(2)/sim.log,$(call sim_define,$(DEFINES_$(1))) tests/scan_shift_tb.sv \
+    $(3) $(GATE_MODELS) +lengths=$(2)/lengths.hex)
+
+# reset_unknown LEVEL,DIR,NETLISTS
+reset_unknown = mkdir -p $(2) && \
+  $(call run_sim,reset_x_tb,$(2)/sim.log,$(call sim_define,$(DEFINES_$(1))) tests/reset_x_tb.sv \
+    $(3) $(GATE_MODELS))
+
+# column_timing LOG,RTL,CASE,PLUSARGS
+column_timing = mkdir -p $(dir $(1)) && \
+  $(call run_sim,column_timing_tb,$(1),tests/column_timing_tb.sv $(2) $(RTL_MODELS) +case=$(3) $(4))
+
+# Every case that cancels is run, because together they lease all eight
+# banks. The overlap case fills the ring, so its feed is the fastest that
+# the live FFT allows.
+RING_CASES   ?= workload overlap collision power midcol
+COLUMN_CASES ?= workload overlap collision power midcol single noise
+FAULT_CASE   ?= midcol
+
+.PHONY: checks check-scan check-scan-bad check-reset check-reset-bad check-ring check-ring-bad \
+  check-column check-column-bad
+
+check-scan:
+	@$(call need_files,$(GATES_unbrx_slice) $(SLICE)/scan_chains.txt $(CANCEL)/scan_chains.txt)
+	@status=0; for level in unbrx_cancel unbrx_slice; do \
+	  echo "scan shift $$level"; \
+	  case $$level in \
+	    unbrx_cancel) $(call scan_shift,unbrx_cancel,$(CHECKS)/scan_unbrx_cancel,$(GATES_unbrx_cancel)) ;; \
+	    unbrx_slice)  $(call scan_shift,unbrx_slice,$(CHECKS)/scan_unbrx_slice,$(GATES_unbrx_slice)) ;; \
+	  esac || status=1; \
+	  grep -E '^chain' $(CHECKS)/scan_$$level/sim.log; \
+	  ( $(call expect_pass,$(CHECKS)/scan_$$level/sim.log,SCAN) ) || status=1; \
+	done; exit $$status
+
+# A top-level chain loses the third of its flops between the two swapped
+# scan inputs.
+check-scan-bad:
+	@$(call need_files,$(GATES_unbrx_slice) $(SLICE)/scan_chains.txt $(CANCEL)/scan_chains.txt)
+	@mkdir -p $(CHECKS)/scan_bad
+	@$(PYTHON) scripts/swap_chain_nets.py --netlist $(NETLIST_unbrx_slice) --chains $(SLICE)/scan_chains.txt \
+	  --chain 5 --out $(CHECKS)/scan_bad/unbrx_slice.v
+	@$(call scan_shift,unbrx_slice,$(CHECKS)/scan_bad,$(CHECKS)/scan_bad/unbrx_slice.v $(NETLIST_unbrx_cancel))
+	@grep -E 'FAIL' $(CHECKS)/scan_bad/sim.log | head -5
+	@$(call expect_fail,$(CHECKS)/scan_bad/sim.log,SCAN) > /dev/null
+
+check-reset:
+	@$(call need_files,$(GATES_unbrx_slice))
+	@status=0; for level in unbrx_cancel unbrx_slice; do \
+	  echo "reset from unknown $$level"; \
+	  case $$level in \
+	    unbrx_cancel) $(call reset_unknown,unbrx_cancel,$(CHECKS)/reset_unbrx_cancel,$(GATES_unbrx_cancel)) ;; \
+	    unbrx_slice)  $(call reset_unknown,unbrx_slice,$(CHECKS)/reset_unbrx_slice,$(GATES_unbrx_slice)) ;; \
+	  esac || status=1; \
+	  grep -E 'RESET' $(CHECKS)/reset_$$level/sim.log; \
+	  ( $(call expect_pass,$(CHECKS)/reset_$$level/sim.log,RESET) ) || status=1; \
+	done; exit $$status
+
+# The flop behind the partition's job_busy loses its reset.
+check-reset-bad:
+	@$(call need_files,$(GATES_unbrx_cancel))
+	@mkdir -p $(CHECKS)/reset_bad
+	@$(PYTHON) scripts/tie_reset.py --netlist $(NETLIST_unbrx_cancel) --port job_busy \
+	  --out $(CHECKS)/reset_bad/unbrx_cancel.v
+	@$(call reset_unknown,unbrx_cancel,$(CHECKS)/reset_bad,$(CHECKS)/reset_bad/unbrx_cancel.v)
+	@grep -E '^unknown|FAIL' $(CHECKS)/reset_bad/sim.log
+	@$(call expect_fail,$(CHECKS)/reset_bad/sim.log,RESET) > /dev/null
+
+check-ring:
+	@status=0; for name in $(RING_CASES); do \
+	  $(call column_timing,$(CHECKS)/ring/$$name.log,$(RTL),$$name,+check=ring); \
+	  echo "case $$name: $$(grep -E '^ring write-back: [0-9]' $(CHECKS)/ring/$$name.log | cut -d' ' -f3-)"; \
+	  ( $(call expect_pass,$(CHECKS)/ring/$$name.log,TIMING) ) || status=1; \
+	done; echo "lease words by bank, all cases:"; \
+	grep -h -E '^ring write-back: bank' $(addprefix $(CHECKS)/ring/,$(addsuffix .log,$(RING_CASES))) \
+	  | awk '{words[$$4 + 0] += $$5} END {for (b = 0; b < 8; b++) printf "  bank %d  %6d\n", b, words[b]}'; \
+	exit $$status
+
+# The patch adds two write stages in the partition.
+RING_FAULT := tests/check_faults/ring_write_stages.patch
+
+check-ring-bad:
+	@rm -rf $(CHECKS)/ring_bad && mkdir -p $(CHECKS)/ring_bad
+	@cp -r rtl $(CHECKS)/ring_bad/rtl
+	@patch -s -p1 -d $(CHECKS)/ring_bad < $(RING_FAULT)
+	@$(call column_timing,$(CHECKS)/ring_bad/sim.log,$(addprefix $(CHECKS)/ring_bad/,$(RTL)),$(FAULT_CASE),+check=ring)
+	@grep -E '^ring' $(CHECKS)/ring_bad/sim.log
+	@$(call expect_fail,$(CHECKS)/ring_bad/sim.log,TIMING) > /dev/null
+
+check-column:
+	@status=0; for name in $(COLUMN_CASES); do \
+	  $(call column_timing,$(CHECKS)/column/$$name.log,$(RTL),$$name,+check=column); \
+	  echo "case $$name: $$(grep -E '^live FFT: [0-9]' $(CHECKS)/column/$$name.log | cut -d' ' -f3-)"; \
+	  ( $(call expect_pass,$(CHECKS)/column/$$name.log,TIMING) ) || status=1; \
+	done; exit $$status
+
+# The limit is set below the measured time.
+check-column-bad:
+	@$(call column_timing,$(CHECKS)/column_bad/sim.log,$(RTL),$(FAULT_CASE),+check=column +column_limit=500)
+	@grep -E '^live' $(CHECKS)/column_bad/sim.log
+	@$(call expect_fail,$(CHECKS)/column_bad/sim.log,TIMING) > /dev/null
+
+CHECK_STEPS := check-scan check-scan-bad check-reset check-reset-bad check-ring check-ring-bad \
+  check-column check-column-bad
+
+checks:
+	@mkdir -p $(CHECKS)
+	@status=0; : > $(CHECKS)/summary.txt; for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-18s %-5s %4d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/summary.txt; \
+	done; echo; cat $(CHECKS)/summary.txt; exit $$status
+
+CI_STEPS += checks

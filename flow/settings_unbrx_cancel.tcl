@@ -36,3 +36,26 @@ set scan_groups       {{clk_core 0 4}}
 set scan_chain_limit  800
 set scan_folded       1
 set dont_use          {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# ---------------------------------------------------------------- clock tree
+# IHP's fanout limit of 8 binds the tree's leaves as well. The skew bound
+# keeps the builder from trading skew for slack, which would shift the port
+# registers away from the mean arrival that the port budgets count from.
+set cts_cluster_size  8
+set cts_max_skew      0.15
+set clock_buffer      sg13g2_buf_4
+
+# ---------------------------------------------------------------- repair after the tree
+# Setup reads about 0.6 ns worse at global route than after the tree, so
+# the tree stage keeps some in hand. Hold into the SRAMs needs 0.1 ns.
+set setup_margin      0.2
+set hold_margin       0.1
+
+# ---------------------------------------------------------------- global route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10
+
+# ---------------------------------------------------------------- detailed route and fill
+# Decap cells break rule M1.b, so the rows are filled with fill cells alone.
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,9 +15,17 @@ read_db $::env(VIEW_DB)
 # Views are written without the port driver, so the top does not count the
 # driving cell into every arc.
 set views_without_driver 1
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "place"} {
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
 
 write_timing_model -library_name unbrx_cancel_$role $::env(VIEW_DIR)/unbrx_cancel_$role.lib
 

@@ -1,0 +1,104 @@
+# ============================================================================
+# cts.tcl : clock tree and timing repair at both corners
+# ============================================================================
+source $::env(SETTINGS)
+set_thread_count $thread_count
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+
+read_db $::env(STAGE_DIR)/place.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- port buffers
+# Every port that switches meets a buffer of its own, also where a scan
+# output shares its flop with a functional output.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ---------------------------------------------------------------- clock tree
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+report_cts -out_file $::env(STAGE_DIR)/cts_tree.rpt
+
+# ---------------------------------------------------------------- clocks left without a tree
+# The builder can leave a clock of ten registers or fewer on its port net.
+# Such a net gets one buffer, so that no register hangs on the port itself.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set term [$block findBTerm [get_full_name $source]]
+    if {$term eq "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 1} {
+      set name [get_name $clock]
+      insert_buffer -net [$net getName] -buffer_cell $clock_buffer -buffer_name ${name}_root -net_name ${name}_root
+      puts "cts: $name drove $sinks sinks from its port, buffered"
+    }
+  }
+}
+
+# ---------------------------------------------------------------- constraints after the tree
+# Port budgets now count from the mean clock arrival, which the SDC reads
+# from the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- scan enable tree
+# scan_en drives every scan flop, so its buffer tree is reported by depth
+# and by its widest fanout.
+set level [list [[$block findBTerm scan_en] getNet]]
+set depth 0
+set widest 0
+while {[llength $level] > 0} {
+  set next {}
+  foreach net $level {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level $next
+  incr depth
+}
+puts "cts: scan_en tree $depth levels, widest fanout $widest"
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_stage cts
+
+# ---------------------------------------------------------------- save
+write_db  $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def
+write_verilog $::env(STAGE_DIR)/cts.v
