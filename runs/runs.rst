@@ -91,3 +91,25 @@ are not yet measured (n/m).
      - n/m
      - 19,800
      - 294,998
+   * - r05
+     - 02e4479
+     - unbrx_cancel
+     - GDS, whole sign-off
+     - +0.677
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 21,158
+     - 306,064
+   * - r05
+     - 02e4479
+     - unbrx_slice
+     - global route
+     - +0.426
+     - 0
+     - +0.100
+     - 344
+     - n/m
+     - 81,124
+     - 1,490,789
