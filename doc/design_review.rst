@@ -67,8 +67,9 @@ of tb/unbrx_tb.sv named by their +test argument.
      - BIST comparators of the switched buffers sit in the partition; every
        output is registered with reset; the clock runs during the domain
        reset.
-     - power-cycling netlist simulation with the unknown monitor (not yet
-       built)
+     - make check-reset (no unknown output after reset, both levels); the
+       power-cycling netlist simulation with the clamp monitor is not yet
+       built
    * - R7
      - The core was sized from pre-scan area, giving 55% instead of 52%.
      - serious
@@ -99,7 +100,7 @@ of tb/unbrx_tb.sv named by their +test argument.
        a column.
      - minor
      - The last pass feeds log power directly; budget 615 with a lease.
-     - live FFT column time measured by the unit test and the bench
+     - make check-column (largest 623 cycles, overlap case)
    * - S1
      - A track open for 256 columns (a steady carrier) holds the guard for
        ever and hangs intake.
@@ -114,7 +115,8 @@ of tb/unbrx_tb.sv named by their +test argument.
      - serious
      - TopMetal2 modelled as north-south straps at six positions, four for
        VDD_SW; sources only there.
-     - power grid stage and the IR run (not yet run)
+     - power grid stage; partition IR in run r05 (0.288% VDD_SW); the top's
+       IR run waits for routing
    * - S3
      - Search on the residual finds a burst already sent and sends it again.
      - serious
