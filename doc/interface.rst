@@ -356,7 +356,8 @@ is low after that same edge, so it is seen low one cycle after pwr_req.
 A rising edge on mbist_run starts one March C- pass on all twelve 1024x64
 macros at once and, in parallel, on the three 64x64 macros. mbist_fail[k] is
 set when macro k reads a wrong value and stays set until the next run.
-mbist_done rises when both passes end. The macros are numbered: 0 to 7 ring
+mbist_done rises when both passes end. After a core reset, mbist_fail and
+mbist_done are 0 until a run sets them. The macros are numbered: 0 to 7 ring
 banks, 8 to 11 waterfall banks, 12 live FFT buffer, 13 and 14 cancel buffers.
 While VDD_SW is off, bits 13 and 14 read 1. A run takes 10,250 cycles. The
 contents of every macro are lost.

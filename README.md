@@ -16,28 +16,30 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete: every unit is
-at full size, the testbench passes all twelve runs, and both levels are placed
-with timing met at placement. Clock trees, routing, GDS and the whole
-sign-off are the next work. The figures below come from commit `COMMIT`
-unless a row names another run.
+The design is **not signed off**. Every unit is at full size, the testbench
+passes all twelve runs at both levels, and both levels are placed with timing
+met. The partition is routed to GDS and its first whole sign-off passes every
+check but the mutation bar (see signoff/pending). The top level reaches global
+route, with overflow and clock skew still open, and has not been routed or
+signed off. Figures come from commit `COMMIT` unless the source names a run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core | 9.765625 ns | met at placement: top +0.206 ns, partition +0.899 ns (slow corner, ideal clocks) | runs/r04 |
-| Column subtracted and re-transformed | at most 850 cycles | 649 cycles (largest over all runs) | bench, FIGURE cancel_column_cycles |
-| Live FFT column | at most 640 cycles | 631 cycles in the unit test with a 71-cycle lease | unit test, not yet a project script |
-| Utilization (cells and macros over core) | 52% | top 52.3%, partition 50.5% | make check-placed |
+| clk_core at the slow corner | 9.765625 ns | partition routed: +0.677 ns setup, +0.092 ns hold (sign-off); top at global route: +0.426 ns setup, +0.100 ns hold | runs/r05 |
+| Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
+| Ring read to write-back | at most 7 cycles | 7 edges for every one of 35,872 lease words | make check-ring |
+| Live FFT column | at most 640 cycles | 623 cycles (overlap case) | make check-column |
+| Utilization (cells and macros over core) | 52% | top 52.3% placed, partition 51.9% routed | make check-placed, runs/r05 |
 | Outline | 4:1, long axis east-west | top die 6,471.36 x 1,632.96 um (3.96:1), partition 2,547.36 x 325.08 um | build/flow/floorplan.txt |
-| Placed standard cells | about 32,000 (corrected to about 98,000, see doc/plan.rst section 2) | 75,933 top + 19,800 partition | runs/r04 |
-| Scan chains | switched flops on own chains, at most 800 | 18 + 1 always-on chains (longest 767), 4 switched (about 509) | make check-placed |
-| Testbench | every run passes | 12 of 12 | signoff --only bench, both levels |
-| Line and branch coverage | 90% | passed | signoff --only coverage, top |
+| Placed standard cells | about 32,000 (corrected to about 98,000, doc/plan.rst section 2) | top 75,933 placed, partition 21,158 routed | runs/r04, r05 |
+| Scan | switched flops on their own chains, at most 800 a chain | 18 + 1 always-on chains (longest 767), 4 switched (about 509); every chain shifts intact | make check-placed, make check-scan |
+| Reset | no control output unknown after reset | none unknown at either level (placed netlists) | make check-reset |
+| Testbench, coverage, mutants | every run passes; 90% coverage; 85% and 70% of mutants | 12 of 12 at both levels; coverage passed at both; top 27 of 30 and 16 of 20, partition 24 of 30 (open) | signoff --only, runs so_top_mut, so_cx_mut |
 | Equivalence, placed netlist against RTL | proved | both levels proved | make equivalence |
-| Static IR drop at 1.25 x peak | 2% | not yet measured | open |
-| Ring read to write-back | at most 7 cycles | 7 by construction; the project's script is not yet written | open |
-| MBIST of 15 macros on the final netlist | passes | passes on RTL (bench run mbist); netlist not yet | open |
-| Power cycling, four-state netlist, at most 50,000 cycles | passes | passes on RTL (bench run power); netlist not yet | open |
+| Static IR drop at 1.25 x peak | 2%, shared 1.2% top and 0.4% partition | partition 0.288% VDD_SW, 0.134% VSS at peak; top not yet routed | runs/r05 |
+| Partition DRC and LVS | clean | DRC 0, LVS clean | runs/r05 |
+| MBIST of 15 macros on the final netlist | passes | passes on RTL (bench run mbist); netlist open | open |
+| Power cycling, four-state netlist, at most 50,000 cycles | passes | passes on RTL (bench run power); netlist simulation open | open |
 
 Open items stand in signoff/pending with their figures. runs/runs.rst has
 the run table and a record of each run that decided something.
@@ -48,10 +50,13 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on both levels,
-the flow through placement of both levels, equivalence of the placed
-netlists, early sign-off of each placed layout, and the placed-design check
-with its bad case. `make place` builds both levels through placement (about
+It runs the sign-off command's lock, design, bench and mutants checks on both
+levels, the flow through placement of both levels (the partition through
+routing, because the top is placed with its routed views), equivalence of
+the placed netlists, early sign-off of each placed layout, the placed-design
+check, and the project's own checks (`make checks`: scan shift, reset from
+unknown, ring write-back bound, live FFT column time), each with its bad
+input. `make place` builds both levels through placement (about
 40 s on 4 threads), `make picture` draws the layout, and `python3 -m
 model.selftest` checks the reference model and the generated cases.
 
