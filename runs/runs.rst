@@ -113,3 +113,14 @@ are not yet measured (n/m).
      - n/m
      - 81,124
      - 1,490,789
+   * - r06
+     - 77511ec
+     - unbrx_cancel
+     - whole sign-off (OPEN: mutants)
+     - +0.677
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 21,158
+     - 306,060
