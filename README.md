@@ -18,8 +18,9 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 The design is **not signed off**. Every unit is at full size, the testbench
 passes all twelve runs at both levels, and both levels are placed with timing
-met. The partition is routed to GDS and its first whole sign-off passes every
-check but the mutation bar (see signoff/pending). The top level reaches global
+met. The partition is routed to GDS, and its whole sign-off gives SIGNOFF OPEN:
+27 checks pass, among them slack, DRC, LVS and IR, and the mutation bar is
+open (signoff/pending, run r06). The top level reaches global
 route, with overflow and clock skew still open, and has not been routed or
 signed off. Figures come from commit `COMMIT` unless the source names a run.
 
@@ -37,7 +38,7 @@ signed off. Figures come from commit `COMMIT` unless the source names a run.
 | Testbench, coverage, mutants | every run passes; 90% coverage; 85% and 70% of mutants | 12 of 12 at both levels; coverage passed at both; top 27 of 30 and 16 of 20, partition 24 of 30 (open) | signoff --only, runs so_top_mut, so_cx_mut |
 | Equivalence, placed netlist against RTL | proved | both levels proved | make equivalence |
 | Static IR drop at 1.25 x peak | 2%, shared 1.2% top and 0.4% partition | partition 0.288% VDD_SW, 0.134% VSS at peak; top not yet routed | runs/r05 |
-| Partition DRC and LVS | clean | DRC 0, LVS clean | runs/r05 |
+| Partition DRC and LVS | clean | DRC 0, LVS clean | runs/r06 |
 | MBIST of 15 macros on the final netlist | passes | passes on RTL (bench run mbist); netlist open | open |
 | Power cycling, four-state netlist, at most 50,000 cycles | passes | passes on RTL (bench run power); netlist simulation open | open |
 
