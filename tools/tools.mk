@@ -17,6 +17,14 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(4)
 # ---------------------------------------------------------------- layout
 layout = $(LAYOUT_TOOL) -exit
 
+# Global routes of the top stay on the tracks. Without this the router
+# gives up after a few rounds at the partition's corners, routes the upper
+# layers off their tracks and ends with more overflow.
+GLOBAL_ROUTE_OPTIONS := -keep_to_tracks
+
+# The top's tree is evened out again on its global routes.
+CLOCK_TREE_HOOK := tools/hooks/clock_tree_groute.tcl
+
 # ---------------------------------------------------------------- equivalence
 # equivalence LEVEL,NETLIST,WORKDIR,CLOCKS,LIBS,BLACKBOXES,REMOVED_PORTS,RTL
 equivalence = tools/eqcheck/run.sh $(1) $(2) $(BUILD)/$(1)/stages $(3) "$(4)" "$(5)" "$(6)" "$(7)" $(8)
