@@ -141,8 +141,7 @@ floorplan: $(CANCEL)/floorplan.def $(SLICE)/floorplan.def
 # test_mode free (the SDC's flow mode), so that hold repair covers the shift
 # paths and scan_en gets a tree that is timed. The top stays in its
 # functional mode, because there its scan outputs and reset bypass would be
-# timed at the functional period. The partition is routed to GDS, the top so
-# far to global route.
+# timed at the functional period. Both levels are routed to GDS.
 ROUTE_MODE_unbrx_cancel := flow
 ROUTE_MODE_unbrx_slice  := func
 ROUTED_STAGES := cts groute route final final_checks
@@ -155,34 +154,44 @@ $(eval $(call stage_rules,unbrx_cancel,route,route,$(CANCEL)/groute.def,$(call r
 $(eval $(call stage_rules,unbrx_cancel,final,final,$(CANCEL)/route.def,$(call route_inputs,unbrx_cancel)))
 $(eval $(call stage_rules,unbrx_cancel,final_checks,report_routed,$(CANCEL)/final.def,$(call route_inputs,unbrx_cancel),rpt))
 $(eval $(call stage_rules,unbrx_slice,cts,cts,$(SLICE)/place.def,$(call route_inputs,unbrx_slice)))
-$(eval $(call stage_rules,unbrx_slice,groute,groute,$(SLICE)/cts.def,$(call route_inputs,unbrx_slice)))
+$(eval $(call stage_rules,unbrx_slice,groute,groute,$(SLICE)/cts.def,$(call route_inputs,unbrx_slice) $(CLOCK_TREE_HOOK)))
+$(eval $(call stage_rules,unbrx_slice,route,route,$(SLICE)/groute.def,$(call route_inputs,unbrx_slice)))
+$(eval $(call stage_rules,unbrx_slice,final,final,$(SLICE)/route.def,$(call route_inputs,unbrx_slice)))
+$(eval $(call stage_rules,unbrx_slice,final_checks,report_routed,$(SLICE)/final.def,$(call route_inputs,unbrx_slice),rpt))
 
 $(addprefix $(CANCEL)/,cts.def groute.def route.def final.def final_checks.rpt): \
   private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_cancel) FAST_LIBS="$(FAST_LIBS_unbrx_cancel)"
-$(addprefix $(SLICE)/,cts.def groute.def): \
-  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_slice) FAST_LIBS="$(FAST_LIBS_unbrx_slice)"
+$(addprefix $(SLICE)/,cts.def groute.def route.def final.def final_checks.rpt): \
+  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_slice) FAST_LIBS="$(FAST_LIBS_unbrx_slice)" \
+  ROUTE_OPTIONS="$(GLOBAL_ROUTE_OPTIONS)" CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK)
 
 cts: $(CANCEL)/cts.def $(SLICE)/cts.def
 groute: $(CANCEL)/groute.def $(SLICE)/groute.def
-route: $(CANCEL)/final_checks.rpt $(CANCEL)/final.gds
+route: $(CANCEL)/final_checks.rpt $(CANCEL)/final.gds $(SLICE)/final_checks.rpt $(SLICE)/final.gds
 
-# ---------------------------------------------------------------- partition GDS
-# KLayout streams the DEF and puts the kit's cell and SRAM layouts in place
-# of their abstracts.
-GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_SMALL).gds
+# ---------------------------------------------------------------- GDS
+# KLayout streams the DEF and puts the kit's cell and SRAM layouts, and at
+# the top the partition's GDS, in place of their abstracts.
+GDS_FILES_unbrx_cancel := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_SMALL).gds
+GDS_FILES_unbrx_slice  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_LARGE).gds \
+  $(KIT)/sg13g2_sram/gds/$(SRAM_SMALL).gds $(CANCEL)/final.gds
 
-$(CANCEL)/gds.hash: $(CANCEL)/final.def FORCE
-	@$(STAMP) $@ $(CANCEL)/final.def flow/stream_gds.py $(GDS_FILES) $(TECH_LEF) $(LEFS_unbrx_cancel) $(PLATFORM_DIR)/sg13g2.lyt
+define gds_rules
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.def $(filter $(BUILD)/%,$(GDS_FILES_$(1))) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/final.def flow/stream_gds.py $(GDS_FILES_$(1)) $(TECH_LEF) $(LEFS_$(1)) $(PLATFORM_DIR)/sg13g2.lyt
 
-$(CANCEL)/final.gds: $(CANCEL)/gds.hash
-	@echo "gds unbrx_cancel"
-	@start=$$(date +%s); \
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(CANCEL)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
-	  $(foreach lef,$(TECH_LEF) $(LEFS_unbrx_cancel),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
-	  --out $@ > $(CANCEL)/gds.log 2>&1 || { tail -20 $(CANCEL)/gds.log; rm -f $@; exit 1; }; \
-	echo "  $$(( $$(date +%s) - start )) s" > $(CANCEL)/gds.time
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
+	@echo "gds $(1)"
+	@start=$$$$(date +%s); \
+	$$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(BUILD)/$(1)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(foreach lef,$(TECH_LEF) $(LEFS_$(1)),--lef $(lef)) $(foreach gds,$(GDS_FILES_$(1)),--gds $(gds)) \
+	  --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }; \
+	echo "  $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/gds.time
+endef
+$(eval $(call gds_rules,unbrx_cancel))
+$(eval $(call gds_rules,unbrx_slice))
 
-gds: $(CANCEL)/final.gds
+gds: $(CANCEL)/final.gds $(SLICE)/final.gds
 
 place: $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt
 	@for level in unbrx_cancel unbrx_slice; do \

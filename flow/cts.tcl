@@ -9,9 +9,14 @@ source $::env(FLOW_DIR)/stage_report.tcl
 read_db $::env(STAGE_DIR)/place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal [join $signal_layers -]
+set layer_options [list -signal [join $signal_layers -]]
+if {[info exists clock_layers]} {
+  lappend layer_options -clock [join $clock_layers -]
+}
+set_routing_layers {*}$layer_options
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- port buffers
 # Every port that switches meets a buffer of its own, also where a scan
@@ -46,6 +51,75 @@ foreach clock [all_clocks] {
       puts "cts: $name drove $sinks sinks from its port, buffered"
     }
   }
+}
+
+# ---------------------------------------------------------------- SRAM clocks ahead of their registers
+# Each SRAM's clock pins leave their leaf net for a buffer of their own,
+# which taps the tree where it runs about macro_clock_lead ahead of that
+# leaf. The read path to the capture registers and the hold check at the
+# macro's inputs both gain that time, while the input setup, with over 2 ns
+# to spare, loses it.
+if {[info exists macro_clock_lead]} {
+  estimate_parasitics -placement
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK} && [$iterm getNet] ne "NULL"} {
+        lappend clock_pins $iterm
+      }
+    }
+    if {$clock_pins eq {}} {
+      continue
+    }
+    set leaf [[lindex $clock_pins 0] getNet]
+    set target [expr {[get_property [get_pins [[lindex $clock_pins 0] getName]] arrival_max_rise] - $macro_clock_lead}]
+
+    # first net up the tree whose arrival, with one more stage, meets the target
+    set tap NULL
+    set net $leaf
+    while {$tap eq "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+        }
+      }
+      set net [$input getNet]
+      if {[get_property [get_pins [$input getName]] arrival_max_rise] + $macro_clock_stage <= $target} {
+        set tap $net
+      }
+    }
+    if {$tap eq "NULL"} {
+      puts "cts: [$inst getName] keeps its leaf, no tap is early enough"
+      continue
+    }
+
+    set box [[lindex $clock_pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set loads {}
+    foreach iterm $clock_pins {
+      lappend loads [$iterm getName]
+    }
+    incr index
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $clock_buffer -location [list $x $y] \
+      -buffer_name macro_clock_$index -net_name macro_clock_$index]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $tap
+      }
+    }
+    puts "cts: [$inst getName] clocked from [$tap getName]"
+  }
+  detailed_placement
 }
 
 # ---------------------------------------------------------------- constraints after the tree

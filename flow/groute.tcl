@@ -11,7 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal [join $signal_layers -]
+set layer_options [list -signal [join $signal_layers -]]
+if {[info exists clock_layers]} {
+  lappend layer_options -clock [join $clock_layers -]
+}
+set_routing_layers {*}$layer_options
 set_dont_use $dont_use
 
 # ---------------------------------------------------------------- global route
@@ -19,18 +23,41 @@ set_dont_use $dont_use
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $::env(STAGE_DIR)/groute_congestion.rpt -verbose
+set route_options {}
+if {[info exists route_iterations]} {
+  lappend route_options -congestion_iterations $route_iterations
+}
+if {[info exists ::env(ROUTE_OPTIONS)]} {
+  lappend route_options {*}$::env(ROUTE_OPTIONS)
+}
+global_route -congestion_report_file $::env(STAGE_DIR)/groute_congestion.rpt -verbose {*}$route_options
 
 estimate_parasitics -global_routing
 report_stage groute_first
 
 # ---------------------------------------------------------------- repair on global routes
 global_route -start_incremental
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
+}
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# The update reroutes only around the repairs, in a few passes, and there
+# it left more overflow than the first route. Such a level is routed again
+# in full, what the new routes undo is repaired once more, and the last
+# route is again a full one.
+if {[info exists route_again] && $route_again} {
+  global_route -congestion_report_file $::env(STAGE_DIR)/groute_congestion.rpt {*}$route_options
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -congestion_report_file $::env(STAGE_DIR)/groute_congestion.rpt -verbose {*}$route_options
+}
 
 # ---------------------------------------------------------------- antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

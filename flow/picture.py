@@ -23,6 +23,7 @@ BLOCK_COLOUR = 0xb05a7a
 REGION_COLOUR = 0x18a018
 PIN_COLOUR = 0xd02020
 OUTLINE_COLOUR = 0x404040
+CONGESTION_COLOURS = {"Horizontal": 0xff2020, "Vertical": 0x20c020}
 
 
 # ---------------------------------------------------------------- DEF
@@ -55,6 +56,21 @@ def read_def(path):
     return die, components, pins, regions
 
 
+# ---------------------------------------------------------------- congestion report
+def read_congestion(path):
+    edges = []
+    direction = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"violation type: (\w+) congestion", line)
+        if match:
+            direction = match.group(1)
+            continue
+        match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+        if match and direction:
+            edges.append((direction, [float(value) for value in match.groups()]))
+    return edges
+
+
 # ---------------------------------------------------------------- shapes
 def size_of(master, orient):
     width, height = master["width"], master["height"]
@@ -63,12 +79,13 @@ def size_of(master, orient):
     return width, height
 
 
-def build_layout(die, components, pins, regions, masters):
+def build_layout(die, components, pins, regions, masters, congestion):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {name: layout.layer(index, 0) for index, name in enumerate(
-        ["outline", "macro", "block", "region", "pin"] + [f"density{level}" for level in range(len(DENSITY_LEVELS))])}
+        ["outline", "macro", "block", "region", "pin"] + [f"density{level}" for level in range(len(DENSITY_LEVELS))]
+        + [f"congestion{direction}" for direction in CONGESTION_COLOURS])}
 
     def box(x0, y0, x1, y1):
         return db.DBox(x0, y0, x1, y1).to_itype(layout.dbu)
@@ -113,6 +130,11 @@ def build_layout(die, components, pins, regions, masters):
         x = min(max(x, die[0] + half), die[2] - half)
         y = min(max(y, die[1] + half), die[3] - half)
         top.shapes(layers["pin"]).insert(box(x - half, y - half, x + half, y + half))
+
+    # Overflowing gcells are drawn three gcells wide, so that single ones show.
+    for direction, (x0, y0, x1, y1) in congestion:
+        grow = x1 - x0
+        top.shapes(layers[f"congestion{direction}"]).insert(box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
     return layout, layers
 
 
@@ -130,6 +152,7 @@ def draw(layout, layers, die, image, width):
     styles += [("macro", MACRO_COLOUR, OUTLINE_COLOUR, 0), ("block", BLOCK_COLOUR, OUTLINE_COLOUR, 0),
                ("region", REGION_COLOUR, REGION_COLOUR, 1), ("pin", PIN_COLOUR, PIN_COLOUR, 0),
                ("outline", OUTLINE_COLOUR, OUTLINE_COLOUR, 1)]
+    styles += [(f"congestion{direction}", colour, colour, 0) for direction, colour in CONGESTION_COLOURS.items()]
     for name, fill, frame, pattern in styles:
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = layers[name]
@@ -153,14 +176,17 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--congestion", help="global route congestion report to overlay")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     masters = cells.read_lef_masters(args.lef)
     die, components, pins, regions = read_def(args.def_file)
-    layout, layers = build_layout(die, components, pins, regions, masters)
+    congestion = read_congestion(args.congestion) if args.congestion else []
+    layout, layers = build_layout(die, components, pins, regions, masters, congestion)
     draw(layout, layers, die, args.out, args.width)
-    print(f"picture: {len(components)} components, {len(pins)} pins, {len(regions)} regions in {args.out}")
+    print(f"picture: {len(components)} components, {len(pins)} pins, {len(regions)} regions, "
+          f"{len(congestion)} congested edges in {args.out}")
     return 0
 
 

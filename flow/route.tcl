@@ -10,7 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal [join $signal_layers -]
+set layer_options [list -signal [join $signal_layers -]]
+if {[info exists clock_layers]} {
+  lappend layer_options -clock [join $clock_layers -]
+}
+set_routing_layers {*}$layer_options
 
 # ---------------------------------------------------------------- detailed route
 # The grid owns TopMetal1, so signals stay on Metal5 and below.

@@ -19,9 +19,12 @@ set aspect            4.0
 set core_margin       7.56
 set macro_gap         40.0
 set macro_halo        40.0
-set block_halo        10.0
+# Routes between the channels north and south of the partition turn round
+# its ends, and with cells 10 um from its edge the gcells at its corners
+# overflowed. A 50 um ring without cells leaves them a corridor.
+set block_halo        50.0
 # Rows stop 10 um short of every macro, the partition included. The SRAMs
-# keep their wider halo by placement blockages.
+# and the partition keep their wider halos by placement blockages.
 set row_halo          10.0
 set pin_layer_ew      Metal3
 set pin_layer_ns      Metal2
@@ -42,17 +45,38 @@ set scan_ports        23
 set dont_use          {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ---------------------------------------------------------------- clock tree
+# The tree's trunks cross the congested channel mouths. On Metal4 and
+# Metal5 they keep the straight paths that the tree was balanced for.
+set clock_layers      {Metal4 Metal5}
+
 # IHP's fanout limit of 8 binds the tree's leaves as well. The skew bound
 # keeps the builder from trading skew for slack.
 set cts_cluster_size  8
 set cts_max_skew      0.15
 set clock_buffer      sg13g2_buf_4
 
+# SRAMs are clocked ahead of the registers that capture their read data.
+# The lead is counted at the slow corner, where one stage of the tree
+# takes about 0.1 ns.
+set macro_clock_lead  0.3
+set macro_clock_stage 0.1
+
 # ---------------------------------------------------------------- repair after the tree
 set setup_margin      0.2
 set hold_margin       0.1
 
 # ---------------------------------------------------------------- global route
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The strips close Metal1 to Metal4 and the partition Metal2 to Metal5 over
+# half of the core, so the channels carry all the traffic. The adjustments
+# therefore stay below the partition's 0.65, 0.5 and 0.15. The router is
+# given its full rounds, because its early end left a few hundred tracks of
+# overflow at the partition's corners.
+set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
+set route_iterations  100
+set route_again       1
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
+
+# ---------------------------------------------------------------- detailed route and fill
+# Decap cells break rule M1.b, so the rows are filled with fill cells alone.
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

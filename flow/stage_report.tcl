@@ -57,5 +57,46 @@ proc report_stage {stage} {
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/${stage}_timing.rpt
   report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $out/${stage}_timing.rpt
-  report_clock_skew -digits 3 > $out/${stage}_skew.rpt
+  # A block's registers count with the tree inside it, as its views give it.
+  report_clock_skew -include_internal_latency -digits 3 > $out/${stage}_skew.rpt
+
+  # ---------------------------------------------------------------- clock arrival by group
+  # Late arrival at the slow corner and early arrival at the fast one, at
+  # register clock pins, SRAM clock pins and the clock pins of blocks.
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match RM_* [$master getName]]} {
+      set group macros
+    } elseif {[$master isBlock]} {
+      set group "block pins"
+    } else {
+      set group registers
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set mterm [[$iterm getMTerm] getName]
+      if {[$master isBlock] ? $mterm ni {A_CLK clk_core} : [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins [$iterm getName]]
+      foreach clock [get_property $pin clocks] {
+        dict lappend groups [list [get_name $clock] $group] \
+          [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      }
+    }
+  }
+  set report [open $out/${stage}_clock.rpt w]
+  puts $report [format "%-10s %-10s %6s  %8s %8s %8s  %8s %8s" clock group pins slow_min slow_max spread fast_min fast_max]
+  foreach key [lsort [dict keys $groups]] {
+    set late  [lsort -real -index 0 [dict get $groups $key]]
+    set early [lsort -real -index 1 [dict get $groups $key]]
+    set low   [lindex $late 0 0]
+    set high  [lindex $late end 0]
+    puts $report [format "%-10s %-10s %6d  %8.3f %8.3f %8.3f  %8.3f %8.3f" {*}$key [llength $late] \
+      $low $high [expr {$high - $low}] [lindex $early 0 1] [lindex $early end 1]]
+  }
+  close $report
 }

@@ -36,8 +36,12 @@ def stream(def_path, lyt, lefs, gds_files, placeholders):
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+    # A partition's GDS holds its own copies of the kit's cells, and those
+    # replace the cells read before rather than adding their shapes twice.
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for gds in gds_files:
-        layout.read(gds)
+        layout.read(gds, options)
 
     empty = [cell.name for cell in layout.each_cell()
              if cell.is_empty() and not re.match(placeholders, cell.name) and cell.cell_index() != top.cell_index()]

@@ -124,3 +124,14 @@ are not yet measured (n/m).
      - 0
      - 21,158
      - 306,060
+   * - r07
+     - after 77511ec
+     - unbrx_slice
+     - GDS, flow checks
+     - +0.122
+     - 0
+     - +0.071
+     - 10
+     - 0
+     - 79,987
+     - 1,472,660
