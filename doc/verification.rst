@@ -104,12 +104,18 @@ pwr_ack                sampled at each clk_core fall, high only when
 control outputs        s_axis_tready, m_axis_tvalid, m_axis_tlast, pwr_ack,
                        mbist_done and mbist_fail never unknown once reset
                        has acted
+mbist_done,            0 from the fourth clk_core edge after a core reset
+mbist_fail             (or the start of the run) until the next mbist_run
+                       pulse, bits 13 and 14 only once pwr_iso_en has been
+                       low for four edges
 =====================  =====================================================
 
 Column record data beats may be unknown, because a column that was never
-written can be read. The power pins are sampled at the fall because the
-bench drives pwr_req at a rise, and a driving task can commit that update
-before an always block at the same rise reads the pin.
+written can be read. Bits 13 and 14 of mbist_fail read 1 through the clamps
+while pwr_iso_en is high, so they are left out of the BIST flag check until
+the clamps have been released for four edges. The power pins are sampled at
+the fall because the bench drives pwr_req at a rise, and a driving task can
+commit that update before an always block at the same rise reads the pin.
 
 3.2 Records
 -----------
@@ -215,18 +221,60 @@ cycles after a trace record, inside the next column's subtract.
 
 After the frame and status checks of a case, the bench reads every column of
 residual.hex with a column read. No bin may be unknown or above its ceiling,
-no bin with a low bound above 0 may read 0 (a power of exactly zero), and at
-most 16 of the 128 bins may lie outside their low and high bounds.
+no bin with a low bound above 0 may read 0 (a power of exactly zero), at
+most 16 of the 128 bins may lie outside their low and high bounds, and no
+bin may lie more than 64 log-power steps (24 dB) outside them.
 The slice re-tracks the burst with loops of its own, so its residual is not
 the model's. An error in its regenerated burst spreads into sidelobes at the
 symbol flips inside a column, and these few bins are allowed to leave the
 bounds. A column that was never rewritten, or whose groups were only partly
 written, leaves a burst bin above its ceiling or many bins outside.
 
+The 64-step limit catches a gross error in a few bins, such as a wrong
+high bit of a level, which the outlier count lets pass. The largest
+excursions on the current design come from deep nulls, where a residual
+power falls close to zero in either the model or the slice but not in
+both. The next table lists the largest excursions seen in the sign-off runs.
+
+========  ======  ====  =====  =========  =========
+Case      Column  Bin   Level  Bounds     Outside
+========  ======  ====  =====  =========  =========
+overlap   144     123   100    0 to 49    51 steps
+workload  169     117   24     61 to 110  37 steps
+overlap   171     70    32     56 to 105  24 steps
+========  ======  ====  =====  =========  =========
+
+Every other bin lies within 17 steps of its bounds. An inverted bit 7 in
+any byte lane of a checked column puts at least one bin 104 steps or more
+outside.
+
 The NCO increment of a frame record is compared with 512 times the true start
 frequency of its burst in bins, within 32 (1/16 bin, 6.25 Hz). An error of
 that size turns the carrier by 22.5 degrees a symbol, which a locked carrier
 loop does not leave standing.
+
+3.6 Memory BIST
+---------------
+
+Each BIST run must end with mbist_done high between 10,150 and 10,650 cycles
+after mbist_run rises and with the expected mbist_fail, and both must hold
+for 200 cycles. The mbist run makes the following passes.
+
+=====================================  ================  ===================
+Pass                                   VDD_SW            Expected mbist_fail
+=====================================  ================  ===================
+plain run                              on                0000
+domain reset 320 cycles into the run   on                6000
+plain run                              off (clamped)     6000
+plain run                              on again          0000
+=====================================  ================  ===================
+
+The 10,250 cycles of a run give 10 operations a word, so the March C- pass
+of the 64-word cancel buffers takes 640 cycles. Its second to fifth
+elements, each of which writes, span cycles 64 to 576, and a domain reset of
+16 cycles at cycle 320 makes the buffers miss some of these writes. Their
+later reads then fail, so bits 13 and 14 must be set. A reset in the first
+element would not show, because the previous run leaves every word at 0.
 
 4 Runs
 ======
@@ -265,8 +313,9 @@ Plusargs                       Case        Covers                               
                                            during stalls
 +test=config +seed=1           config      configuration beats mid-burst, reserved and
                                            no-operation beats, status and column reads
-+test=mbist +seed=1            noise       memory BIST with VDD_SW on, off (bits 13 and
-                                           14 set) and on again, then noise only
++test=mbist +seed=1            noise       memory BIST with VDD_SW on, with a domain
+                                           reset in mid-run, off and on again (3.6),
+                                           then a core reset and noise only
 =============================  ==========  ==============================================  ===========
 
 Every case run also checks the waterfall columns of its case, and the
@@ -311,8 +360,16 @@ The bench has these known weaknesses:
 * Columns are read only after all records have stopped, so a waterfall
   column before its rewrite is never compared.
 * A rewritten column is checked within bounds, not exactly. A residual error
-  that keeps all but 16 bins within 24 log-power steps of the model and its
-  burst bins below their ceilings is not caught.
+  that keeps all but 16 bins within 24 log-power steps of the model, none
+  more than 64 steps outside, and its burst bins below their ceilings is not
+  caught. This includes small errors in the regenerated carrier or the
+  tracking, which move bins by a few steps or only where a bin lies in a
+  deep null, and an error in the log power of levels 40 to 47 (a power about
+  40 dB below the noise bins).
+* A BIST compare stage of the cancel buffers that misses its reset is not
+  caught. The partition clock runs during every reset, so the stage is
+  flushed before the reset ends, and no port shows a compare without a
+  memory fault.
 * The reset runs do not check rewritten columns, so a column cancelled after
   a domain reset or an early clamp is checked only through later decodes.
 * The longoff case relies on ingest being held by the overwrite guard near

@@ -14,6 +14,7 @@ module unbrx_tb;
   localparam int RESIDUAL_TAG   = 1000;
   localparam int NCO_SLACK      = 32;
   localparam int OUTSIDE_MAX    = 16;
+  localparam int EXCESS_MAX     = 64;
   localparam int SEEN_MAX       = 512;
   localparam int RECORD_MAX     = 40;
   localparam int COLUMN_LIMIT   = 850;
@@ -26,6 +27,7 @@ module unbrx_tb;
   localparam int HOST_RESET_MIN = 8;
   localparam int SW_RESET_MIN   = 16;
   localparam int BIST_CYCLES    = 10250;
+  localparam int BIST_RESET_AT  = 320;
   localparam int STALL_LIMIT    = 150000;
   localparam int OFF_COLUMNS    = 260;
   localparam real HOST_PERIOD   = 20.0;
@@ -937,12 +939,17 @@ module unbrx_tb;
     int level;
     int outside;
     int first_bin;
+    int excess;
+    int worst;
+    int worst_bin;
     logic [31:0] bound;
     base = 129 * index;
     if (int'(residual_mem[base][7:0]) != col)
       fail($sformatf("column record of column %0d answers the residual read of %0d", col, residual_mem[base][7:0]));
     outside   = 0;
     first_bin = -1;
+    worst     = 0;
+    worst_bin = -1;
     for (int k = 0; k < 128; k++) begin
       level = int'(record_beat[1 + k / 4][8 * (k % 4) +: 8]);
       bound = residual_mem[base + 1 + k];
@@ -957,10 +964,15 @@ module unbrx_tb;
       if (level > int'(bound[23:16]))
         fail($sformatf("rewritten column %0d (sequence %0d) bin %0d at %0d, above its burst ceiling %0d",
                        col, residual_mem[base][15:0], k, level, bound[23:16]));
-      if (level < int'(bound[7:0]) || level > int'(bound[15:8])) begin
+      excess = (level < int'(bound[7:0])) ? int'(bound[7:0]) - level : level - int'(bound[15:8]);
+      if (excess > 0) begin
         outside++;
         if (first_bin < 0)
           first_bin = k;
+      end
+      if (excess > worst) begin
+        worst     = excess;
+        worst_bin = k;
       end
       if (verbose)
         note($sformatf("residual column %0d bin %0d level %0d bounds %0d %0d ceiling %0d", col, k, level,
@@ -969,8 +981,11 @@ module unbrx_tb;
     if (outside > OUTSIDE_MAX)
       fail($sformatf("rewritten column %0d (sequence %0d): %0d bins outside the residual bounds, %0d allowed, first bin %0d",
                      col, residual_mem[base][15:0], outside, OUTSIDE_MAX, first_bin));
+    else if (worst > EXCESS_MAX)
+      fail($sformatf("rewritten column %0d (sequence %0d) bin %0d lies %0d steps outside its bounds, %0d allowed",
+                     col, residual_mem[base][15:0], worst_bin, worst, EXCESS_MAX));
     else
-      note($sformatf("rewritten column %0d: %0d bins outside the residual bounds", col, outside));
+      note($sformatf("rewritten column %0d: %0d bins outside the residual bounds, at most %0d steps", col, outside, worst));
   endfunction
 
   function automatic void check_status();
@@ -1089,6 +1104,34 @@ module unbrx_tb;
     if (armed_core && $isunknown({s_axis_tready, pwr_ack, mbist_done, mbist_fail}))
       fail($sformatf("control output unknown: tready %b ack %b done %b fail %b",
                      s_axis_tready, pwr_ack, mbist_done, mbist_fail));
+  end
+
+  // ==========================================================================
+  // BIST flags after a core reset
+  // ==========================================================================
+  bit bist_idle     = 1'b1;
+  int reset_edges   = 0;
+  int iso_low_edges = 0;
+
+  always @(negedge rst_core_n) begin
+    bist_idle   = 1'b1;
+    reset_edges = 0;
+  end
+
+  // Bits 13 and 14 read 1 through the clamps while pwr_iso_en is high, so
+  // they are checked only after it has been low for a few edges.
+  always @(posedge clk_core) begin
+    if (reset_edges < 100)
+      reset_edges++;
+    iso_low_edges = pwr_iso_en ? 0 : ((iso_low_edges < 100) ? iso_low_edges + 1 : 100);
+    if (mbist_run)
+      bist_idle = 1'b0;
+    if (armed_core && bist_idle && reset_edges >= 4) begin
+      if (mbist_done !== 1'b0)
+        fail("mbist_done high after a core reset with no BIST run");
+      if (mbist_fail[12:0] !== 13'h0 || (iso_low_edges >= 4 && mbist_fail[14:13] !== 2'b00))
+        fail($sformatf("mbist_fail %04h after a core reset with no BIST run, pwr_iso_en %b", mbist_fail, pwr_iso_en));
+    end
   end
 
   // ==========================================================================
@@ -1865,7 +1908,10 @@ module unbrx_tb;
     final_checks();
   endtask
 
-  task automatic mbist_pass(input logic [14:0] expected);
+  // With reset_at above 0, the domain reset is pulsed that many cycles into
+  // the run. The cancel buffers then miss March writes, so their later reads
+  // fail and bits 13 and 14 must be set.
+  task automatic mbist_pass(input logic [14:0] expected, input int reset_at = 0);
     longint start;
     longint deadline;
     phase = $sformatf("memory BIST, expecting %04h", expected);
@@ -1877,6 +1923,12 @@ module unbrx_tb;
     wait_core(4);
     if (mbist_done)
       fail("mbist_done still high 8 cycles after a new run started");
+    if (reset_at > 8) begin
+      wait_core(reset_at - 8);
+      pwr_sw_rst_n <= 1'b0;
+      wait_core(SW_RESET_MIN);
+      pwr_sw_rst_n <= 1'b1;
+    end
     deadline = start + BIST_CYCLES + 400;
     while (!mbist_done) begin
       @(posedge clk_core);
@@ -1899,6 +1951,7 @@ module unbrx_tb;
     power_on_reset();
     ready_mode = READY_HIGH;
     mbist_pass(15'h0000);
+    mbist_pass(15'h6000, BIST_RESET_AT);
     power_down();
     check_mbist_clamps();
     mbist_pass(15'h6000);
