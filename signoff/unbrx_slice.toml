@@ -51,3 +51,20 @@ reason = "scan flops and chains are inserted after the floorplan"
 [[fault]]
 patch = "tests/faults/wrong_column_count.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- supply entry
+# The chip drops the supplies from north-south TopMetal2 straps: six along the
+# long axis, VDD and VSS alternately, and four over the middle half for
+# VDD_SW. Each lands on the TopMetal1 strap below it at a quarter, half and
+# three quarters of the core height (VDD_SW at the partition's mid-height).
+# flow/floorplan.py derives the positions from the outline.
+[power]
+sources.VDD = [["TopMetal1", 545.68, 412.02], ["TopMetal1", 545.68, 816.48], ["TopMetal1", 545.68, 1220.94], ["TopMetal1", 2697.68, 412.02], ["TopMetal1", 2697.68, 816.48], ["TopMetal1", 2697.68, 1220.94], ["TopMetal1", 4849.68, 412.02], ["TopMetal1", 4849.68, 816.48], ["TopMetal1", 4849.68, 1220.94]]
+sources.VSS = [["TopMetal1", 1621.68, 412.02], ["TopMetal1", 1621.68, 816.48], ["TopMetal1", 1621.68, 1220.94], ["TopMetal1", 3773.68, 412.02], ["TopMetal1", 3773.68, 816.48], ["TopMetal1", 3773.68, 1220.94], ["TopMetal1", 5925.68, 412.02], ["TopMetal1", 5925.68, 816.48], ["TopMetal1", 5925.68, 1220.94]]
+sources.VDD_SW = [["TopMetal1", 2025.18, 816.48], ["TopMetal1", 2832.18, 816.48], ["TopMetal1", 3639.18, 816.48], ["TopMetal1", 4446.18, 816.48]]
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["u_power.u_partition_gate.enable_latch"]
+reason = "the enable latch of the partition's clock gate, which holds the enable while clk_core is high"
