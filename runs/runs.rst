@@ -135,3 +135,14 @@ are not yet measured (n/m).
      - 0
      - 79,987
      - 1,472,660
+   * - r08
+     - b15eaae
+     - unbrx_slice
+     - whole sign-off (FAIL, see record)
+     - -0.731
+     - -0.860
+     - met
+     - n/m
+     - running
+     - 79,987
+     - n/r

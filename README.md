@@ -20,13 +20,18 @@ The design is **not signed off**. Every unit is at full size, the testbench
 passes all twelve runs at both levels, and both levels are placed with timing
 met. The partition is routed to GDS, and its whole sign-off gives SIGNOFF OPEN:
 27 checks pass, among them slack, DRC, LVS and IR, and the mutation bar is
-open (signoff/pending, run r06). The top level reaches global
-route, with overflow and clock skew still open, and has not been routed or
-signed off. Figures come from commit `COMMIT` unless the source names a run.
+open (signoff/pending, run r06). The top level is routed to GDS
+(run r07: no router violation, +0.122 ns setup and +0.071 ns hold in the
+flow's own extraction, 0.41 ns of register skew) and its first whole sign-off
+(run r08) fails on crossings not yet listed, four scan-output port buffers,
+three slack groups, a register comparison with the RTL and the partition's
+LVS acceptance; every other check passes. Layout figures come from commit
+9aed034 and the testbench and check figures from commit 5114288; each row
+names its run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core at the slow corner | 9.765625 ns | partition routed: +0.677 ns setup, +0.092 ns hold (sign-off); top at global route: +0.426 ns setup, +0.100 ns hold | runs/r05 |
+| clk_core at the slow corner | 9.765625 ns | partition: +0.677 ns setup, +0.092 ns hold (sign-off r06); top: -0.731 ns setup in func on 2 endpoints, recovery -0.370 ns in shift and capture (sign-off r08) | runs/r06, r08 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
 | Ring read to write-back | at most 7 cycles | 7 edges for every one of 35,872 lease words | make check-ring |
 | Live FFT column | at most 640 cycles | 623 cycles (overlap case) | make check-column |
@@ -37,8 +42,8 @@ signed off. Figures come from commit `COMMIT` unless the source names a run.
 | Reset | no control output unknown after reset | none unknown at either level (placed netlists) | make check-reset |
 | Testbench, coverage, mutants | every run passes; 90% coverage; 85% and 70% of mutants | 12 of 12 at both levels; coverage passed at both; top 27 of 30 and 16 of 20, partition 24 of 30 (open) | signoff --only, runs so_top_mut, so_cx_mut |
 | Equivalence, placed netlist against RTL | proved | both levels proved | make equivalence |
-| Static IR drop at 1.25 x peak | 2%, shared 1.2% top and 0.4% partition | partition 0.288% VDD_SW, 0.134% VSS at peak; top not yet routed | runs/r05 |
-| Partition DRC and LVS | clean | DRC 0, LVS clean | runs/r06 |
+| Static IR drop at 1.25 x peak | 2%, shared 1.2% top and 0.4% partition | partition 0.288% VDD_SW, 0.134% VSS at peak; top passes fed over all its TopMetal1 pins, not yet from the chip's entry points | runs/r06, r08 |
+| DRC and LVS | clean | partition DRC 0, LVS clean; top LVS waits for the partition's sign-off | runs/r06, r08 |
 | MBIST of 15 macros on the final netlist | passes | passes on RTL (bench run mbist); netlist open | open |
 | Power cycling, four-state netlist, at most 50,000 cycles | passes | passes on RTL (bench run power); netlist simulation open | open |
 
