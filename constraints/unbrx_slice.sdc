@@ -118,10 +118,22 @@ if {$mode eq "shift"} {
   # -------------------------------------------------------------- power handshake and test pins, east, 50%
   # pwr_iso_en is timed in func, so every clamp path to the always-on
   # registers is checked while the clamps switch.
-  set control_inputs  [get_ports {pwr_req pwr_iso_en pwr_sw_rst_n test_mode scan_en scan_in* mbist_run}]
-  set control_outputs [get_ports {pwr_ack mbist_done mbist_fail* scan_out*}]
+  # Chain 18 shifts on clk_host, so its ports count from clk_host.
+  set core_scan_in  {}
+  set core_scan_out {}
+  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 19 20 21 22} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+  set control_inputs  [concat [get_ports {pwr_req pwr_iso_en pwr_sw_rst_n test_mode scan_en mbist_run}] [get_ports $core_scan_in]]
+  set control_outputs [concat [get_ports {pwr_ack mbist_done mbist_fail*}] [get_ports $core_scan_out]]
   set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $control_inputs
   set_input_delay  {*}$core_outside -min 0.0                          $control_inputs
   set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $control_outputs
   set_output_delay {*}$core_outside -min 0.0                          $control_outputs
+
+  set_input_delay  {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_in[18]}]
+  set_input_delay  {*}$host_outside -min 0.0                          [get_ports {scan_in[18]}]
+  set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_out[18]}]
+  set_output_delay {*}$host_outside -min 0.0                          [get_ports {scan_out[18]}]
 }

@@ -45,11 +45,12 @@ the latch is reported. The following lines are taken from the report.
 The failures, and the fix each one calls for:
 
 - structure: the enable latch of the partition's clock gate, now listed with
-  its reason.
-- crossings: no [[crossing]] entries exist yet. The drafts name the reset
-  synchronizers, the FIFO's Gray pointers and alive flags and the FIFO words
-  into m_axis, and in capture the test-mode reset bypass needs an entry of
-  its own.
+  its reason; structure passes when run again alone on the same layout.
+- crossings: no [[crossing]] entries existed. They now list the reset
+  synchronizers, the FIFO's Gray pointers and alive flags, the FIFO words
+  into m_axis (qualified), and in capture the test-mode reset bypass; chain
+  18's scan ports now count from clk_host. Crossings passes when run again
+  alone on the same layout (14 of 14 items).
 - electrical: the four partition scan outputs reach their ports through the
   clamps with no port buffer; the flow must buffer them.
 - slack: bank 3's BIST fail flag misses by 0.731 ns in func (its comparator

@@ -68,3 +68,49 @@ sources.VDD_SW = [["TopMetal1", 2025.18, 816.48], ["TopMetal1", 2832.18, 816.48]
 what   = "latch"
 names  = ["u_power.u_partition_gate.enable_latch"]
 reason = "the enable latch of the partition's clock gate, which holds the enable while clk_core is high"
+
+# ---------------------------------------------------------------- clock-domain crossings
+# Test modes come first: with test_mode high the reset synchronizers are
+# bypassed, so the reset ports reach the flops directly.
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_core_n", "rst_host_n"]
+reason = "test-mode reset bypass: in capture the tester drives the resets as data, with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["capture"]
+from   = ["u_host.u_fifo.rd_alive", "u_host.u_fifo.wr_alive"]
+reason = "each FIFO half's alive flag, cleared by its own reset, is synchronized into the other clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_swoff"]
+from   = ["rst_host_n"]
+to     = ["u_host_reset.stages"]
+reason = "the host reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_swoff"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stages", "u_power.u_partition_reset.stages"]
+reason = "the core reset is released through the core and partition reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_swoff"]
+from   = ["u_core_reset.stages[1]", "u_host_reset.stages[1]", "u_host.u_fifo.rd_alive", "u_host.u_fifo.wr_alive"]
+reason = "each reset clears the other clock's half of the frame FIFO through a synchronizer of that clock, and each half's alive flag is synchronized into the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host.u_fifo.rd_gray", "u_host.u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_fifo.entries"]
+to     = ["u_host.u_stream.m_axis_tdata", "u_host.u_stream.m_axis_tlast"]
+reason = "FIFO words are read only behind the synchronized write pointer"

@@ -23,9 +23,10 @@ met. The partition is routed to GDS, and its whole sign-off gives SIGNOFF OPEN:
 open (signoff/pending, run r06). The top level is routed to GDS
 (run r07: no router violation, +0.122 ns setup and +0.071 ns hold in the
 flow's own extraction, 0.41 ns of register skew) and its first whole sign-off
-(run r08) fails on crossings not yet listed, four scan-output port buffers,
-three slack groups, a register comparison with the RTL and the partition's
-LVS acceptance; every other check passes. Layout figures come from commit
+(run r08) fails on four scan-output port buffers, three slack groups, a
+register comparison with the RTL and the partition's LVS acceptance; its
+crossings and structure failures were mended in the configuration and pass
+when run again alone, and every other check passes. Layout figures come from commit
 9aed034 and the testbench and check figures from commit 5114288; each row
 names its run.
 
