@@ -56,7 +56,8 @@ s_axis_tvalid and s_axis_tready high, so a test may send one beat a cycle.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. With test_mode high the synchronizers are
-bypassed and the reset ports act directly.
+bypassed and the reset ports act directly. The partition then follows
+rst_core_n alone, and pwr_sw_rst_n has no effect.
 
 ==============  ==========================  ===========================================
 Reset           Minimum length              Clears

@@ -17,8 +17,10 @@ module burst_dedup (
 
   // ------------------------------------------------------------------ kept frames
   // The list rotates once round during a check, so one comparator serves all
-  // entries and the order is unchanged afterwards.
-  logic        kept_valid [ENTRIES];
+  // entries and the order is unchanged afterwards. The valid bits are a packed
+  // vector, because readers disagree on the bit order of a one-bit unpacked
+  // array, which breaks the register-by-register comparison with the netlist.
+  logic [ENTRIES-1:0] kept_valid;
   logic [15:0] kept_crc   [ENTRIES];
   logic [15:0] kept_seq   [ENTRIES];
   logic [6:0]  kept_bin   [ENTRIES];

@@ -131,9 +131,16 @@ module pwr_ctrl
     .gated_clk   (cx_clk)
   );
 
+  // In test mode the partition takes the core reset port alone. The domain
+  // reset pin has only half a period at the port, which its path into the
+  // partition's reset tree cannot meet at the capture clock.
+  logic partition_reset_n;
+
+  assign partition_reset_n = rst_core_n & (pwr_sw_rst_n | test_mode);
+
   reset_sync u_partition_reset (
     .clk       (clk),
-    .rst_in_n  (rst_core_n & pwr_sw_rst_n),
+    .rst_in_n  (partition_reset_n),
     .test_mode (test_mode),
     .rst_out_n (cx_rst_n)
   );

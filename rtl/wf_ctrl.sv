@@ -216,14 +216,16 @@ module wf_ctrl
 
   // ------------------------------------------------------------------ macros
   // The BIST controls are registered once for each strip (banks 0, 1 north
-  // and 2, 3 south), so neither strip is driven across the die.
-  logic        strip_en     [2];
-  logic        strip_men    [2];
-  logic        strip_wen    [2];
-  logic        strip_ren    [2];
+  // and 2, 3 south), so neither strip is driven across the die. One-bit
+  // controls are packed vectors, because readers disagree on the bit order of
+  // a one-bit unpacked array.
+  logic [1:0]  strip_en;
+  logic [1:0]  strip_men;
+  logic [1:0]  strip_wen;
+  logic [1:0]  strip_ren;
   logic [9:0]  strip_addr   [2];
-  logic        strip_data   [2];
-  logic        strip_clear  [2];
+  logic [1:0]  strip_data;
+  logic [1:0]  strip_clear;
   logic [2:0]  strip_cmp    [2];
   logic [2:0]  strip_expect [2];
 
