@@ -13,8 +13,9 @@ The testbench ``unbrx_tb`` (tb/unbrx_tb.sv) instantiates ``unbrx_slice`` as
 ``dut`` and sees only its ports. It was written from the interface datasheet
 and not from the RTL. clk_core runs at the period given by ``+period_ns``
 (9.765625 ns by default) and clk_host at 20 ns, started 3.7 ns late so that
-the two clocks drift against each other. Every run starts from a power-on
-reset of both domains and of the partition.
+the two clocks drift against each other. The mbist run stops clk_core twice,
+held low, around a core reset (3.6). Every run starts from a power-on reset
+of both domains and of the partition.
 
 The bench is built from these parts:
 
@@ -276,6 +277,23 @@ elements, each of which writes, span cycles 64 to 576, and a domain reset of
 later reads then fail, so bits 13 and 14 must be set. A reset in the first
 element would not show, because the previous run leaves every word at 0.
 
+After the last pass the run starts two more BIST runs and cuts each with a
+core reset while clk_core is stopped. test_mode is raised with mbist_run,
+and the clock is stopped after the edge 256 (then 257) cycles after
+mbist_run rises, in the read-1 element of the cancel buffers' pass. The
+clock stays low for one period, rst_core_n is low for 156 ns, and the clock
+resumes one period after its release, so no clock edge falls inside the
+reset. With test_mode high the reset ports act directly (datasheet, section
+3), so every register must be cleared by the reset alone. mbist_done and
+mbist_fail must then read 0 as after any core reset (3.1), and they are
+checked again 20 cycles after the clock resumes, when test_mode is lowered.
+
+Two neighbouring cycles are used because reads and writes alternate in that
+element, and a BIST compare stage that kept its value shows only when the
+clock stopped after a read. Outside test mode the synchronizers hold the
+partition in reset for two edges after the clock resumes, which flushes such
+a stage, so the test needs test_mode.
+
 4 Runs
 ======
 
@@ -314,8 +332,10 @@ Plusargs                       Case        Covers                               
 +test=config +seed=1           config      configuration beats mid-burst, reserved and
                                            no-operation beats, status and column reads
 +test=mbist +seed=1            noise       memory BIST with VDD_SW on, with a domain
-                                           reset in mid-run, off and on again (3.6),
-                                           then a core reset and noise only
+                                           reset in mid-run, off and on again, two
+                                           runs cut by a core reset in test mode with
+                                           clk_core stopped (3.6), then a core reset
+                                           and noise only
 =============================  ==========  ==============================================  ===========
 
 Every case run also checks the waterfall columns of its case, and the
@@ -366,10 +386,27 @@ The bench has these known weaknesses:
   tracking, which move bins by a few steps or only where a bin lies in a
   deep null, and an error in the log power of levels 40 to 47 (a power about
   40 dB below the noise bins).
-* A BIST compare stage of the cancel buffers that misses its reset is not
-  caught. The partition clock runs during every reset, so the stage is
-  flushed before the reset ends, and no port shows a compare without a
-  memory fault.
+* The partition's mutation check catches 26 of 30 mutants drawn over all
+  modules, and three of the four survivors are of this kind. A bit of the
+  tracking loop and a bit of the regenerator's NCO move rewritten bins by up
+  to 7 and 21 log-power steps. A log-power bit of the rewrite turns levels 44
+  to 47 into 40 to 43, which only a few bins a case reach. On the unmodified
+  design the slice lies up to 61 steps from the model's levels even in bins
+  where the ideal and the re-tracked canceller of the model agree within 2
+  steps, because the model re-tracks with line fits of its own and not with
+  the slice's loops. No bound derived from the model can therefore separate
+  these errors from the difference between the two trackers. That would need
+  a bit-exact model of the partition.
+* An inverted bit 7 in one byte lane of the rewrite's pack register survives
+  the mutation check and is probably equivalent. The low bins reach the pack
+  register every second cycle, so the lane's bit is inverted an even number
+  of times before its group is written, and none of the 3,968 rewritten bins
+  read back in the workload, collision, overlap, power, midcol and
+  backpressure runs changed.
+* A register that misses its reset is caught after a core reset only in test
+  mode (3.6). Outside test mode the synchronizers give at least two clock
+  edges inside every reset, and a register whose input other reset logic
+  holds at its reset value is flushed by them unseen.
 * The reset runs do not check rewritten columns, so a column cancelled after
   a domain reset or an early clamp is checked only through later decodes.
 * The longoff case relies on ingest being held by the overwrite guard near
@@ -377,3 +414,42 @@ The bench has these known weaknesses:
   power-down may come up to 20 columns later before the run fails.
 * Scan is not exercised. The four-state power-cycling check of the design
   review (R6) needs a netlist simulation and is outside this bench.
+
+7 Memory BIST of the netlist
+============================
+
+The testbench ``mbist_netlist_tb`` (tests/mbist_netlist_tb.sv) runs one BIST
+pass on the netlist of ``unbrx_slice`` with the partition's netlist inside,
+on the kit's cell and SRAM models in four states and without delays.
+``make check-mbist`` takes the placed netlists, and ``CHECK_STAGE=final``
+selects the routed ones. Both resets and pwr_sw_rst_n are held low for 40
+clk_core cycles and then released. test_mode, scan_en and pwr_iso_en stay
+0, so VDD_SW is on and the two cancel buffers take part. mbist_run rises 20
+cycles after the resets and stays high.
+
+The run passes when every check in the following table holds.
+
+=========================  ===================================================
+Step                       Requirement
+=========================  ===================================================
+before mbist_run           mbist_done and mbist_fail read 0
+end of the pass            mbist_done high within the window of section 3.6
+at mbist_done              every bit of mbist_fail reads 0, none unknown
+200 cycles after           mbist_done and mbist_fail unchanged
+=========================  ===================================================
+
+The bench prints one line for each macro, with its number as in section 10
+of the interface datasheet, its instance in the netlist and pass, fail or
+unknown. The last line is ``MBIST PASS`` or ``MBIST FAIL``.
+
+``make check-mbist-bad`` runs the same pass once for each macro, with one
+read data bit of that macro forced to a constant at its A_DOUT pin. The bit
+moves with the macro number, and odd macros stick at 1, so both read values
+of the comparators are exercised. Each run must end with ``MBIST FAIL``,
+its own macro reported as failed and the other 14 as passed.
+``MBIST_FAULT_MACROS`` selects fewer macros.
+
+Note that a stuck read bit is a fault of the read path only. A cancel
+buffer also reads as passed when the partition is held in reset for the
+whole pass, because its comparator is held cleared. The bench therefore
+releases pwr_sw_rst_n before the run.

@@ -28,6 +28,8 @@ module unbrx_tb;
   localparam int SW_RESET_MIN   = 16;
   localparam int BIST_CYCLES    = 10250;
   localparam int BIST_RESET_AT  = 320;
+  localparam int BIST_STOP_AT   = 256;
+  localparam int STOP_SETTLE    = 20;
   localparam int STALL_LIMIT    = 150000;
   localparam int OFF_COLUMNS    = 260;
   localparam real HOST_PERIOD   = 20.0;
@@ -83,11 +85,18 @@ module unbrx_tb;
   // Delays round to 1 ps, so reset lengths are taken from the period that
   // the clock actually runs at.
   real core_period = 9.766;
+  bit  core_stopped = 1'b0;
 
+  // A stop request holds clk_core low from its next fall, and the clock
+  // resumes on its own grid of edges.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     core_period = 2.0 * real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_stopped)
+        clk_core = ~clk_core;
+    end
   end
 
   // The host clock starts 3.7 ns late so that its edges never line up with
@@ -1947,6 +1956,33 @@ module unbrx_tb;
       fail("memory BIST result not held");
   endtask
 
+  // With test_mode high the core reset acts on every register directly, so
+  // it is given here with clk_core stopped, in the read-1 element of the
+  // cancel buffers' March pass, and no clock edge falls inside it. A register
+  // that kept its value would surface as a stale compare once the clock runs.
+  task automatic mbist_stopped_reset(input int offset);
+    phase = $sformatf("core reset in test mode with clk_core stopped %0d cycles into a BIST run", offset);
+    @(posedge clk_core);
+    mbist_run <= 1'b1;
+    test_mode <= 1'b1;
+    wait_core(4);
+    mbist_run <= 1'b0;
+    wait_core(offset - 4);
+    core_stopped = 1'b1;
+    @(negedge clk_core);
+    #(core_period);
+    rst_core_n = 1'b0;
+    #(core_period * CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    #(core_period);
+    core_stopped = 1'b0;
+    wait_core(STOP_SETTLE);
+    if (mbist_done !== 1'b0 || mbist_fail !== 15'h0)
+      fail($sformatf("mbist_done %b, mbist_fail %04h after the reset", mbist_done, mbist_fail));
+    test_mode <= 1'b0;
+    wait_core(4);
+  endtask
+
   task automatic test_mbist();
     power_on_reset();
     ready_mode = READY_HIGH;
@@ -1957,6 +1993,8 @@ module unbrx_tb;
     mbist_pass(15'h6000);
     power_up();
     mbist_pass(15'h0000);
+    mbist_stopped_reset(BIST_STOP_AT);
+    mbist_stopped_reset(BIST_STOP_AT + 1);
     reset_core(CORE_RESET_MIN);
     wait_core(10);
     run_case(case_for("noise"));
