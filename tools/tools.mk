@@ -25,6 +25,9 @@ GLOBAL_ROUTE_OPTIONS := -keep_to_tracks
 # The top's tree is evened out again on its global routes.
 CLOCK_TREE_HOOK := tools/hooks/clock_tree_groute.tcl
 
+# The top's last timing misses are repaired on its routed database.
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
 # ---------------------------------------------------------------- equivalence
 # equivalence LEVEL,NETLIST,WORKDIR,CLOCKS,LIBS,BLACKBOXES,REMOVED_PORTS,RTL
 equivalence = tools/eqcheck/run.sh $(1) $(2) $(BUILD)/$(1)/stages $(3) "$(4)" "$(5)" "$(6)" "$(7)" $(8)
@@ -45,3 +48,4 @@ simulate = $(SIM_TOOL) sim --threads $(THREADS) --top $(1) $(3) > $(2) 2>&1
 sim_netlist = -nospecify
 sim_library = $(foreach file,$(1),-v $(file))
 sim_define  = $(foreach name,$(1),-D$(name))
+sim_include = $(foreach dir,$(1),+incdir+$(dir))
