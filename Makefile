@@ -103,6 +103,19 @@ $(BUILD)/plan.json: $(BUILD)/plan.hash
 	  --lef $(CELL_LEF) --lef $(call sram_lef,$(SRAM_LARGE)) --lef $(call sram_lef,$(SRAM_SMALL)) \
 	  --out $(BUILD) | tee $(BUILD)/floorplan.txt
 
+# ---------------------------------------------------------------- timing modes of the stages
+# The partition is placed in its functional mode and routed in the SDC's flow
+# mode, which leaves scan_en and test_mode free, so that hold repair covers
+# the shift paths and scan_en gets a timed tree. The top runs in its own flow
+# mode from placement on (test_mode free, scan_en 0), so that its test-mode
+# reset bypass is repaired with the functional paths, as capture times it.
+PLACE_MODE_unbrx_cancel := func
+PLACE_MODE_unbrx_slice  := flow
+ROUTE_MODE_unbrx_cancel := flow
+ROUTE_MODE_unbrx_slice  := flow
+ROUTED_STAGES := cts groute route eco final final_checks
+route_mode = $(if $(filter $(2),$(ROUTED_STAGES)),mode=$(ROUTE_MODE_$(1)),$(if $(filter-out func,$(PLACE_MODE_$(1))),mode=$(PLACE_MODE_$(1))))
+
 # ---------------------------------------------------------------- layout stages
 # stage_rules LEVEL,STAGE,SCRIPT,PREVIOUS,EXTRA_INPUTS,OUTPUT
 define stage_rules
@@ -130,6 +143,9 @@ endef
 $(eval $(call level_rules,unbrx_cancel,))
 $(eval $(call level_rules,unbrx_slice,$(VIEWS)/unbrx_cancel.lef $(VIEWS)/unbrx_cancel_slow.lib))
 
+$(addprefix $(SLICE)/,floorplan.def pdn.def gplace.def place.def gplace_checks.rpt place_checks.rpt): \
+  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(PLACE_MODE_unbrx_slice)
+
 $(CANCEL)/gplace_checks.rpt $(SLICE)/gplace_checks.rpt: REPORT_STAGE = gplace
 $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt: REPORT_STAGE = place
 export REPORT_STAGE
@@ -137,16 +153,8 @@ export REPORT_STAGE
 floorplan: $(CANCEL)/floorplan.def $(SLICE)/floorplan.def
 
 # ---------------------------------------------------------------- clock tree and routing
-# These stages time both corners. The partition's stages leave scan_en and
-# test_mode free (the SDC's flow mode), so that hold repair covers the shift
-# paths and scan_en gets a tree that is timed. The top stays in its
-# functional mode, because there its scan outputs and reset bypass would be
-# timed at the functional period. Both levels are routed to GDS.
-ROUTE_MODE_unbrx_cancel := flow
-ROUTE_MODE_unbrx_slice  := func
-ROUTED_STAGES := cts groute route final final_checks
+# These stages time both corners. Both levels are routed to GDS.
 route_inputs = flow/corners.tcl flow/stage_report.tcl $(FAST_LIBS_$(1))
-route_mode = $(if $(filter $(2),$(ROUTED_STAGES)),mode=$(ROUTE_MODE_$(1)))
 
 $(eval $(call stage_rules,unbrx_cancel,cts,cts,$(CANCEL)/place.def,$(call route_inputs,unbrx_cancel)))
 $(eval $(call stage_rules,unbrx_cancel,groute,groute,$(CANCEL)/cts.def,$(call route_inputs,unbrx_cancel)))
@@ -156,14 +164,16 @@ $(eval $(call stage_rules,unbrx_cancel,final_checks,report_routed,$(CANCEL)/fina
 $(eval $(call stage_rules,unbrx_slice,cts,cts,$(SLICE)/place.def,$(call route_inputs,unbrx_slice)))
 $(eval $(call stage_rules,unbrx_slice,groute,groute,$(SLICE)/cts.def,$(call route_inputs,unbrx_slice) $(CLOCK_TREE_HOOK)))
 $(eval $(call stage_rules,unbrx_slice,route,route,$(SLICE)/groute.def,$(call route_inputs,unbrx_slice)))
-$(eval $(call stage_rules,unbrx_slice,final,final,$(SLICE)/route.def,$(call route_inputs,unbrx_slice)))
+$(eval $(call stage_rules,unbrx_slice,eco,eco,$(SLICE)/route.def,$(call route_inputs,unbrx_slice) $(ROUTED_REPAIR_HOOK)))
+$(eval $(call stage_rules,unbrx_slice,final,final,$(SLICE)/eco.def,$(call route_inputs,unbrx_slice)))
 $(eval $(call stage_rules,unbrx_slice,final_checks,report_routed,$(SLICE)/final.def,$(call route_inputs,unbrx_slice),rpt))
 
 $(addprefix $(CANCEL)/,cts.def groute.def route.def final.def final_checks.rpt): \
   private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_cancel) FAST_LIBS="$(FAST_LIBS_unbrx_cancel)"
-$(addprefix $(SLICE)/,cts.def groute.def route.def final.def final_checks.rpt): \
+$(addprefix $(SLICE)/,cts.def groute.def route.def eco.def final.def final_checks.rpt): \
   private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_slice) FAST_LIBS="$(FAST_LIBS_unbrx_slice)" \
-  ROUTE_OPTIONS="$(GLOBAL_ROUTE_OPTIONS)" CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK)
+  ROUTE_OPTIONS="$(GLOBAL_ROUTE_OPTIONS)" CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) \
+  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTED_INPUT=eco
 
 cts: $(CANCEL)/cts.def $(SLICE)/cts.def
 groute: $(CANCEL)/groute.def $(SLICE)/groute.def
@@ -263,10 +273,13 @@ early: $(CANCEL)/place.def $(SLICE)/place.def
 	signoff run signoff/unbrx_slice.toml --early $(SLICE)/place.def || status=1; \
 	exit $$status
 
+# Coverage joins from RTL freeze on.
+BENCH_CHECKS := lock,design,bench,mutants,coverage
+
 bench:
 	@status=0; \
-	signoff run signoff/unbrx_cancel.toml --only lock,design,bench,mutants || status=1; \
-	signoff run signoff/unbrx_slice.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/unbrx_cancel.toml --only $(BENCH_CHECKS) || status=1; \
+	signoff run signoff/unbrx_slice.toml --only $(BENCH_CHECKS) || status=1; \
 	exit $$status
 
 ci-flow: $(CANCEL)/gplace_checks.rpt $(SLICE)/gplace_checks.rpt $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt
@@ -439,3 +452,7 @@ checks:
 	done; echo; cat $(CHECKS)/summary.txt; exit $$status
 
 CI_STEPS += checks
+
+# ---------------------------------------------------------------- further checks
+# Netlist simulations and timing reports of their own stand in make/.
+include $(sort $(wildcard make/*.mk))

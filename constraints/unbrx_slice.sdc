@@ -32,9 +32,20 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # ---------------------------------------------------------------- mode setting
-# The flow mode leaves scan_en and test_mode free, so that placement repairs
-# shift and capture paths as well; sign-off modes fix them below.
+# The flow mode leaves test_mode free, so that placement and routing repair
+# the functional paths and the test-mode reset bypass together. scan_en stays
+# 0 there, because its tree to every scan flop need not meet the capture
+# clock.
 switch $mode {
+  flow {
+    set_case_analysis 0 [get_ports scan_en]
+    # Every sign-off mode holds test_mode by case analysis, so its own
+    # transitions are never timed. Here it only opens both reset paths.
+    set_false_path -from [get_ports test_mode]
+    # Either test_mode or pwr_iso_en holds the partition's scan-output clamps
+    # in every sign-off mode, so pwr_iso_en never reaches a scan output there.
+    set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
+  }
   func {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
@@ -58,7 +69,11 @@ switch $mode {
 }
 
 # ---------------------------------------------------------------- drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+# The hand-off views are written without the driving cell, so the chip does
+# not count the port buffer into every arc.
+if {![info exists views_without_driver]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

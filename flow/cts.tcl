@@ -22,6 +22,23 @@ set units [$block getDbUnitsPerMicron]
 # Every port that switches meets a buffer of its own, also where a scan
 # output shares its flop with a functional output.
 buffer_ports -inputs -outputs
+
+# The partition's scan outputs leave through clamps whose other input is
+# held by test_mode, and buffer_ports passes such outputs by. Every output
+# driven by anything but a buffer gets one here.
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set net [$term getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set name [$term getName]
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name port_buffer_[regsub -all {\W} $name _]
+      puts "cts: output $name had no buffer, one inserted"
+    }
+  }
+}
 detailed_placement
 
 # ---------------------------------------------------------------- clock tree

@@ -4,7 +4,12 @@
 source $::env(SETTINGS)
 set_thread_count $thread_count
 
-read_db $::env(STAGE_DIR)/route.odb
+# The top reads its routed repair, the partition its detailed route.
+set routed route
+if {[info exists ::env(ROUTED_INPUT)]} {
+  set routed $::env(ROUTED_INPUT)
+}
+read_db $::env(STAGE_DIR)/$routed.odb
 
 # ---------------------------------------------------------------- fill
 filler_placement $fill_cells

@@ -39,6 +39,9 @@ set strap_width       6.0
 # ---------------------------------------------------------------- placement
 set place_density     0.55
 set region_density    0.55
+# Each BIST fail flag is fenced with its macro's capture flops, because its
+# 64-bit compare missed the clock when placed toward the BIST controller.
+set fence_fail_flags  1
 set scan_groups       {{clk_core 0 18} {clk_host 18 1}}
 set scan_chain_limit  800
 set scan_ports        23
@@ -64,6 +67,12 @@ set macro_clock_stage 0.1
 # ---------------------------------------------------------------- repair after the tree
 set setup_margin      0.2
 set hold_margin       0.1
+
+# ---------------------------------------------------------------- routed repair
+# Margins of the repair after detailed routing, against the sign-off
+# extraction's spread from the flow's.
+set eco_setup_margin  0.05
+set eco_hold_margin   0.05
 
 # ---------------------------------------------------------------- global route
 # The strips close Metal1 to Metal4 and the partition Metal2 to Metal5 over

@@ -77,6 +77,7 @@ proc request_flop {net depth} {
 set macros {}
 set owners [dict create]
 set pin_centres [dict create]
+set captures [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}} {
@@ -87,6 +88,9 @@ foreach inst [$block getInsts] {
     set pin [[$iterm getMTerm] getName]
     if {[string match A_DOUT* $pin]} {
       set flops [capture_flops [$iterm getNet] 0]
+      foreach flop $flops {
+        dict lappend captures $inst $flop
+      }
     } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN|BIST_)} $pin] && $pin ne "A_BIST_CLK"} {
       set flops [request_flop [$iterm getNet] 0]
     } else {
@@ -100,6 +104,81 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ---------------------------------------------------------------- BIST fail flags
+# A flop whose logic reads at least half of one macro's capture flops and
+# none of another macro's is that macro's BIST fail flag. It joins the
+# macro's fence, so its compare tree is placed at the capture flops instead
+# of being pulled toward the BIST controller.
+proc cone_flops {net depth seen_name} {
+  upvar 1 $seen_name seen
+  set found {}
+  if {$net eq "NULL" || $depth > 12} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    set name [$inst getName]
+    if {[info exists seen($name)]} {
+      continue
+    }
+    set seen($name) 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend found {*}[cone_flops [$output getNet] [expr {$depth + 1}] seen]
+      }
+    }
+  }
+  return $found
+}
+
+set fail_flags 0
+if {[info exists fence_fail_flags] && $fence_fail_flags} {
+  set readers [dict create]
+  dict for {macro flops} $captures {
+    foreach flop [lsort -unique $flops] {
+      set q_net NULL
+      foreach iterm [$flop getITerms] {
+        if {[[$iterm getMTerm] getName] eq "Q"} {
+          set q_net [$iterm getNet]
+        }
+      }
+      array unset seen
+      foreach reader [lsort -unique [cone_flops $q_net 0 seen]] {
+        dict lappend readers $reader $macro
+      }
+    }
+  }
+  dict for {reader reads} $readers {
+    set read_macros [lsort -unique $reads]
+    if {[dict exists $owners $reader] || [llength $read_macros] != 1} {
+      continue
+    }
+    set macro [lindex $read_macros 0]
+    if {[llength $reads] * 2 < [llength [lsort -unique [dict get $captures $macro]]]} {
+      continue
+    }
+    dict set owners $reader [list $macro]
+    set macro_box [$macro getBBox]
+    dict set pin_centres $reader [list [list [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}] \
+      [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]]]
+    incr fail_flags
+    puts "sram_regions: [$reader getName] reads [llength $reads] capture flops of [$macro getName]"
+  }
+}
+puts "sram_regions: $fail_flags BIST fail flags join their macro's fence"
 
 # ---------------------------------------------------------------- regions
 # A flop that serves several macros (a shared BIST register, for one) stays

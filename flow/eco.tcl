@@ -1,0 +1,35 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+source $::env(SETTINGS)
+set_thread_count $thread_count
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+
+read_db $::env(STAGE_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set layer_options [list -signal [join $signal_layers -]]
+if {[info exists clock_layers]} {
+  lappend layer_options -clock [join $clock_layers -]
+}
+set_routing_layers {*}$layer_options
+set_dont_use $dont_use
+
+# ---------------------------------------------------------------- routed repair
+# Detailed routing moved slack by up to 0.4 ns against the global routes.
+# The repair works on extracted parasitics at both corners, reroutes only
+# the nets it touched, and keeps a round only where it gains.
+set extract_options [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
+source $::env(ROUTED_REPAIR_HOOK)
+
+check_antennas -report_file $::env(STAGE_DIR)/eco_antenna.rpt
+extract_parasitics {*}$extract_options -for_timing
+report_stage eco
+
+# ---------------------------------------------------------------- save
+write_db  $::env(STAGE_DIR)/eco.odb
+write_def $::env(STAGE_DIR)/eco.def
