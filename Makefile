@@ -455,4 +455,27 @@ CI_STEPS += checks
 
 # ---------------------------------------------------------------- further checks
 # Netlist simulations and timing reports of their own stand in make/.
+FINAL_CHECK_STEPS :=
 include $(sort $(wildcard make/*.mk))
+
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS, the sign-off command on the partition and then on the
+# top, and the project's own checks on the final netlists. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory route views picture || status=1; \
+	for level in unbrx_cancel unbrx_slice; do \
+	  echo "== signoff $$level"; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECKS=build/checks_final || status=1; \
+	for step in $(FINAL_CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step CHECK_STAGE=final CHECKS=build/checks_final || { status=1; echo "== $$step FAILED"; }; \
+	done; exit $$status
