@@ -453,3 +453,259 @@ Note that a stuck read bit is a fault of the read path only. A cancel
 buffer also reads as passed when the partition is held in reset for the
 whole pass, because its comparator is held cleared. The bench therefore
 releases pwr_sw_rst_n before the run.
+
+8 Flat timing and clock tree
+============================
+
+The sign-off of the top times the partition by its timing view, so a path
+that crosses the partition's ports is timed against the view's arcs and not
+against the partition's own tree and wires. Two checks time the routed
+layout flat instead. They read the top's final netlist with the partition's
+final netlist inside it as u_cancel, and each level's own parasitics. They
+need a routed layout, which CI does not build, so they are run with the
+final checks and not with ``make checks``.
+
+8.1 Flat timing
+---------------
+
+``make check-flat`` times each of the four modes with the top's SDC and
+propagated clocks at the slow corner (slow_1p08V_125C) and at the fast
+corner (fast_1p32V_m40C, with the SRAMs' fast_1p32V_m55C views). Each mode
+and corner is timed in a session of its own. The parasitics are extracted
+from each level's final database with the platform's rules, which are
+nominal, and the capacitance is scaled by 1.12 at the slow corner and by
+0.88 at the fast one, as sign-off scales it. FLAT_INPUTS, or the
+FLAT_TOP_* and FLAT_BLOCK_* variables, name other netlists and SPEF files.
+
+The check prints FLAT PASS only when setup, hold, recovery and removal
+slack are 0 or more in every mode and corner, and FLAT FAIL otherwise. Its
+summary (build/checks/flat_timing/summary.txt) gives for each mode and
+corner the worst slack and the number of failing endpoints of each check,
+the worst setup and hold slack of the paths that cross the partition's
+ports, and the start and end of every worst path.
+
+8.2 Clock tree
+--------------
+
+``make check-clock`` reads the same data in func at both corners. For each
+clock it reports the late arrival from the clock's rising edge, derates
+included, at the registers of each level, over all registers and at the
+SRAM clock pins. Each group gets its least, largest and mean arrival, its
+skew (largest less least) and the spread between the 1st and 99th
+percentile. The check also reports the utilization of each level, standard
+cells and macros over the core of its final DEF, fill cells left out. It
+prints CLOCK PASS only when every item of the following table is met.
+
+=======================  ===============  ============================================
+Item                     Bound            Reason
+=======================  ===============  ============================================
+register skew of each    0.15 ns          no document bounds the skew, so the check
+clock at each corner                      takes the bound given to the tree builder
+                                          at both levels
+utilization of each      52% +- 2 points  the specification's 52% (section 10), with
+level                                     room for the tree and repair
+=======================  ===============  ============================================
+
+The skew counts the registers of both levels together, because the paths
+between the levels see it. The SRAMs are reported and not judged, since
+their clock is tapped about 0.3 ns ahead of their capture registers.
+
+8.3 Faulty inputs
+-----------------
+
+Each check has a target that runs it on a faulty copy of the layout and
+passes only when the check fails on the fault. The delay cells' nets are
+added to a copy of the parasitics, so the faulty runs are fully annotated.
+
+===============  =========================================  ====================================
+Target           Fault                                      Required result
+===============  =========================================  ====================================
+check-flat-bad   clock pin of the partition's register      FLAT FAIL, with a failing hold check
+                 mask_last[3] behind four delay cells       at that register on a path that
+                 (sg13g2_dlygate4sd3_1)                     crosses the partition's ports
+check-clock-bad  clock pin of the top's register            CLOCK FAIL, with that register the
+                 u_power.u_job.job_mask_last[3] behind two  latest of clk_core at every corner
+                 delay cells
+===============  =========================================  ====================================
+
+Slew, capacitance, fanout and pulse width are left to sign-off. The layout
+tool's extraction is not sign-off's, so the default run does not give
+sign-off's slack exactly. The SDC's port budgets count from the mean clock
+arrival of all registers, which in flat timing include the partition's.
+
+9 Power cycle of the netlist
+============================
+
+The testbench ``power_cycle_tb`` (tests/power_cycle_tb.sv) switches VDD_SW
+off and on in the middle of a cancel job, on the netlist of
+``unbrx_slice`` with the partition's netlist inside as u_cancel, on the
+kit's cell and SRAM models in four states and without specify blocks.
+``make check-power`` takes the placed netlists, and ``CHECK_STAGE=final``
+selects the routed ones. The run must end within 50,000 clk_core cycles,
+and cancellation must resume at the saved column. The run prints
+``resumed at cycle N``, the cycle of the first job_start at the partition
+after the power-up, and ``POWER PASS`` or ``POWER FAIL``. The target fails
+when the resume line is missing.
+
+9.1 Case and sequence
+---------------------
+
+The case in tests/cases/power_cycle/ is written by
+model/gen_power_cycle.py, and ``python3 -m model.selftest power_cycle``
+checks it. It holds the 48-bit burst of the power case in columns 2 to 50
+of 53, with the noise floor preset, iteration limit 1 and trace on. The
+model's records assume a job that a domain reset aborts after the twelfth
+word of its sixth column, because a job of 49 columns cannot end within
+the cycle budget. The bench feeds one beat a cycle, keeps m_axis_tready
+high and drives the handshake of section 9 of the interface datasheet.
+The next table lists the steps with the cycles of the run on the placed
+and on the routed netlists of run r07, which were equal.
+
+======  ===================================================
+Cycle   Step
+======  ===================================================
+6,843   last beat taken
+40,986  pwr_req, 20 cycles after the second trace record
+41,604  pwr_ack, third column drained
+41,605  pwr_iso_en high, then pwr_sw_rst_n low and VDD_SW off
+        a cycle apart
+43,608  VDD_SW on with pwr_sw_rst_n low
+43,630  pwr_sw_rst_n high after 20 cycles, pwr_iso_en low 2
+        cycles later
+43,632  pwr_req low
+43,635  first column after the power-up (resume)
+44,969  domain reset after the twelfth write strobe of the
+        sixth column
+44,989  summary record
+45,673  last rewritten column read, end of the run
+======  ===================================================
+
+Cancellation resumes 765 cycles ahead of the plan's estimate (section
+7), because the frame record comes at cycle 39,665 and the power-up takes
+27 cycles. Four columns that no write-back touches are read while VDD_SW is
+off, and the five rewritten columns are read at the end.
+
+9.2 Switched-off partition
+--------------------------
+
+While VDD_SW is off, every output port of u_cancel is forced to X, and the
+bench checks that all 209 bits read X on the top's nets. At power-up,
+before the forces are released, the notifier of every storage cell of the
+partition's netlist is changed, which the kit's cell tables turn into an
+unknown state, and every word and the read register of both cancel
+buffers are set to X. The domain reset is still asserted then, and the
+tables give their reset row priority, so a flop with its reset asserted
+takes 0 at once. The bench checks that exactly the flops whose reset pin
+is not low are unknown. In the r07 netlists all 2,033 flops have their
+reset asserted at power-up, so only the buffers keep an unknown. The same
+task on the partition's netlist alone, with its reset released, left all
+2,033 flops unknown.
+
+The names come from scripts/power_cycle_nets.py, which reads both
+netlists and the kit's cell models and writes an include file beside the
+log. Every kit cell with a notifier counts as storage, and a cell of the
+partition that is neither a kit cell nor an SRAM stops the run.
+
+9.3 Monitor
+-----------
+
+The monitor samples at every clk_core fall from 16 cycles after the
+resets and prints ``POWER FAIL monitor`` at the first hit of each group in
+the following table.
+
+===========  ==============  ================================================
+Group        When            Requirement
+===========  ==============  ================================================
+clamps       pwr_iso_en low  no unknown on the 209 partition output bits at
+                             the top's nets, which are the clamp inputs
+outputs      always          no unknown on s_axis_tready, m_axis_tvalid,
+                             m_axis_tlast, pwr_ack, mbist_done, mbist_fail
+                             and scan_out[22:19], nor on m_axis_tdata while
+                             m_axis_tvalid is high
+watched      always          no unknown in the registers of pwr_ctrl, mbist
+                             and host_if without the frame FIFO's storage,
+                             the reset synchronizers and every register that
+                             a partition output reaches through logic alone
+                             (1,402 registers)
+always-on    from pwr_req    no register of the top (13,410) that was known
+                             at pwr_req becomes unknown
+===========  ==============  ================================================
+
+Synthesis merges the clamps into the logic behind them (into AOI gates,
+for example), so their outputs are not nets of the netlist. A clamp passes
+its input while pwr_iso_en is low, so the inputs are watched then. An
+unknown that passes a closed clamp is caught where it reaches an output
+or a watched register. The scan outputs of the always-on chains are left
+out, because their last flops are unknown in the functional modes.
+
+9.4 Records and columns
+-----------------------
+
+The records are compared with the model's as the following table gives.
+
+=========  ====================================================================
+Record     Check
+=========  ====================================================================
+frame      every beat equal to the model's, but the NCO increment, which must
+           lie within 32 of the burst's true start frequency (3.5)
+trace      header equal to the model's (sequence number and column), count
+           between 71 and 850, the third within 300 cycles of pwr_ack, none
+           while VDD_SW is off, the fourth on the saved column
+summary    equal to the model's (status 1, job 0, 5 columns, column 7, 12
+           words, no job dropped), largest count equal to the largest trace
+           count
+column     the four untouched columns equal to the model's live waterfall,
+           the five rewritten columns inside the bounds of 3.5
+=========  ====================================================================
+
+pwr_ack must rise within 4,000 cycles of pwr_req and fall one cycle after
+pwr_req falls. mbist_done and mbist_fail[12:0] stay 0, and mbist_fail[14:13]
+reads 11 once the clamps have been closed for four edges and 00 once they
+have been open for four edges.
+
+9.5 Faulty input and run time
+-----------------------------
+
+``make check-power-bad`` runs the same case on a copy of the top's netlist
+in which the clamp of bist_fail[0], a two-input OR, has its pwr_iso_en
+input tied to 0. ``POWER_BAD_PORT`` selects another output whose clamp is
+a gate of that kind. The target passes only when the run fails with a
+monitor line. On the r07 netlists the monitor fails one cycle after
+VDD_SW goes off, with mbist_fail[13] unknown at the output and in
+u_mbist.mbist_fail[13].
+
+Both targets are steps of ``make checks``. The following table lists the
+run times on 4 threads, the writing of the include file and the netlist
+copy included, on a machine shared with other runs.
+
+=========================  ===========  ===============
+Netlists of run r07        check-power  check-power-bad
+=========================  ===========  ===============
+placed                     102 s        88 s
+routed                     162 s        120 s
+=========================  ===========  ===============
+
+9.6 Known weaknesses
+--------------------
+
+The check has these known weaknesses:
+
+* Inside the partition the netlist goes on evaluating while VDD_SW is off.
+  Only its outputs are forced, and its storage is made unknown at
+  power-up.
+* A flop whose reset is asserted at power-up takes 0 at once, so an
+  unknown after power-up can only come from the buffers or from a flop
+  without an asserted reset.
+* The kit's SRAM model takes an unknown enable as no access and drops a
+  write to an unknown address, so an unknown strobe or address does not
+  corrupt a macro and is seen only in the registers in front of it.
+* An unknown that passes a closed clamp and reaches no watched register
+  or output, such as an unknown job_done while pwr_ctrl waits to issue a
+  column, is not caught. Only one clamp is bypassed in the faulty run.
+* There is one power cycle, with pwr_req 20 cycles after a trace record
+  arrives, one domain reset at one word, and no BIST run, scan or early
+  clamp.
+* The job is cut after six columns, so no rescan and no decode after
+  cancellation is seen on the netlist.
+* The models have no delays, so a glitch of a clamp while pwr_iso_en
+  switches is not seen.
