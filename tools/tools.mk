@@ -28,6 +28,9 @@ CLOCK_TREE_HOOK := tools/hooks/clock_tree_groute.tcl
 # The top's last timing misses are repaired on its routed database.
 ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
+# The top's stages time and repair as sign-off reads the layout.
+SIGNOFF_AIM_HOOK := tools/hooks/signoff_aim.tcl
+
 # ---------------------------------------------------------------- equivalence
 # equivalence LEVEL,NETLIST,WORKDIR,CLOCKS,LIBS,BLACKBOXES,REMOVED_PORTS,RTL
 equivalence = tools/eqcheck/run.sh $(1) $(2) $(BUILD)/$(1)/stages $(3) "$(4)" "$(5)" "$(6)" "$(7)" $(8)
