@@ -136,7 +136,7 @@ define level_rules
 $(call stage_rules,$(1),floorplan,floorplan,$(BUILD)/plan.json $(BUILD)/$(1)/synth.v,flow/scan_replace.tcl $(2))
 $(call stage_rules,$(1),pdn,pdn,$(BUILD)/$(1)/floorplan.def,)
 $(call stage_rules,$(1),gplace,place,$(BUILD)/$(1)/pdn.def,flow/sram_regions.tcl flow/scan_stitch.tcl)
-$(call stage_rules,$(1),place,repair,$(BUILD)/$(1)/gplace.def,)
+$(call stage_rules,$(1),place,repair,$(BUILD)/$(1)/gplace.def,$(if $(filter unbrx_slice,$(1)),$(SIGNOFF_AIM_HOOK)))
 $(call stage_rules,$(1),gplace_checks,report_placed,$(BUILD)/$(1)/gplace.def,,rpt)
 $(call stage_rules,$(1),place_checks,report_placed,$(BUILD)/$(1)/place.def,,rpt)
 endef
@@ -144,7 +144,7 @@ $(eval $(call level_rules,unbrx_cancel,))
 $(eval $(call level_rules,unbrx_slice,$(VIEWS)/unbrx_cancel.lef $(VIEWS)/unbrx_cancel_slow.lib))
 
 $(addprefix $(SLICE)/,floorplan.def pdn.def gplace.def place.def gplace_checks.rpt place_checks.rpt): \
-  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(PLACE_MODE_unbrx_slice)
+  private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(PLACE_MODE_unbrx_slice) SIGNOFF_AIM_HOOK=$(SIGNOFF_AIM_HOOK)
 
 $(CANCEL)/gplace_checks.rpt $(SLICE)/gplace_checks.rpt: REPORT_STAGE = gplace
 $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt: REPORT_STAGE = place
@@ -459,8 +459,9 @@ FINAL_CHECK_STEPS :=
 include $(sort $(wildcard make/*.mk))
 
 # ---------------------------------------------------------------- sign-off
-# Both levels to GDS, the sign-off command on the partition and then on the
-# top, and the project's own checks on the final netlists. Every step runs,
+# Both levels to GDS with their hand-off views, the sign-off command on the
+# partition and then on the top, and the project's own checks on the final
+# netlists. Every step runs,
 # and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
 
@@ -468,7 +469,7 @@ SIGNOFF_OUT := build/signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	$(MAKE) --no-print-directory route views picture || status=1; \
+	$(MAKE) --no-print-directory route views picture handoff || status=1; \
 	for level in unbrx_cancel unbrx_slice; do \
 	  echo "== signoff $$level"; \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \

@@ -45,6 +45,9 @@ switch $mode {
     # Either test_mode or pwr_iso_en holds the partition's scan-output clamps
     # in every sign-off mode, so pwr_iso_en never reaches a scan output there.
     set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
+    # Edges slower than this grew by more than a tenth at sign-off, whose
+    # extraction reads more wire capacitance than the flow's.
+    set_max_transition 0.75 [current_design]
   }
   func {
     set_case_analysis 0 [get_ports test_mode]

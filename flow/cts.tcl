@@ -148,7 +148,7 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

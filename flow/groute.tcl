@@ -40,7 +40,7 @@ global_route -start_incremental
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
   source $::env(CLOCK_TREE_HOOK)
 }
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

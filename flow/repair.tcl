@@ -9,6 +9,9 @@ foreach library $::env(SLOW_LIBS) {
 }
 read_db $::env(STAGE_DIR)/gplace.odb
 read_sdc $::env(SDC)
+if {[info exists ::env(SIGNOFF_AIM_HOOK)]} {
+  source $::env(SIGNOFF_AIM_HOOK)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use
@@ -17,7 +20,7 @@ set_dont_use $dont_use
 # repair_design also builds the buffer tree of scan_en, which drives every
 # scan flop.
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 detailed_placement
 
 # ---------------------------------------------------------------- setup repair

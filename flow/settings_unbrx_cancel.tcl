@@ -29,6 +29,9 @@ set stripe_width      2.0
 set stripe_pitch      20.0
 set strap_width       6.0
 
+# ---------------------------------------------------------------- design rules
+set design_margins    {}
+
 # ---------------------------------------------------------------- placement
 set place_density     0.62
 set region_density    0.55

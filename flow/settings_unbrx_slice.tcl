@@ -36,6 +36,17 @@ set stripe_width      2.0
 set stripe_pitch      20.0
 set strap_width       6.0
 
+# ---------------------------------------------------------------- design rules
+# Sign-off reads wire capacitance 12% above the flow's extraction at the
+# slow corner, so slew and capacitance are repaired with that much margin.
+set design_margins    {-slew_margin 15 -cap_margin 15}
+
+# Timing aims at sign-off's reading of the layout. Sign-off counts coupling
+# capacitance to ground and has no crosstalk limit, so the aim leaves
+# coupling out (with it the repairs added 15,000 buffers), and late data
+# take no factor beyond the SDC's derates.
+set signoff_aim_options {-coupling 1 -share 1.0}
+
 # ---------------------------------------------------------------- placement
 set place_density     0.55
 set region_density    0.55
