@@ -11,10 +11,11 @@ set ground_net        VSS
 set switched_net      VDD_SW
 
 # ---------------------------------------------------------------- floorplan
-# The partition counts as a macro of its full outline, and the 1.25 growth
-# allows for scan flops, the clock tree and repair.
+# The partition counts as a macro of its full outline. The growth from
+# synthesis to the routed layout (scan flops, clock tree, repair with the
+# margins below) was measured at 1.45 in run r11.
 set utilization       0.52
-set growth            1.25
+set growth            1.45
 set aspect            4.0
 set core_margin       7.56
 set macro_gap         40.0
@@ -40,6 +41,7 @@ set strap_width       6.0
 # Sign-off reads wire capacitance 12% above the flow's extraction at the
 # slow corner, so slew and capacitance are repaired with that much margin.
 set design_margins    {-slew_margin 15 -cap_margin 15}
+set keep_test_muxes   1
 
 # Timing aims at sign-off's reading of the layout. Sign-off counts coupling
 # capacitance to ground and has no crosstalk limit, so the aim leaves
