@@ -343,6 +343,19 @@ def main():
     for x, _ in switched:
         sources["VDD_SW"].append(["TopMetal1", round(snap(x, GRID), 3), round(block_y + block_height / 2, 3)])
 
+    # The partition's own entry points: VDD_SW under the chip's four straps at
+    # mid-height, and every VSS strap, which the slice's straps continue, at a
+    # quarter, half and three quarters of its core height.
+    _, core_y0, _, core_y1 = cancel["core"]
+    cancel_sources = {"VDD_SW": [], "VSS": []}
+    for x, _ in switched:
+        cancel_sources["VDD_SW"].append(["TopMetal1", round(snap(x, GRID) - block_x, 3),
+                                         round((core_y0 + core_y1) / 2, 3)])
+    for x, net in cancel_straps:
+        if net == "VSS":
+            for fraction in (0.25, 0.5, 0.75):
+                cancel_sources["VSS"].append(["TopMetal1", x, round(core_y0 + (core_y1 - core_y0) * fraction, 3)])
+
     # placement blockages: halos and the macro gaps
     halo = slice_settings["macro_halo"]
     top_blockages = halo_blockages(strips + [live], top["core"], halo)
@@ -362,10 +375,11 @@ def main():
             "unbrx_cancel": dict(cancel, macros=buffers, blockages=cancel_blockages),
             "power_sources": sources}
     (out / "plan.json").write_text(json.dumps(plan, indent=1) + "\n")
-    with open(out / "unbrx_slice" / "power_sources.toml", "w") as sources_file:
-        sources_file.write("[power]\n")
-        for net, points in sources.items():
-            sources_file.write(f"sources.{net} = {json.dumps(points)}\n")
+    for level, level_sources in (("unbrx_slice", sources), ("unbrx_cancel", cancel_sources)):
+        with open(out / level / "power_sources.toml", "w") as sources_file:
+            sources_file.write("[power]\n")
+            for net, points in level_sources.items():
+                sources_file.write(f"sources.{net} = {json.dumps(points)}\n")
 
     # derivation
     print("floorplan derivation (um, um2)")
@@ -383,7 +397,7 @@ def main():
         print(f"    die                      {data['die'][2]:8.2f} x {data['die'][3]:8.2f}")
     print(f"  north and south strips start at x {strip_start:.2f}, {strip_length:.2f} long")
     print(f"  partition at ({block_x:.2f}, {block_y:.2f}), live FFT buffer at ({live['x']:.2f}, {live['y']:.2f})")
-    print(f"  supply entry points in {out / 'unbrx_slice' / 'power_sources.toml'}")
+    print(f"  supply entry points in {out / 'unbrx_slice' / 'power_sources.toml'} and {out / 'unbrx_cancel' / 'power_sources.toml'}")
     middle = y1 - y0 - 2 * 336.46 - 2 * halo
     if block_height > middle:
         raise SystemExit(f"floorplan: partition {block_height:.1f} high, middle band {middle:.1f}")

@@ -56,19 +56,19 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # quarters of the core height, as the slice's own entry points are. The
 # slice's share of the drop counts up to these points.
 [power]
-sources.VDD_SW = [["TopMetal1", 62.94, 162.54], ["TopMetal1", 869.94, 162.54],
-                  ["TopMetal1", 1676.94, 162.54], ["TopMetal1", 2483.94, 162.54]]
-sources.VSS    = [["TopMetal1", 137.660, 85.05], ["TopMetal1", 137.660, 162.54], ["TopMetal1", 137.660, 240.03],
-                  ["TopMetal1", 376.775, 85.05], ["TopMetal1", 376.775, 162.54], ["TopMetal1", 376.775, 240.03],
-                  ["TopMetal1", 615.885, 85.05], ["TopMetal1", 615.885, 162.54], ["TopMetal1", 615.885, 240.03],
-                  ["TopMetal1", 854.995, 85.05], ["TopMetal1", 854.995, 162.54], ["TopMetal1", 854.995, 240.03],
-                  ["TopMetal1", 1094.105, 85.05], ["TopMetal1", 1094.105, 162.54], ["TopMetal1", 1094.105, 240.03],
-                  ["TopMetal1", 1333.220, 85.05], ["TopMetal1", 1333.220, 162.54], ["TopMetal1", 1333.220, 240.03],
-                  ["TopMetal1", 1572.330, 85.05], ["TopMetal1", 1572.330, 162.54], ["TopMetal1", 1572.330, 240.03],
-                  ["TopMetal1", 1811.440, 85.05], ["TopMetal1", 1811.440, 162.54], ["TopMetal1", 1811.440, 240.03],
-                  ["TopMetal1", 2050.550, 85.05], ["TopMetal1", 2050.550, 162.54], ["TopMetal1", 2050.550, 240.03],
-                  ["TopMetal1", 2289.660, 85.05], ["TopMetal1", 2289.660, 162.54], ["TopMetal1", 2289.660, 240.03],
-                  ["TopMetal1", 2528.775, 85.05], ["TopMetal1", 2528.775, 162.54], ["TopMetal1", 2528.775, 240.03]]
+sources.VDD_SW = [["TopMetal1", 68.19, 158.76], ["TopMetal1", 891.69, 158.76], ["TopMetal1", 1715.19, 158.76],
+                  ["TopMetal1", 2538.69, 158.76]]
+sources.VSS    = [["TopMetal1", 144.44, 83.16], ["TopMetal1", 144.44, 158.76], ["TopMetal1", 144.44, 234.36],
+                  ["TopMetal1", 388.44, 83.16], ["TopMetal1", 388.44, 158.76], ["TopMetal1", 388.44, 234.36],
+                  ["TopMetal1", 632.44, 83.16], ["TopMetal1", 632.44, 158.76], ["TopMetal1", 632.44, 234.36],
+                  ["TopMetal1", 876.44, 83.16], ["TopMetal1", 876.44, 158.76], ["TopMetal1", 876.44, 234.36],
+                  ["TopMetal1", 1120.44, 83.16], ["TopMetal1", 1120.44, 158.76], ["TopMetal1", 1120.44, 234.36],
+                  ["TopMetal1", 1364.44, 83.16], ["TopMetal1", 1364.44, 158.76], ["TopMetal1", 1364.44, 234.36],
+                  ["TopMetal1", 1608.44, 83.16], ["TopMetal1", 1608.44, 158.76], ["TopMetal1", 1608.44, 234.36],
+                  ["TopMetal1", 1852.44, 83.16], ["TopMetal1", 1852.44, 158.76], ["TopMetal1", 1852.44, 234.36],
+                  ["TopMetal1", 2096.44, 83.16], ["TopMetal1", 2096.44, 158.76], ["TopMetal1", 2096.44, 234.36],
+                  ["TopMetal1", 2340.44, 83.16], ["TopMetal1", 2340.44, 158.76], ["TopMetal1", 2340.44, 234.36],
+                  ["TopMetal1", 2584.44, 83.16], ["TopMetal1", 2584.44, 158.76], ["TopMetal1", 2584.44, 234.36]]
 
 # ---------------------------------------------------------------- unread inputs
 [[allow]]

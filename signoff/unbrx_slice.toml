@@ -59,9 +59,14 @@ fails = "bench"
 # three quarters of the core height (VDD_SW at the partition's mid-height).
 # flow/floorplan.py derives the positions from the outline.
 [power]
-sources.VDD = [["TopMetal1", 545.68, 412.02], ["TopMetal1", 545.68, 816.48], ["TopMetal1", 545.68, 1220.94], ["TopMetal1", 2697.68, 412.02], ["TopMetal1", 2697.68, 816.48], ["TopMetal1", 2697.68, 1220.94], ["TopMetal1", 4849.68, 412.02], ["TopMetal1", 4849.68, 816.48], ["TopMetal1", 4849.68, 1220.94]]
-sources.VSS = [["TopMetal1", 1621.68, 412.02], ["TopMetal1", 1621.68, 816.48], ["TopMetal1", 1621.68, 1220.94], ["TopMetal1", 3773.68, 412.02], ["TopMetal1", 3773.68, 816.48], ["TopMetal1", 3773.68, 1220.94], ["TopMetal1", 5925.68, 412.02], ["TopMetal1", 5925.68, 816.48], ["TopMetal1", 5925.68, 1220.94]]
-sources.VDD_SW = [["TopMetal1", 2025.18, 816.48], ["TopMetal1", 2832.18, 816.48], ["TopMetal1", 3639.18, 816.48], ["TopMetal1", 4446.18, 816.48]]
+sources.VDD    = [["TopMetal1", 556.68, 419.58], ["TopMetal1", 556.68, 831.6], ["TopMetal1", 556.68, 1243.62],
+                  ["TopMetal1", 2752.68, 419.58], ["TopMetal1", 2752.68, 831.6], ["TopMetal1", 2752.68, 1243.62],
+                  ["TopMetal1", 4948.68, 419.58], ["TopMetal1", 4948.68, 831.6], ["TopMetal1", 4948.68, 1243.62]]
+sources.VSS    = [["TopMetal1", 1654.68, 419.58], ["TopMetal1", 1654.68, 831.6], ["TopMetal1", 1654.68, 1243.62],
+                  ["TopMetal1", 3850.68, 419.58], ["TopMetal1", 3850.68, 831.6], ["TopMetal1", 3850.68, 1243.62],
+                  ["TopMetal1", 6046.68, 419.58], ["TopMetal1", 6046.68, 831.6], ["TopMetal1", 6046.68, 1243.62]]
+sources.VDD_SW = [["TopMetal1", 2066.43, 831.6], ["TopMetal1", 2889.93, 831.6], ["TopMetal1", 3713.43, 831.6],
+                  ["TopMetal1", 4536.93, 831.6]]
 
 # ---------------------------------------------------------------- structure
 [[allow]]
