@@ -277,3 +277,39 @@ partition. Each has its own sign-off configuration in signoff/, which
 includes its locked limits. The testbench prints
 ``FIGURE cancel_column_cycles N`` in every run that cancels, and the limits
 hold the largest to 850.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 6a64612, the last commit that changed rtl/.
+Later RTL changes need a reason from a sign-off report, a review or a
+failing test, and come as patches in eco/ on the frozen design.
+
+The following table gives the standard-cell area after routing (without
+fill cells) of the layout of commit 5846e41 (run r12), and the core and die
+that 52% utilization gives. Utilization counts standard cells and macros
+over the core, and at the top the partition counts as a macro of its full
+outline. The die adds a margin of 7.56 um on every side of the core.
+
+==========================  ==============  ==============
+Figure                      unbrx_slice     unbrx_cancel
+==========================  ==============  ==============
+standard cells              87,610          21,036
+standard-cell area          1,567,520 um2   306,877 um2
+macro area                  4,045,732 um2   100,978 um2
+core at 52%                 10,794,715 um2  784,337 um2
+core at 4:1 (top)           6,571 x 1,643   set by the band
+die at 4:1 (top)            6,586 x 1,658   set by the band
+die area at 52%             10.92 mm2       n/a
+layout of r12, core         6,588 x 1,648   2,592 x 302.4
+layout of r12, die          6,603 x 1,663   2,607 x 317.5
+layout of r12, utilization  51.7%           52.0%
+==========================  ==============  ==============
+
+The top's outline follows from the measured growth of 1.45 from synthesis
+to the routed layout (scan flops, clock tree, repair with its margins), in
+place of the 1.25 that section 10 planned. The die at 52% and 4:1,
+10.92 mm2, is the outline proposed as the goal on die_area_um2; the layout
+of r12 is 0.6% larger (10.98 mm2) because the floorplan sizes the core from
+the synthesized area times the growth. The partition's outline follows the
+slice's width (section 10), so it is not sized at 4:1.

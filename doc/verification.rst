@@ -413,7 +413,14 @@ The bench has these known weaknesses:
   column 261 at the power-down. The case holds 540 columns, so the
   power-down may come up to 20 columns later before the run fails.
 * Scan is not exercised. The four-state power-cycling check of the design
-  review (R6) needs a netlist simulation and is outside this bench.
+  review (R6) is a netlist simulation of its own (section 9).
+* A BIST run made while pwr_sw_rst_n holds the partition in reset (with
+  pwr_iso_en low) reports both switched buffers as passing without testing
+  them, because their comparators are held clear. The datasheet does not
+  say that a BIST run needs the partition out of reset, and no run covers
+  this case.
+* Hidden-burst decoding after cancellation has a thin margin. A probe over
+  ten collision seeds decoded the hidden frame in seven.
 
 7 Memory BIST of the netlist
 ============================
