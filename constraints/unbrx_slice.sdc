@@ -50,24 +50,23 @@ switch $mode {
     set_max_transition 0.75 [current_design]
   }
   func {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]  ;# functional mode, synchronizers in use
+    set_case_analysis 0 [get_ports scan_en]    ;# scan muxes pass functional data
   }
   func_swoff {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    # Partition outputs are clamped while VDD_SW is off.
-    set_case_analysis 1 [get_ports pwr_iso_en]
+    set_case_analysis 0 [get_ports test_mode]  ;# functional mode, synchronizers in use
+    set_case_analysis 0 [get_ports scan_en]    ;# scan muxes pass functional data
+    set_case_analysis 1 [get_ports pwr_iso_en] ;# partition outputs clamped, VDD_SW off
   }
   shift {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-    set_case_analysis 0 [get_ports pwr_iso_en]
+    set_case_analysis 1 [get_ports test_mode]  ;# reset ports act directly in test
+    set_case_analysis 1 [get_ports scan_en]    ;# scan muxes select the chains
+    set_case_analysis 0 [get_ports pwr_iso_en] ;# partition chains pass their clamps
   }
   capture {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports pwr_iso_en]
+    set_case_analysis 1 [get_ports test_mode]  ;# reset ports act directly in test
+    set_case_analysis 0 [get_ports scan_en]    ;# scan muxes pass functional data
+    set_case_analysis 0 [get_ports pwr_iso_en] ;# partition outputs not clamped
   }
 }
 
