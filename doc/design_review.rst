@@ -67,15 +67,17 @@ of tb/unbrx_tb.sv named by their +test argument.
      - BIST comparators of the switched buffers sit in the partition; every
        output is registered with reset; the clock runs during the domain
        reset.
-     - make check-reset (no unknown output after reset, both levels); the
-       power-cycling netlist simulation with the clamp monitor is not yet
-       built
+     - make check-reset (no unknown output after reset, both levels);
+       make check-power (four-state netlist, clamp monitor, no unknown at
+       any clamp or always-on register)
    * - R7
      - The core was sized from pre-scan area, giving 55% instead of 52%.
      - serious
      - The core is sized from area after scan, tree and repair; the count held
        to 32,000 is placed cells after repair.
-     - placed-design check in CI; instance counts in runs/
+     - placed-design check in CI; instance counts in runs/; routed
+       utilization 51.7% after the core was sized from the measured growth
+       (run r12)
    * - R8
      - A burst starting mid-column leaves half a column uncancelled.
      - minor
@@ -94,7 +96,8 @@ of tb/unbrx_tb.sv named by their +test argument.
      - minor
      - Floor preset by configuration; timeline recomputed (resume near cycle
        44,400).
-     - power-cycling script (not yet built)
+     - make check-power (cancellation resumes at cycle 43,635, limit
+       50,000)
    * - R11
      - Live FFT and log power left out buffer cycles, giving 672 to 743 cycles
        a column.
@@ -115,8 +118,9 @@ of tb/unbrx_tb.sv named by their +test argument.
      - serious
      - TopMetal2 modelled as north-south straps at six positions, four for
        VDD_SW; sources only there.
-     - power grid stage; partition IR in run r05 (0.288% VDD_SW); the top's
-       IR run waits for routing
+     - power grid stage; sign-off IR with the chip's entry points as
+       sources (partition 0.285% VDD_SW in run r12, top in runs r10 and
+       r12)
    * - S3
      - Search on the residual finds a burst already sent and sends it again.
      - serious
