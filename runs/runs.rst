@@ -146,3 +146,36 @@ are not yet measured (n/m).
      - running
      - 79,987
      - n/r
+   * - r09
+     - b4091b5
+     - unbrx_cancel
+     - whole sign-off (PASS)
+     - +0.677
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 21,158
+     - 306,064
+   * - r10
+     - dd3cf95
+     - unbrx_slice
+     - whole sign-off (FAIL: slack, capacitance; DRC stopped)
+     - -0.358
+     - -2.306
+     - +0.083
+     - n/m
+     - n/m
+     - 80,847
+     - 1,467,897
+   * - r11
+     - c27ff3c
+     - unbrx_slice
+     - whole sign-off (stopped after crossings failed)
+     - +0.046
+     - 0
+     - +0.096
+     - 55
+     - n/m
+     - 88,761
+     - 1,601,760

@@ -1,14 +1,14 @@
 name,figure,value
 unbrx_cancel,bench_cancel_column_cycles,649
-unbrx_cancel,cell_area_um2,306064
-unbrx_cancel,core_area_um2,784819
-unbrx_cancel,die_area_um2,828096
+unbrx_cancel,cell_area_um2,306877
+unbrx_cancel,core_area_um2,783821
+unbrx_cancel,die_area_um2,827889
 unbrx_cancel,excepted_endpoints,0
 unbrx_cancel,exceptions,6
-unbrx_cancel,hold_slack_ns,0.092121
+unbrx_cancel,hold_slack_ns,0.072766
 unbrx_cancel,period_ns,9.76562
-unbrx_cancel,power_mw,18.5595
-unbrx_cancel,setup_slack_ns,0.676648
+unbrx_cancel,power_mw,18.8119
+unbrx_cancel,setup_slack_ns,0.887896
 unbrx_cancel,synth_cells,18336
 unbrx_cancel,timed_endpoints,19800
-unbrx_cancel,wire_length_um,1.11948e+06
+unbrx_cancel,wire_length_um,1.13407e+06
