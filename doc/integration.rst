@@ -10,8 +10,8 @@ Yellowfin-UNBRX slice integration notes
 ========
 
 Chip integration receives the slice as one hard block, ``unbrx_slice``, of
-6,471.36 x 1,632.96 um. The switched partition ``unbrx_cancel`` (2,547.36 x
-325.08 um, on VDD_SW) is placed inside it as instance ``u_cancel`` and is
+6,603.36 x 1,663.20 um. The switched partition ``unbrx_cancel`` (2,607.36 x
+317.52 um, on VDD_SW) is placed inside it as instance ``u_cancel`` and is
 already part of the slice's layout and netlist. The slice uses Metal1 to
 Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 belongs
 to the chip.
@@ -124,16 +124,17 @@ The chip drops the supplies from north-south TopMetal2 straps: six along the
 long axis carrying VDD and VSS alternately, and four over the middle half
 carrying VDD_SW. Each lands on the TopMetal1 strap below it. The slice's
 sign-off takes these landing points as the sources of its IR-drop analysis,
-so the chip's straps must reach them. The next table lists the points in um
-from the die's south-west corner.
+so the chip's straps must reach them. The next table lists the points of
+the layout of run r12 in um from the die's south-west corner; the floorplan
+writes them into build/flow/LEVEL/power_sources.toml.
 
 =======  ================================  ==========================
 Pin      x                                 y
 =======  ================================  ==========================
-VDD      545.68, 2,697.68, 4,849.68        412.02, 816.48, 1,220.94
-VSS      1,621.68, 3,773.68, 5,925.68      412.02, 816.48, 1,220.94
-VDD_SW   2,025.18, 2,832.18, 3,639.18,     816.48
-         4,446.18
+VDD      556.68, 2,752.68, 4,948.68        419.58, 831.60, 1,243.62
+VSS      1,654.68, 3,850.68, 6,046.68      419.58, 831.60, 1,243.62
+VDD_SW   2,066.43, 2,889.93, 3,713.43,     831.60
+         4,536.93
 =======  ================================  ==========================
 
 VDD_SW is switched on the board, so the slice contains no switch cell. The
