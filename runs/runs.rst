@@ -179,3 +179,25 @@ are not yet measured (n/m).
      - n/m
      - 88,761
      - 1,601,760
+   * - r12
+     - 5846e41
+     - unbrx_cancel
+     - whole sign-off (PASS)
+     - +0.888
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 21,036
+     - 306,877
+   * - r12
+     - 5846e41
+     - unbrx_slice
+     - whole sign-off (FAIL: IR drop on VDD)
+     - +0.066
+     - 0
+     - +0.079
+     - 19
+     - 0
+     - 87,610
+     - 1,567,520

@@ -20,14 +20,16 @@ The design is **not signed off**. The RTL is frozen at commit 6a64612
 (doc/plan.rst, section 12). Both levels are routed to GDS with the layout of
 commit 5846e41 (run r12). The partition's whole sign-off gives **SIGNOFF
 PASS** (28 checks, run r12). The top's whole sign-off of the same layout is
-described in runs/r12_signoff.rst; TOP_VERDICT. The project's own checks pass
+described in runs/r12_signoff.rst. Every check of that run passes except the
+static IR drop on VDD (1.2735% against the top's 1.2% share), which is open,
+so its verdict is SIGNOFF FAIL with 30 checks passed. DRC is clean. The project's own checks pass
 on the final netlists, except the clock skew target of 0.15 ns, which the
 top misses (0.298 ns). signoff/pending lists every open item. Figures below
 come from commit 5846e41 and its runs unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core at the slow corner, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top TOP_SLACK | sign-off r12 |
+| clk_core at the slow corner, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.066 ns setup, +0.079 ns hold | sign-off r12 |
 | Flat timing across the hierarchy | every mode and corner met | all 8 mode and corner pairs met: worst setup +0.042 ns (slow), hold +0.040 ns (fast), partition boundary hold +0.220 ns | make check-flat, r12 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
 | Ring read to write-back | at most 7 cycles | 7 edges for every one of 36,992 lease words | make check-ring |
@@ -40,10 +42,10 @@ come from commit 5846e41 and its runs unless a row says otherwise.
 | Reset | no control output unknown after reset | none unknown at either level (final netlists) | make check-reset |
 | MBIST of 15 macros on the final netlist | passes | all 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist |
 | Power cycling, four-state netlist | at most 50,000 cycles, no unknown past a clamp, cancellation resumes | cancellation resumes at cycle 43,635, no unknown at any clamp or always-on register, records match the model | make check-power |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs at both levels; partition 99.1% lines and branches, 26 of 30 and 14 of 20 mutants; top TOP_MUTANTS | sign-off r12 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs at both levels; partition 99.1% lines and branches, 26 of 30 and 14 of 20 mutants; top 99.1% lines, 98.4% branches, 27 of 30 and 16 of 20 mutants | sign-off r12 |
 | Equivalence, netlist against RTL | proved | placed netlists of both levels proved; final netlists compared register by register by sign-off | make equivalence, sign-off r12 |
-| Static IR drop at peak (2% at 1.25 x peak) | 1.2% top, 0.4% partition | partition 0.285% VDD_SW, 0.138% VSS; top TOP_IR, fed at the chip's TopMetal2 crossings | sign-off r12 |
-| DRC and LVS | clean | partition DRC 0, LVS clean; top TOP_DRC | sign-off r12 |
+| Static IR drop at peak (2% at 1.25 x peak) | 1.2% top, 0.4% partition | partition 0.285% VDD_SW, 0.138% VSS; top 1.2735% VDD (open) and 0.90% VSS, fed at the chip's TopMetal2 crossings | sign-off r12 |
+| DRC and LVS | clean | partition DRC 0, LVS clean; top LVS clean, DRC 0 markers | sign-off r12 |
 
 Open items stand in signoff/pending with their figures. runs/runs.rst has
 the run table and a record of each run that decided something.
