@@ -25,7 +25,9 @@ static IR drop on VDD (1.2735% against the top's 1.2% share), which is open,
 so its verdict is SIGNOFF FAIL with 30 checks passed. DRC is clean. The project's own checks pass
 on the final netlists, except the clock skew target of 0.15 ns, which the
 top misses (0.298 ns). signoff/pending lists every open item. Figures below
-come from commit 5846e41 and its runs unless a row says otherwise.
+come from the layout of commit 5846e41 (rebuilt unchanged at b8929a4, whose
+configuration and constraints the r12 sign-off read) unless a row says
+otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
