@@ -476,8 +476,10 @@ include $(sort $(wildcard make/*.mk))
 # Both levels to GDS with their hand-off views, the sign-off command on the
 # partition and then on the top, and the project's own checks on the final
 # netlists. Every step runs,
-# and the target fails if any of them failed.
-SIGNOFF_OUT := build/signoff
+# and the target fails if any of them failed. SIGNOFF_FLAGS passes --record
+# or --release to both sign-off runs.
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_FLAGS :=
 
 .PHONY: signoff
 signoff:
@@ -486,7 +488,7 @@ signoff:
 	$(MAKE) --no-print-directory route views picture handoff || status=1; \
 	for level in unbrx_cancel unbrx_slice; do \
 	  echo "== signoff $$level"; \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECKS=build/checks_final || status=1; \
