@@ -239,11 +239,11 @@ $(VIEWS)/unbrx_cancel.lef $(VIEWS)/unbrx_cancel_slow.lib $(VIEWS)/unbrx_cancel_t
 views: $(VIEWS)/unbrx_cancel.lef
 
 # ---------------------------------------------------------------- picture
-# KLayout's Python draws the picture, with the cells binned into a map of
-# density.
+# KLayout's Python draws the routed slice, with the cells binned into a map
+# of density.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD)/unbrx_slice.png: $(SLICE)/place.def flow/picture.py flow/cells.py
+$(BUILD)/unbrx_slice.png: $(SLICE)/final.def flow/picture.py flow/cells.py
 	$(KLAYOUT_PYTHON) flow/picture.py --def $< $(foreach lef,$(LEFS_unbrx_slice),--lef $(lef)) --out $@ \
 	  > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
