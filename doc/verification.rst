@@ -204,6 +204,14 @@ to 5 cycles in the current design. The summary of each job must give a
 largest count no smaller than any trace count of its columns, and equal to
 the largest when every column was traced.
 
+The trace record of a job's last column arrives about 4 cycles after the
+job's summary. The first trace record after a summary is therefore checked
+against that summary when it names the summary's last column, and is not
+counted for the next job. Before this, the equality above was reached only
+when the next job's columns held that column. A copy of the RTL that
+reports the largest count one cycle high now fails the workload run with
+``job 0: every column traced, largest 647, summary gives 648``.
+
 The fault tests/faults/wrong_column_count.patch halves every count that the
 slice reports, in trace and summary records alike. The workload, collision
 and power runs then fail on the back-to-back bound.
@@ -284,6 +292,7 @@ after the carrier case (3.7) and a core reset.
 Pass                                        VDD_SW            Expected mbist_fail
 ==========================================  ================  ===================
 plain run                                   on                0000
+partition clock gated from cycle 320        on                6000
 domain reset 320 cycles into the run        on                6000
 plain run                                   off (clamped)     6000
 plain run                                   on again          0000
@@ -298,6 +307,18 @@ elements, each of which writes, span cycles 64 to 576, and a domain reset of
 16 cycles at cycle 320 makes the buffers miss some of these writes. Their
 later reads then fail, so bits 13 and 14 must be set. A reset in the first
 element would not show, because the previous run leaves every word at 0.
+
+Since eco/0001-bist-untested-switched-buffers.patch, a run with a domain
+reset sets bits 13 and 14 in the always-on controller, whatever the
+buffers' comparators report. The gated pass therefore leaves the domain
+reset and the clamps off. It raises pwr_req at cycle 320 and lowers it 128
+cycles after pwr_ack, and while pwr_ack is high pwr_ctrl stops the
+partition clock. The buffers and their comparators miss the March
+operations of those cycles, so the later reads of the missed words fail and
+only the comparators can set bits 13 and 14. With the comparators' clear
+input stuck at 1 the pass reads 0000 and the run fails with ``memory BIST,
+expecting 6000, partition clock gated from cycle 320: mbist_fail 0000,
+expected 6000``.
 
 In the two held passes pwr_sw_rst_n is low with pwr_iso_en low, from 16
 cycles before mbist_run or from cycle 320, and is released only after the
@@ -359,8 +380,12 @@ Plusargs                       Case        Covers                               
 =============================  ==========  ==============================================  ===========
 +test=workload +seed=1         workload    collision-heavy traffic with continuous         R4
                                            cancellation, the throughput figure
-+test=single +seed=1           single      one burst at iteration limit 0, random
-+ready_pct=70                              m_axis_tready at 70%
++test=single +seed=1           single,     one burst at iteration limit 0, random
++ready_pct=70                  late,       m_axis_tready at 70%, then after core
+                               late_link,  resets frames that start late in a column,
+                               masked      so that tracks open a bin beside their
+                                           burst (4.1), and a frame sent below the
+                                           threshold that no rescan may reach (4.2)
 +test=collision +seed=1        collision   drifting burst over a weaker one, hidden        R3
                                            frame decoded after cancellation
 +test=overlap +seed=1          overlap     two overlapping 168-bit frames and a hidden     R1
@@ -384,7 +409,8 @@ Plusargs                       Case        Covers                               
                                            during stalls
 +test=config +seed=1           config      configuration beats mid-burst, reserved and
                                            no-operation beats, status and column reads
-+test=mbist +seed=1            carrier     memory BIST with VDD_SW on, with a domain       S1
++test=mbist +seed=1            carrier     memory BIST with VDD_SW on, with the            S1
+                                           partition clock gated and a domain
                                            reset in mid-run, off and on again, two
                                            runs cut by a core reset in test mode with
                                            clk_core stopped (3.6), a core reset and a
@@ -394,8 +420,9 @@ Plusargs                       Case        Covers                               
 
 The sign-off design check allows twelve runs, and all twelve are taken, so
 the carrier case is run inside the mbist run instead of the noise case that
-ended it before. It takes about 300,000 of the run's 375,000 clk_core cycles
-and 1.1 s of its 1.7 s.
+ended it before. It takes about 300,000 of the run's 385,000 clk_core cycles
+and 1.1 s of its 1.7 s. The late and masked cases are run inside the single
+run for the same reason, and take about 320,000 of its 363,000 cycles.
 
 Every case run also checks the waterfall columns of its case, and the
 workload, collision, overlap, power, midcol and backpressure runs read
@@ -403,6 +430,64 @@ rewritten columns too. The minimum
 reset lengths are 16 clk_core cycles for rst_core_n and pwr_sw_rst_n and 8
 clk_host cycles for rst_host_n. The reset runs apply them measured on the
 clock as it runs, because delays are rounded to 1 ps.
+
+4.1 Late starts
+---------------
+
+The late and late_link cases each hold four 48-bit frames at amplitudes 26
+to 36, in bins at least 12 apart and 0.15 to 0.3 bin off a bin centre, that
+start 96 to 123 samples into column 2. A burst then fills only the last 5 to
+32 samples of its first column, whose spectrum is too wide to put the peak
+in the burst's own bin, and its track can open one bin beside it. The burst
+engine then starts the carrier loop more than a bin off, and acquisition
+must pull it in on windows that straddle the phase flips of the reference
+symbol and sync word. The generator accepts a track one bin beside its
+burst in these two cases, and requires at least one. The bench compares
+the bin within 2, as for every frame.
+
+The seeds were chosen by simulation of the single run's bench on the RTL
+and on copies with one change each. Of seeds 1100 to 1279, the slice
+decoded all four frames in 56. The next table lists the frames that show
+the changes.
+
+=========  ====  =================  =============================================
+Case       Seed  Frame              Outcome
+=========  ====  =================  =============================================
+late       1176  bin 58.16,         tracked from bin 57, acquisition ends 24
+                 CRC f7d3           increment steps (0.05 bin) off, decoded
+late_link  1122  bin 23.81,         column 2 opens candidates in bins 23 and 25,
+                 CRC e7f2           a detection in bin 24 extends the one in
+                                    bin 23, decoded
+=========  ====  =================  =============================================
+
+The frame of late is missed when the frequency detector takes every window
+(acquisition then ends 88 steps, 0.17 bin, off) and when the linker loads
+its next level while it is busy (the track's peak then reads 192 instead of
+187, the loop gate is one step higher and acquisition makes no update). The
+frame of late_link is missed when the tie-break level's bit 2 is stuck at
+1, because the candidate in bin 25 is extended and acquisition from bin 25
+makes no update.
+
+4.2 Masked frame
+----------------
+
+The masked case holds a 48-bit frame in columns 2 to 51, sent while the
+threshold is 255, so that it is never detected. The threshold returns to 32
+at column 56, and a 48-bit frame from column 60 and an 80-bit frame from
+column 100 follow, at iteration limit 1. The frames.hex file lists only the
+two later frames. Each rescan covers the columns of its own job, so the
+first frame may never be decoded, and a frame record for it fails the run
+as an unexpected frame. The 80-bit frame's job runs while the search
+rescans the columns of the 48-bit one, so its trace records arrive until
+that rescan has ended. A case otherwise ends 4,000 cycles after its last
+record, which can be before the last rescan has ended.
+
+The two jobs share columns 100 to 108, so the trace record of the first
+job's last column, which arrives after that job's summary, also names a
+column of the second job, and the case exercises the attribution of 3.3.
+When pwr_job does not load the first column of the job it takes, every
+rescan starts at column 0, and the run fails with ``unexpected frame:
+column 2 bin 44 length 1 CRC 2e9f pass 1``.
 
 5 Options
 =========
@@ -445,18 +530,22 @@ The bench has these known weaknesses:
   must then explain. The bench reads 27 of the 1,206 columns that the six
   runs cancel; the replay of ``make capture-check`` covers all of them but
   is not part of the bench.
-* The partition's mutation check now catches 29 of 30 mutants drawn over
-  all modules (26 before the exact comparison). The error in the tracking
-  loop (mutant 2, imag_word[2] inverted), in the regenerator's NCO (mutant
-  10, cos_out[3] stuck at 0) and in the rewrite's log power (mutant 29,
-  levels 44 to 47 read as 40 to 43) are caught by the power and workload
-  runs. Of the control mutants, three survive: the FFT buffer read enable
-  stuck at 1 (91) and the ring column register loaded in every cycle (96)
-  do not change what is read or written, because buffer reads have no side
-  effect and pwr_ctrl holds job_col through the lease; the rewrite's held
-  flag without reset (111) would send one spurious group write at reset
-  release only when the flag powers up at 1, which the two-state simulation
-  with its fixed seed does not give.
+* The partition's mutation check catches 29 of 30 mutants drawn over all
+  modules (26 before the exact comparison) and 17 of 20 in control logic.
+  The error in the tracking loop (mutant 2, imag_word[2] inverted), in the
+  regenerator's NCO (mutant 10, cos_out[3] stuck at 0) and in the rewrite's
+  log power (mutant 29, levels 44 to 47 read as 40 to 43) are caught by the
+  power and workload runs. The clear input of the cancel buffers' BIST
+  comparators stuck at 1 (mutant 4) is caught by the gated pass of the mbist
+  run (3.6). Since eco/0001 every pass with a domain reset sets bits 13 and
+  14 in the always-on controller, so before that pass no run needed the
+  comparators to report a failure. Of the control mutants, three survive:
+  the FFT buffer read enable stuck at 1 (91) and the ring column register
+  loaded in every cycle (96) do not change what is read or written, because
+  buffer reads have no side effect and pwr_ctrl holds job_col through the
+  lease; the rewrite's held flag without reset (111) would send one
+  spurious group write at reset release only when the flag powers up at 1,
+  which the two-state simulation with its fixed seed does not give.
 * An inverted bit 7 in one byte lane of the rewrite's pack register
   (mutant 16) survives and is equivalent. Yosys's mux of the lane drives
   the register's D input, so the inverted bit loads the inverted level and
@@ -469,33 +558,48 @@ The bench has these known weaknesses:
   writes the group. The bit is thus inverted an even number of times, once
   at the load and 13 - 2b times after it, when the group is written, and
   pack_low is read nowhere else. None of the 3,456 exact bins changed.
-* The top's mutation check, run on the RTL with
-  eco/0001-bist-untested-switched-buffers.patch applied because the mbist
-  run fails without it, catches 28 of 30 mutants over all modules and 17 of
-  20 in control logic (27 and 16 in run r12). The fit sum of the decimator
-  (mutant 20) and the carrier loop held in acquisition (91) are now caught
-  by the exact comparison of rewritten columns, which sees their effect on
-  the job descriptor. Five survive. The lost resets of input_first in
-  cancel_subtract (92) and of second_1 in cancel_regen (93) are equivalent
-  in effect. Both are pipeline stages whose inputs are held at 0 while the
-  partition is in reset, so the at least two edges of every reset outside
-  test mode flush them. After a test-mode reset with the clock stopped,
-  second_1 reaches only carrier_second and sample_second, which nothing
-  reads without sample_valid, and that is reset. A stale input_first gives
-  one ring write and one buffer write of word 0, both overwritten before
-  they are read, since ingest writes ring column 0 first after a core reset
-  and every column fills its buffer before reading it. The tie-break level
-  of the linker (7, bit 2 of key_level stuck at 1) and its next_level
-  register loaded while the link is busy (102) change which of two
-  candidates one bin below and above a detection is extended, or the order
-  of detections two bins apart, and no case opens two candidates in one
-  column on either side of a later detection. A case for them needs tracks
-  that cross in that way, with the outcome seen in the start bin of a
-  frame. With the frequency detector taking windows across a phase flip
-  (14) every run passed and every NCO increment was unchanged. The bench's
-  bursts lie 0.05 to 0.15 bin off a bin centre at 26 to 36 in amplitude,
-  which probably lets acquisition converge despite the skewed windows, so
-  a case near half a bin or near the noise is likely needed to show it.
+* The top's mutation check, run on the RTL with the patches of eco/series,
+  catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
+  The fit sum of the decimator (mutant 20) and the carrier loop held in
+  acquisition (91) are caught by the exact comparison of rewritten columns,
+  which sees their effect on the job descriptor. The single run catches
+  four more with its added cases. The frequency detector taking windows
+  across a phase flip (14) and the linker's next_level register loaded
+  while the link is busy (102) miss the frame in bin 58 of late, and the
+  tie-break level with bit 2 stuck at 1 (7) misses the frame in bin 24 of
+  late_link (4.1). On bursts 0.05 to 0.15 bin off a bin centre, whose
+  tracks open in their own bin, every run passed with 14 and every NCO
+  increment was unchanged. pwr_job's first column not loaded when it takes
+  a job (95) starts every rescan at column 0 and decodes the masked frame
+  (4.2). The collision run caught it in run r12, and on the current RTL and
+  cases no run did before the masked case was added. Two survive. The lost resets
+  of input_first in cancel_subtract (92) and of second_1 in cancel_regen
+  (93) are equivalent in effect. Both are pipeline stages whose inputs are
+  held at 0 while the partition is in reset, so the at least two edges of
+  every reset outside test mode flush them. After a test-mode reset with
+  the clock stopped, second_1 reaches only carrier_second and
+  sample_second, which nothing reads without sample_valid, and that is
+  reset. A stale input_first gives one ring write and one buffer write of
+  word 0, both overwritten before they are read, since ingest writes ring
+  column 0 first after a core reset and every column fills its buffer
+  before reading it.
+* A case ends 4,000 cycles after its last record once its frames and jobs
+  are complete, which can be before the rescan of its last job has ended.
+  A frame that this rescan decodes wrongly is then not seen. The masked
+  case avoids this for the rescan it tests (4.2).
+* The slice often misses frames that start late in a column: over seeds
+  1100 to 1279 of the late cases' generator it decoded all four frames in
+  56. The datasheet gives no sensitivity, so the bench takes two seeds
+  that the slice decodes.
+* With pwr_req high from the start to the end of a BIST pass, the
+  partition clock is gated throughout and the buffers are not tested, yet
+  the RTL with eco/series reports mbist_fail 0000, which the datasheet
+  (section 10) does not allow for a macro that a run did not test. The
+  mbist run with +gate_whole (``make miss-mbist-gate``) adds that pass and
+  fails with ``memory BIST, expecting 6000, partition clock gated from
+  cycle 12: mbist_fail 0000, expected 6000``. It is a listed miss in
+  signoff/pending and stays outside the bench until the BIST rule covers a
+  gated partition clock.
 * A register that misses its reset is caught after a core reset only in test
   mode (3.6). Outside test mode the synchronizers give at least two clock
   edges inside every reset, and a register whose input other reset logic

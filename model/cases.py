@@ -29,10 +29,12 @@ class Case:
     cycles: dict = field(default_factory=dict)
     floor: int = 0
     description: str = ""
+    bin_slack: int = 0
+    masked: list = field(default_factory=list)
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
-        i_values, q_values = waveform.render(self.bursts + self.tones, 128 * self.columns, self.sigma, rng)
+        i_values, q_values = waveform.render(self.bursts + self.masked + self.tones, 128 * self.columns, self.sigma, rng)
         head = [records.config_beat(records.FLOOR, self.floor),
                 records.config_beat(records.THRESHOLD, THRESHOLD),
                 records.config_beat(records.ITERATION, self.iteration_limit)]
@@ -128,6 +130,57 @@ def collision(seed):
                 description="168-bit frame with warm-up drift over a 48-bit frame 10 dB below it, iteration limit 1.")
 
 
+def late(seed):
+    """Frames that start late in a column, so that a track may open one bin beside its burst.
+
+    The burst covers only the last 5 to 32 samples of its first column, whose
+    spectrum is too wide to put the peak in the burst's own bin. Acquisition
+    must then pull in by more than a bin.
+    """
+    rng = np.random.default_rng(seed)
+    used = []
+    bursts = []
+    for _ in range(4):
+        k = pick_bin(rng, used, 12)
+        offset = float(rng.uniform(0.15, 0.3)) * (1 if rng.integers(0, 2) else -1)
+        bursts.append(waveform.Burst(start=2 * 128 + int(rng.integers(96, 124)), payload=payload(rng, 1),
+                                     frequency=frequency(k, offset), amplitude=float(rng.uniform(26, 36)),
+                                     phase=float(rng.uniform(0, 2 * math.pi))))
+    return Case("late", seed, 5.0, 60, 0, bursts, bin_slack=1,
+                description="Four 48-bit frames starting 96 to 123 samples into column 2, 0.15 to 0.3 bin off "
+                            "a bin centre, single pass. A track opens one bin beside its burst, so acquisition "
+                            "pulls in by more than a bin.")
+
+
+def late_link(seed):
+    """Late frames, one of which opens candidates one bin below and above a later detection."""
+    case = late(seed)
+    case.name = "late_link"
+    case.description = ("Four 48-bit frames starting 96 to 123 samples into column 2, 0.15 to 0.3 bin off a "
+                        "bin centre, single pass. One burst opens two candidates in column 2, one bin below "
+                        "and one above a later detection, and only the one opened first leads to a decode.")
+    return case
+
+
+def masked(seed):
+    """A frame sent while the threshold is 255, then two frames that are cancelled.
+
+    The first frame is never detected, and no rescan may reach it, because
+    each rescan covers only the columns of its own job. The third frame's job
+    keeps records coming while the search rescans the second one's columns.
+    """
+    rng = np.random.default_rng(seed)
+    used = []
+    unseen = strong(rng, 2 * 128 + int(rng.integers(0, 16)), 1, pick_bin(rng, used))
+    bursts = [strong(rng, 60 * 128 + int(rng.integers(0, 16)), 1, pick_bin(rng, used)),
+              strong(rng, 100 * 128 + int(rng.integers(0, 16)), 4, pick_bin(rng, used))]
+    inserts = [(0, records.THRESHOLD, 255), (56 * 128, records.THRESHOLD, THRESHOLD)]
+    return Case("masked", seed, 5.0, 190, 1, bursts, configs=inserts, masked=[unseen],
+                description="48-bit frame in columns 2 to 51 at threshold 255, never to be decoded, then a "
+                            "48-bit frame from column 60 and an 80-bit frame from column 100 at threshold 32, "
+                            "iteration limit 1.")
+
+
 def collision_residue(seed):
     """Collision seed whose host residue links into the weak burst's track in the rescan."""
     case = collision(seed)
@@ -209,9 +262,11 @@ def longoff(seed):
 
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
-            "collision_residue": collision_residue}
+            "collision_residue": collision_residue, "late": late, "late_link": late_link,
+            "masked": masked}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
-              "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307}
+              "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
+              "late": 1176, "late_link": 1122, "masked": 1313}
 
 
 def build(name, seed=None):
@@ -281,12 +336,21 @@ def run_variant(case, beats, options):
     return case.model(**options).run(beats)
 
 
+def bin_distance(a, b):
+    return min(abs(a - b), 128 - abs(a - b))
+
+
 def check(case, beats=None, variants=VARIANTS):
-    """Problems that make a case unsafe for a real receiver, empty when sound."""
+    """Problems that make a case unsafe for a real receiver, empty when sound.
+
+    A case with bin_slack accepts tracks that open that many bins beside
+    their burst, and needs at least one such track in every variant.
+    """
     beats = case.beats() if beats is None else beats
     problems = []
     wanted = {(len(b.payload), b.payload, b.crc): b for b in case.bursts}
     for label, options in variants.items():
+        beside = 0
         result = run_variant(case, beats, options)
         found = {}
         for decoded in result.frames:
@@ -298,8 +362,11 @@ def check(case, beats=None, variants=VARIANTS):
                 continue
             if burst_truth.hidden != (decoded.pass_number > 0):
                 problems.append(f"{label}: frame at column {burst_truth.first_column} decoded in pass {decoded.pass_number}")
-            if decoded.bin != burst_truth.bin:
+            if bin_distance(decoded.bin, burst_truth.bin) > case.bin_slack:
                 problems.append(f"{label}: frame at column {burst_truth.first_column} tracked from bin {decoded.bin}")
+            beside += decoded.bin != burst_truth.bin
+        if case.bin_slack and not beside:
+            problems.append(f"{label}: every track opens in its burst's bin")
         for key in found:
             if key not in wanted:
                 problems.append(f"{label}: unexpected frame {key}")

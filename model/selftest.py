@@ -120,6 +120,7 @@ def read_case(folder):
 def check_case(folder, failures, corrupt=False):
     meta, beats, frames, columns = read_case(folder)
     name = folder.name
+    slack = cases.build(name, meta[3]).bin_slack if name in cases.BUILDERS else 0
     if corrupt and frames:
         first = frames[0]
         first["payload"] = bytes([first["payload"][0] ^ 0x10]) + first["payload"][1:]
@@ -153,7 +154,7 @@ def check_case(folder, failures, corrupt=False):
         found.remove(decoded)
         failures.expect(abs(decoded.start_seq - wanted["start_seq"]) <= START_TOLERANCE,
                         f"{label} starts at column {decoded.start_seq}")
-        failures.expect(decoded.bin == wanted["bin"], f"{label} in bin {decoded.bin}")
+        failures.expect(cases.bin_distance(decoded.bin, wanted["bin"]) <= slack, f"{label} in bin {decoded.bin}")
         if not wanted["flags"] & 2:
             failures.expect(bool(wanted["flags"] & 1) == (decoded.pass_number > 0),
                             f"{label} decoded in pass {decoded.pass_number}")

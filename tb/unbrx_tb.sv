@@ -29,6 +29,8 @@ module unbrx_tb;
   localparam int BIST_CYCLES    = 10250;
   localparam int BIST_RESET_AT  = 320;
   localparam int BIST_STOP_AT   = 256;
+  localparam int GATE_CYCLES    = 128;
+  localparam int GATE_WHOLE     = 10300;
   localparam int STOP_SETTLE    = 20;
   localparam int STALL_LIMIT    = 150000;
   localparam int OFF_COLUMNS    = 260;
@@ -458,6 +460,14 @@ module unbrx_tb;
   int     trace_pairs       = 0;
   int     job_trace_col [$];
   int     job_trace_cnt [$];
+  bit     tail_open         = 1'b0;
+  int     tail_job          = 0;
+  int     tail_status       = 0;
+  int     tail_done         = 0;
+  int     tail_column       = 0;
+  int     tail_largest      = 0;
+  int     tail_in_range     = 0;
+  int     tail_max          = 0;
   longint no_trace_after    = 0;
   bit     no_trace_window   = 1'b0;
   longint req_rise_cycle    = 0;
@@ -483,6 +493,7 @@ module unbrx_tb;
     trace_drop_valid  = 1'b1;
     job_trace_col.delete();
     job_trace_cnt.delete();
+    tail_open = 1'b0;
     for (int i = 0; i < 256; i++)
       job_number_used[i] = 1'b0;
     for (int i = 0; i < 5; i++)
@@ -792,17 +803,30 @@ module unbrx_tb;
     endcase
 
     // trace records of this job
+    // The trace record of a job's last column comes after its summary, so
+    // the next trace record, when it names that column, is checked in
+    // check_trace against this summary and not against the next job.
     if (status <= 1) begin
       in_range  = 0;
       range_max = 0;
+      tail_open = 1'b1;
       first_col = (last_col - done + 1) & 16'hffff;
       for (int i = 0; i < job_trace_col.size(); i++) begin
         if (((job_trace_col[i] - first_col) & 16'hffff) < done) begin
           in_range++;
           if (job_trace_cnt[i] > range_max)
             range_max = job_trace_cnt[i];
+          if (job_trace_col[i] == last_col)
+            tail_open = 1'b0;
         end
       end
+      tail_job      = job;
+      tail_status   = status;
+      tail_done     = done;
+      tail_column   = last_col;
+      tail_largest  = largest;
+      tail_in_range = in_range;
+      tail_max      = range_max;
       if (range_max > largest)
         fail($sformatf("job %0d: trace count %0d above the summary's largest %0d", job, range_max, largest));
       if (status == 0 && in_range == done && range_max != largest)
@@ -901,6 +925,19 @@ module unbrx_tb;
     trace_last_cycle  = record_cycle;
     trace_last_fresh  = record_fresh;
     trace_last_record = records_total;
+
+    // last column of the job summarized before it
+    if (tail_open && col == tail_column) begin
+      tail_open = 1'b0;
+      if (count > tail_max)
+        tail_max = count;
+      if (tail_max > tail_largest)
+        fail($sformatf("job %0d: trace count %0d above the summary's largest %0d", tail_job, tail_max, tail_largest));
+      if (tail_status == 0 && tail_in_range + 1 == tail_done && tail_max != tail_largest)
+        fail($sformatf("job %0d: every column traced, largest %0d, summary gives %0d", tail_job, tail_max, tail_largest));
+      return;
+    end
+    tail_open = 1'b0;
     job_trace_col.push_back(col);
     job_trace_cnt.push_back(count);
   endfunction
@@ -1535,6 +1572,25 @@ module unbrx_tb;
       fail("no cancellation in this run");
   endtask
 
+  // Three more cases follow the single case, each after a core reset. The
+  // frames of late and late_link start late in a column, so some tracks open
+  // a bin beside the burst. The first frame of masked is sent below the
+  // threshold, and no rescan may reach it.
+  task automatic test_single();
+    test_plain("single", 1'b0);
+    if (case_option != "")
+      return;
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("late");
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("late_link");
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("masked");
+  endtask
+
   task automatic power_sequence();
     bit     ok;
     int     traced;
@@ -1952,12 +2008,18 @@ module unbrx_tb;
   // fail and bits 13 and 14 must be set. With held set, the domain reset is
   // asserted from before the run (reset_at 0) or from reset_at on, and is
   // released only after the result has been checked. The buffers are then
-  // not tested, and bits 13 and 14 must again be set.
-  task automatic mbist_pass(input logic [14:0] expected, input int reset_at = 0, input bit held = 1'b0);
+  // not tested, and bits 13 and 14 must again be set. With gate_at above 0,
+  // pwr_req is raised that many cycles into the run and lowered GATE_CYCLES
+  // after pwr_ack, with the domain reset and the clamps left off. The
+  // partition clock stops meanwhile, so the buffers miss March operations and
+  // their own comparators must set bits 13 and 14.
+  task automatic mbist_pass(input logic [14:0] expected, input int reset_at = 0, input bit held = 1'b0,
+                            input int gate_at = 0, input int gate_cycles = GATE_CYCLES);
     longint start;
     longint deadline;
-    phase = $sformatf("memory BIST, expecting %04h%s", expected,
-                      held ? $sformatf(", domain reset held from cycle %0d", reset_at) : "");
+    phase = $sformatf("memory BIST, expecting %04h%s%s", expected,
+                      held ? $sformatf(", domain reset held from cycle %0d", reset_at) : "",
+                      (gate_at > 0) ? $sformatf(", partition clock gated from cycle %0d", gate_at) : "");
     if (held && reset_at == 0) begin
       @(posedge clk_core);
       pwr_sw_rst_n <= 1'b0;
@@ -1978,6 +2040,20 @@ module unbrx_tb;
         wait_core(SW_RESET_MIN);
         pwr_sw_rst_n <= 1'b1;
       end
+    end
+    if (gate_at > 8) begin
+      wait_core(gate_at - 8);
+      pwr_req <= 1'b1;
+      deadline = core_cycle + 4000;
+      while (!pwr_ack) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail("pwr_ack did not rise within 4000 cycles of pwr_req");
+          return;
+        end
+      end
+      wait_core(gate_cycles);
+      pwr_req <= 1'b0;
     end
     deadline = start + BIST_CYCLES + 400;
     while (!mbist_done) begin
@@ -2032,6 +2108,13 @@ module unbrx_tb;
     power_on_reset();
     ready_mode = READY_HIGH;
     mbist_pass(15'h0000);
+    mbist_pass(15'h6000, 0, 1'b0, BIST_RESET_AT);
+
+    // A gate over the whole pass leaves the buffers untested, and the
+    // design still reports them as passing. The pass is a listed miss and
+    // runs only with +gate_whole (make miss-mbist-gate).
+    if ($test$plusargs("gate_whole"))
+      mbist_pass(15'h6000, 0, 1'b0, 12, GATE_WHOLE);
     mbist_pass(15'h6000, BIST_RESET_AT);
     power_down();
     check_mbist_clamps();
@@ -2107,7 +2190,7 @@ module unbrx_tb;
 
     case (test_name)
       "workload":     test_plain("workload", 1'b1);
-      "single":       test_plain("single", 1'b0);
+      "single":       test_single();
       "collision":    test_plain("collision", 1'b1);
       "overlap":      test_plain("overlap", 1'b1);
       "midcol":       test_plain("midcol", 1'b1);
