@@ -48,8 +48,11 @@ reason = "scan flops and chains are inserted after the floorplan"
 
 # ---------------------------------------------------------------- faults of this design
 # A column cycle count halved in the records must fail the bench's cross-check.
+# The bench reads the ECO copy of the RTL, so the copy is written again from
+# the patched rtl/.
 [[fault]]
 patch = "tests/faults/wrong_column_count.patch"
+build = "python3 scripts/apply_eco.py --out build/eco/rtl"
 fails = "bench"
 
 # ---------------------------------------------------------------- supply entry
