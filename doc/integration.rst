@@ -210,7 +210,7 @@ position_um   centre of the pin along its edge, in um from the die's west
 Every signal pin of the slice is a Metal3 shape of 0.72 x 0.20 um at the die
 edge. The west edge holds the sample stream and clk_core, the east edge
 everything else. The following table gives the order on each edge from
-south to north. The positions of run r12 are in section 9.2.
+south to north. The positions of run r15 are in section 9.2.
 
 =====  ===========================================================================
 Edge   Order from south to north
@@ -351,6 +351,9 @@ BIST is run under the following conditions:
 * clk_core running at no more than 102.4 MHz;
 * VDD_SW on with pwr_sw_rst_n high and pwr_iso_en 0, or bits 13 and 14 read
   1;
+* pwr_req low for the whole run, because a request gates the partition
+  clock, and a pass gated throughout reports both switched buffers as
+  passing (section 11);
 * no sample stream, because BIST switches every macro to its BIST port.
 
 A run takes 10,250 clk_core cycles (about 100 us) and destroys the contents
@@ -362,17 +365,13 @@ that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r12 (commit 5846e41), its
-hand-off views and its sign-off reports, unless it names another run. The
-layout of run r14 has the fixed outline of section 9.1 and a Metal5 mesh in
-its grid, and its hand-off views have not yet been written and read back,
-so pin positions and currents must be taken from LEVEL_pins.csv and the IR
-reports of the release layout.
+Every figure in this section comes from run r15 (the release layout of
+commit edc83a1), its hand-off views and its sign-off reports.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r14 in um. Positions count from
+The next table gives the outlines of run r15 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -387,17 +386,17 @@ signal pins           127                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r12, in
+The next table gives the span and pitch of the slice's pins in run r15, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
 Edge   Pins    First and last       Pitch               Layer
 =====  ======  ===================  ==================  ===============
-west   21      679.98, 1,013.46     16.38 to 18.48      Metal3
-east   106     47.46, 1,615.74      14.70 and 15.12     Metal3
+west   21      672.42, 1,005.90     16.38 to 18.48      Metal3
+east   106     47.46, 1,600.62      14.70 and 15.12     Metal3
 =====  ======  ===================  ==================  ===============
 
-clk_core lies at 831.60 on the west edge and clk_host at 1,078.14 on the
+clk_core lies at 824.04 on the west edge and clk_host at 1,068.06 on the
 east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 17.76 um, its south pins 25.92 to 2,581.44 and its east pins 21.00 to
 296.52 at 1.26 to 1.68 um.
@@ -406,35 +405,36 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r12 (104 mW for the slice, of which 18.81 mW
-is the partition's), with ideal supplies at every landing point. The top's
-run (build/so_top_r12/ir) gives the VDD and VSS points. The top's analysis
-treats the partition as an abstract and draws no current from its VDD_SW
-straps, so the VDD_SW points come from the partition's own run of the same
-layout (build/signoff/unbrx_cancel/ir), moved into the slice's frame. The
-figures are written by ``python3 scripts/source_current.py
-build/so_top_r12/ir VDD VSS`` and ``python3 scripts/source_current.py
-build/signoff/unbrx_cancel/ir VDD_SW --offset 1998.24 672.84``.
+at the workload's power of run r15 (86.60 mW on VDD in the slice, 18.81 mW
+in the partition), with ideal supplies at every landing point. The top's
+run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
+analysis treats the partition as an abstract and draws no current from its
+VDD_SW straps, so the VDD_SW points come from the partition's own run of
+the same layout (build/signoff/unbrx_cancel/ir), moved into the slice's
+frame. The figures are written by ``python3 scripts/source_current.py
+build/signoff/unbrx_slice/ir VDD VSS`` and ``python3
+scripts/source_current.py build/signoff/unbrx_cancel/ir VDD_SW --offset
+1998.24 665.28``.
 
 The following table lists the six VDD and VSS straps of TopMetal2, each
 with the current at its three landing points (mA) and in all.
 
 ======  ========  ===========  ===========  ===========  ========
-Pin     x (um)    y 419.58     y 831.60     y 1,243.62   Strap
+Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    5.271        12.092       3.490        20.853
-VSS     1,654.68  6.967        10.779       6.601        24.347
-VDD     2,752.68  8.507        2.477        9.973        20.957
-VSS     3,850.68  2.270        0.707        2.693        5.669
-VDD     4,948.68  7.888        12.401       8.895        29.184
-VSS     6,046.68  3.744        4.227        5.118        13.089
+VDD     556.68    5.789        10.485       5.161        21.435
+VSS     1,654.68  7.189        9.885        7.927        25.001
+VDD     2,752.68  7.853        2.721        9.213        19.786
+VSS     3,850.68  2.826        0.902        2.918        6.646
+VDD     4,948.68  8.513        12.558       9.855        30.926
+VSS     6,046.68  4.455        5.348        6.352        16.155
 ======  ========  ===========  ===========  ===========  ========
 
-The VDD points carry 70.99 mA in all, which matches the 85.20 mW that the
-analysis puts on VDD at 1.2 V. The VSS points carry only 43.11 mA, where the
-analysis's total power of 104.00 mW gives 86.67 mA (section 11).
+The VDD points carry 72.15 mA in all, which matches the 86.60 mW that the
+analysis puts on VDD at 1.2 V. The VSS points carry only 47.80 mA, where the
+analysis's total power of 105.00 mW gives 87.50 mA (section 11).
 
-The next table lists the four VDD_SW straps, each landing at y 831.60.
+The next table lists the four VDD_SW straps, each landing at y 824.04.
 
 ========  ===========
 x (um)    Current (mA)
@@ -446,31 +446,30 @@ x (um)    Current (mA)
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. The IR drop of run r12 was 1.2735% on VDD (limit 1.2%) and 0.90% on
-VSS in the slice. With the Metal5 mesh (run r14) the slice drops 0.76% on
-VDD and 0.75% on VSS at 86.6 mW, and the partition 0.285% on VDD_SW and
-0.14% on VSS (run r13). Over both levels that is 0.76% on VDD, 0.89% on
-VSS and 0.29% on VDD_SW at peak, and 0.95%, 1.11% and 0.36% at 1.25 times
-peak, against 2%.
+1.2 V. With the Metal5 mesh the slice drops 0.76% on VDD and 0.75% on VSS,
+and the partition 0.285% on VDD_SW and 0.14% on VSS. Over both levels that
+is 0.76% on VDD, 0.89% on VSS and 0.29% on VDD_SW at peak, and 0.95%,
+1.11% and 0.36% at 1.25 times peak, against 2%.
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r12 measured on its final netlists (build/checks_final) and in its bench.
+r15 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r12
+Figure                                      Run r15
 ==========================================  ===================================
-chains 0 to 17 (clk_core, VDD)              693 to 752 flops, longest chain 4
+chains 0 to 17 (clk_core, VDD)              674 to 770 flops
 chain 18 (clk_host, VDD)                    66 flops
 chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
+scan shift of every chain                   1,026 shift cycles
 memory BIST, mbist_run to mbist_done        10,249 cycles, no fail flag
 power down, pwr_req to pwr_ack              618 cycles (a column drained)
-power up, VDD_SW on to the job's resume     27 cycles
+power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,635)
+ring read to write-back                     7 edges in every lease word
+live FFT column                             623 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
-slowest clock-to-output, slice              scan_out[5]: 6.562, 3.941 and
-                                            2.477 ns at slow, typ and fast
 ==========================================  ===================================
 
 10 Checks of the build
@@ -544,18 +543,25 @@ folder of the faulty copies.
 11 Known weaknesses and open items
 ==================================
 
-The following points are open at run r14:
+The following points are open at release 1.0 (run r15):
 
-* The slice has no whole sign-off of its current layout, and its clock
-  skew over all registers is 0.257 ns against the tree's 0.15 ns target
-  (signoff/pending).
+* Flat timing across both levels misses setup by 0.233 ns at scan_out[2]
+  in the func, func_swoff and capture modes at the slow corner, although
+  sign-off's slack check passes it. The chip should not time scan_out[2]
+  against clk_core outside shift mode until the path is repaired.
+* The clk_core skew over all registers is 0.257 ns against the tree's
+  0.15 ns target. Setup and hold are met with it.
+* A BIST pass during which pwr_req holds the partition clock gated reports
+  the two switched buffers as passing without testing them. The chip must
+  keep pwr_req low for a whole BIST run (section 8.2).
 * The rows hold fill cells only. Decap cells passed DRC on the partition
-  beside the clock tree and as fill (run r13), but the top has had no DRC
-  run with them.
+  beside the clock tree and as fill (run r13). At the top, decaps beside
+  the clock tree moved cells and blocked the routed clock repair, so the
+  top has had no DRC run with them.
 * The VSS currents of the top's IR-drop analysis add up to about half of
   what its total power implies, while VDD and the partition's VDD_SW and VSS
   add up. Until this is explained, the VSS straps must be sized for the sum
-  of the VDD and VDD_SW currents (86.7 mA in run r12), not for the VSS
+  of the VDD and VDD_SW currents (87.8 mA in run r15), not for the VSS
   figures of section 9.3.
 * The currents are static averages at the workload's power. Peak current,
   the inrush of VDD_SW at power-up and the ramp of the board's switch have

@@ -234,3 +234,25 @@ are not yet measured (n/m).
      - 0 (router)
      - 86,888
      - 1,566,968
+   * - r15
+     - edc83a1
+     - unbrx_cancel
+     - make signoff from a clean clone (PASS)
+     - +0.888
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 21,036
+     - 306,877
+   * - r15
+     - edc83a1
+     - unbrx_slice
+     - make signoff from a clean clone (faults only failed, then passed alone)
+     - +0.078
+     - 0
+     - +0.087
+     - 281
+     - 0
+     - 86,888
+     - 1,566,968
