@@ -256,3 +256,14 @@ are not yet measured (n/m).
      - 0
      - 86,888
      - 1,566,968
+   * - r16
+     - b52780d
+     - both
+     - release run of the sign-off command (PASS at both levels)
+     - +0.078
+     - 0
+     - +0.073
+     - 281
+     - 0
+     - 86,888
+     - 1,566,968

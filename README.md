@@ -12,48 +12,67 @@ its waterfall columns, so that search finds weaker bursts hidden under it.
 clk_core runs at 102.4 MHz. The design is signed off at two levels,
 unbrx_slice (the top) and unbrx_cancel (the partition).
 
-![Placed slice of run r14: macro strips north and south, the partition in the middle band, cell density in blue, fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_placed.png)
+![Routed slice of run r15: macro strips north and south, the partition in the middle band, cell density in blue, fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r15.png)
 
-## Status
+## Status: release 1.0, not signed off
 
-The design is **not signed off**. The RTL is frozen at commit 6a64612
-(doc/plan.rst, section 12), and the flow, the checks and sign-off read a
-copy with the two ECO patches that eco/series lists (a BIST rule and a burst
-engine fix, each with the failing run that is its reason). The outline is
-fixed at 6,603.36 x 1,648.08 um. Figures below come from the layout of
-commit c4f355e (run r14, rebuilt unchanged from a clean clone of a3ba464)
-unless a row says otherwise.
+This is release 1.0. Its figures come from run r15, one `make signoff` from
+a clean clone of commit edc83a1 (runs/r15_make_signoff.rst), and from the
+release run of the sign-off command at commit b52780d, which changes
+only the testbench, a fault entry and the documents (run r16,
+runs/r16_release.rst). Both levels give SIGNOFF PASS in that release
+run. The RTL is frozen at commit 6a64612 (doc/plan.rst, section 12), and the flow, the checks and sign-off read a
+copy with the two ECO patches that eco/series lists. The outline is fixed
+at 6,603.36 x 1,648.08 um.
 
-* unbrx_cancel: **SIGNOFF PASS**, 28 checks, whole run with the current
-  testbench (run r13, build/so_cancel_r13). Its layout is unchanged since
-  r12.
-* unbrx_slice: no whole sign-off of the r14 layout has run. On it,
-  sign-off's slack, electrical, power, IR, grid, routing, placement,
-  antenna, crossings, equivalence and macro checks pass. LVS stopped
-  because that partial run had no sign-off of the partition in its folder.
-  DRC, gatesim, coverage and mutants of the top have not run on this
-  layout (runs/r14_clock_eco_port.rst).
-* The project's clock report misses its 0.15 ns skew target (0.257 ns),
-  and stands in signoff/pending with three attempts.
+The design is **not signed off**, because two of the project's own checks
+fail on the final netlists and one listed test of the RTL fails. Each
+stands in signoff/pending with its figure and cause:
+
+* Flat timing across both levels misses setup by 0.233 ns at one port,
+  scan_out[2], in the func, func_swoff and capture modes at the slow
+  corner (`make check-flat`). Sign-off's own slack check of the same
+  layout passes every port at +0.078 ns or more.
+* The clk_core tree spreads 0.257 ns over all registers at the slow
+  corner against its 0.15 ns target (`make check-clock`), after three
+  attempts (runs/r14_clock_eco_port.rst).
+* A memory BIST pass with the partition clock gated throughout reports
+  the two switched buffers as passing without testing them
+  (`make miss-mbist-gate`, a listed miss outside the bench).
+
+What is closed:
+
+* unbrx_cancel: **SIGNOFF PASS**, 28 checks (r15).
+* unbrx_slice: every check of the sign-off command passed on the r15
+  layout, DRC with the kit's extra rules and LVS included. The r15 run
+  failed only its fault check, whose patch the bench did not read; after
+  the fix that check passed alone, and the release run r16 gave SIGNOFF
+  PASS with 32 checks.
+* The own checks of scan shift, reset, ring bound, live FFT column,
+  hidden frame, memory BIST and power cycling pass on the final netlists,
+  each with its bad input failing.
+
+The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.078 ns setup, +0.087 ns hold | sign-off r13 (partition), slack check r14 (top) |
+| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.078 ns setup, +0.087 ns hold | sign-off, r15 |
+| Flat timing across both levels | setup and hold in every mode and corner | hold +0.040 ns; setup -0.233 ns at scan_out[2] in three modes at the slow corner (open) | make check-flat, r15 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
-| Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed |
-| Utilization (cells and macros over core) | 52% | top 52.2%, partition 52.0% (routed) | r14, r13 |
-| Static IR drop at peak (2% at 1.25 x peak) | 1.2% top, 0.4% partition | top VDD 0.76%, VSS 0.75%, VDD_SW 0.00% at 86.6 mW (was 1.2735% on VDD in r12); partition VDD_SW 0.285%, VSS 0.14% | sign-off ir, r14 (top), r13 (partition) |
-| IR over both levels | 2% at 1.25 x peak | VDD 0.76% (0.95% at 1.25 x peak), VSS 0.75% + 0.14% = 0.89% (1.11%), VDD_SW 0.285% (0.36%) | r14, r13 |
-| Clock skew (tree target, no limit of the specification) | 0.15 ns | 0.257 ns slow, 0.143 ns fast; partition registers 0.10 ns below the top's mean | make check-clock, r14 (open) |
-| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 86,888, partition 21,036 (routed, without fill) | r14, r13 |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 15 of 15 runs, 99.1% lines and branches, 28 of 30 and 17 of 20 mutants | sign-off r13 |
-| Hidden frame under a residue | decoded | case collision_residue decoded with eco/0002 | make check-hidden |
-| Steady carrier over 256 columns (review S1) | tracks close at 170 columns, intake never stops | ingest held at columns 257 and 427, every column taken | bench, mbist run |
-| DRC and LVS | clean | partition DRC 0, LVS clean (r13); top not yet run on r14 | |
+| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r15 |
+| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r15 |
+| Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed, sign-off goals |
+| Utilization (cells and macros over core) | 52% | top 52.2%, partition 52.0% (routed) | make check-clock, r15 |
+| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.762%, VSS 0.752% at 105.4 mW; partition VDD_SW 0.285%, VSS 0.14% | sign-off ir, r15 |
+| IR over both levels | 2% at 1.25 x peak | VDD 0.76% (0.95% at 1.25 x peak), VSS 0.75% + 0.14% = 0.89% (1.11%), VDD_SW 0.285% (0.36%) | r15 |
+| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r15 |
+| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r15 |
+| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r15 |
+| Clock skew (tree target, no limit of the specification) | 0.15 ns | 0.257 ns slow, 0.143 ns fast (open) | make check-clock, r15 |
+| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 86,888, partition 21,036 (routed, without fill) | r15 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 and 17 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, release run r16 |
+| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r15 |
 
-Figures from r12 (scan shift, reset, ring bound of 7 edges, live FFT 623
-cycles, MBIST of 15 macros, power cycling at cycle 43,635, flat timing)
-came from the final netlists of that layout and have not been rerun on r14.
 Open items stand in signoff/pending with their figures. runs/runs.rst has
 the run table and a record of each run that decided something.
 
