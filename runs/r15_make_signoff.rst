@@ -81,9 +81,12 @@ checks failed:
 The flat failure is one endpoint, scan_out[2] in func, func_swoff and
 capture at the slow corner. Its path runs from ring bank 0's rdata[17]
 across the die to the east edge through 15 repair inverters. Sign-off's
-slack check of the same layout passes every port at +0.078 ns or more,
-because its budget counts from a mean clock arrival of 4.557 ns, while the
-flat session takes a register at 4.199 ns as its reference. The clock
+slack check of the same layout passes this path at +0.078 ns, its worst.
+Both sessions hold the port to the mean clock arrival by a reference
+register, but not the same one. Sign-off takes u_host.u_fifo.entries[8][26],
+whose clock arrives at 4.784 ns and carries no on-chip derate. The flat
+session takes u_burst.u_jobs.slot_phase[3][0] at 4.199 ns, with the early
+derate of 5% on its clock path. The data path itself differs by 0.1 ns. The clock
 skew is the miss of r14. Both stand in signoff/pending.
 
 3 Not checked
