@@ -352,8 +352,8 @@ BIST is run under the following conditions:
 * VDD_SW on with pwr_sw_rst_n high and pwr_iso_en 0, or bits 13 and 14 read
   1;
 * pwr_req low for the whole run, because a request gates the partition
-  clock, and a pass gated throughout reports both switched buffers as
-  passing (section 11);
+  clock, and a run during which pwr_ack was high reports bits 13 and 14 as
+  failed;
 * no sample stream, because BIST switches every macro to its BIST port.
 
 A run takes 10,250 clk_core cycles (about 100 us) and destroys the contents
@@ -551,9 +551,6 @@ The following points are open at release 1.0 (run r15):
   against clk_core outside shift mode until the path is repaired.
 * The clk_core skew over all registers is 0.257 ns against the tree's
   0.15 ns target. Setup and hold are met with it.
-* A BIST pass during which pwr_req holds the partition clock gated reports
-  the two switched buffers as passing without testing them. The chip must
-  keep pwr_req low for a whole BIST run (section 8.2).
 * The rows hold fill cells only. Decap cells passed DRC on the partition
   beside the clock tree and as fill (run r13). At the top, decaps beside
   the clock tree moved cells and blocked the routed clock repair, so the

@@ -366,9 +366,10 @@ While VDD_SW is off, bits 13 and 14 read 1. A run takes 10,250 cycles. The
 contents of every macro are lost.
 
 A run never reports a macro that it did not test as passing. The domain reset
-holds the comparators of the cancel buffers clear, so bits 13 and 14 are set
-at the end of a run when the partition's reset (pwr_sw_rst_n, synchronized)
-was asserted at its start or at any time during it, even with pwr_iso_en low.
-The other thirteen bits are not affected. To test the cancel buffers,
-pwr_sw_rst_n must be high and pwr_iso_en low from at least three clk_core
-cycles before mbist_run rises until mbist_done rises.
+holds the comparators of the cancel buffers clear, and a stopped partition
+clock leaves them idle. Bits 13 and 14 are therefore set at the end of a run
+when the partition's reset (pwr_sw_rst_n, synchronized) was asserted, or
+pwr_ack was high, at its start or at any time during it, even with
+pwr_iso_en low. The other thirteen bits are not affected. To test the cancel
+buffers, pwr_sw_rst_n must be high and pwr_iso_en and pwr_ack low from at
+least three clk_core cycles before mbist_run rises until mbist_done rises.

@@ -293,6 +293,7 @@ Pass                                        VDD_SW            Expected mbist_fai
 ==========================================  ================  ===================
 plain run                                   on                0000
 partition clock gated from cycle 320        on                6000
+partition clock gated over the whole run    on                6000
 domain reset 320 cycles into the run        on                6000
 plain run                                   off (clamped)     6000
 plain run                                   on again          0000
@@ -309,16 +310,28 @@ later reads then fail, so bits 13 and 14 must be set. A reset in the first
 element would not show, because the previous run leaves every word at 0.
 
 Since eco/0001-bist-untested-switched-buffers.patch, a run with a domain
-reset sets bits 13 and 14 in the always-on controller, whatever the
-buffers' comparators report. The gated pass therefore leaves the domain
-reset and the clamps off. It raises pwr_req at cycle 320 and lowers it 128
-cycles after pwr_ack, and while pwr_ack is high pwr_ctrl stops the
-partition clock. The buffers and their comparators miss the March
-operations of those cycles, so the later reads of the missed words fail and
-only the comparators can set bits 13 and 14. With the comparators' clear
-input stuck at 1 the pass reads 0000 and the run fails with ``memory BIST,
-expecting 6000, partition clock gated from cycle 320: mbist_fail 0000,
-expected 6000``.
+reset sets bits 13 and 14 in the always-on controller, and since
+eco/0004-bist-stopped-partition-clock.patch so does a run during which
+pwr_ack was high, whatever the buffers' comparators report. No pass of the
+mbist run therefore needs the comparators to report a failure, and the bench
+may not reach inside the design to plant one. A second bench of the
+partition alone (tests/mbist_fault_tb.sv, listed as an extra bench in the
+partition's sign-off configuration) drives the BIST port of unbrx_cancel. It
+writes a word of zeros and then of ones into both buffers, compares each
+against both values, and requires bist_fail 00 after a matching compare,
+11 after a missed one, the flags held through a later matching compare and
+cleared by bist_clear. With the comparators' clear input stuck at 1 it fails
+with ``zeros read against ones: bist_fail 00, expected 11``.
+
+The gated passes leave the domain reset and the clamps off. The first
+raises pwr_req at cycle 320 and lowers it 128 cycles after pwr_ack, the
+second raises it at cycle 12 and lowers it 10,300 cycles after pwr_ack, past
+the end of the run. While pwr_ack is high pwr_ctrl stops the partition
+clock, so the buffers miss March operations, and in the second pass every
+one of them. The frozen RTL with eco/0001 reports the second pass as
+``mbist_fail 0000, expected 6000``. eco/0004 sets bits 13 and 14 in the
+always-on controller when pwr_ack was high during the run, and with it both
+passes give 6000.
 
 In the two held passes pwr_sw_rst_n is low with pwr_iso_en low, from 16
 cycles before mbist_run or from cycle 320, and is released only after the
@@ -536,10 +549,12 @@ The bench has these known weaknesses:
   regenerator's NCO (mutant 10, cos_out[3] stuck at 0) and in the rewrite's
   log power (mutant 29, levels 44 to 47 read as 40 to 43) are caught by the
   power and workload runs. The clear input of the cancel buffers' BIST
-  comparators stuck at 1 (mutant 4) is caught by the gated pass of the mbist
-  run (3.6). Since eco/0001 every pass with a domain reset sets bits 13 and
-  14 in the always-on controller, so before that pass no run needed the
-  comparators to report a failure. Of the control mutants, three survive:
+  comparators stuck at 1 (mutant 4) is caught by the comparator bench of
+  the partition (3.6), which counts for the mutation check but not at a
+  release, where the partition's own bench catches 28 of 30. Since eco/0001 and eco/0004 every pass with a
+  domain reset or a stopped partition clock sets bits 13 and 14 in the
+  always-on controller, so no other run needs the comparators to report a
+  failure. Of the control mutants, three survive:
   the FFT buffer read enable stuck at 1 (91) and the ring column register
   loaded in every cycle (96) do not change what is read or written, because
   buffer reads have no side effect and pwr_ctrl holds job_col through the
@@ -591,15 +606,6 @@ The bench has these known weaknesses:
   1100 to 1279 of the late cases' generator it decoded all four frames in
   56. The datasheet gives no sensitivity, so the bench takes two seeds
   that the slice decodes.
-* With pwr_req high from the start to the end of a BIST pass, the
-  partition clock is gated throughout and the buffers are not tested, yet
-  the RTL with eco/series reports mbist_fail 0000, which the datasheet
-  (section 10) does not allow for a macro that a run did not test. The
-  mbist run with +gate_whole (``make miss-mbist-gate``) adds that pass and
-  fails with ``memory BIST, expecting 6000, partition clock gated from
-  cycle 12: mbist_fail 0000, expected 6000``. It is a listed miss in
-  signoff/pending and stays outside the bench until the BIST rule covers a
-  gated partition clock.
 * A register that misses its reset is caught after a core reset only in test
   mode (3.6). Outside test mode the synchronizers give at least two clock
   edges inside every reset, and a register whose input other reset logic

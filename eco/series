@@ -1,2 +1,3 @@
 0001-bist-untested-switched-buffers.patch
 0002-burst-engine-reacquire.patch
+0004-bist-stopped-partition-clock.patch

@@ -82,3 +82,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# ---------------------------------------------------------------- comparator bench
+# The BIST controller reports both cancel buffers as failed after any domain
+# reset or stopped partition clock, so the buffers' own comparators are
+# exercised at the partition's BIST port, where a compare can be made to
+# miss.
+[[extra_bench]]
+top      = "mbist_fault_tb"
+files    = ["tests/mbist_fault_tb.sv"]
+plusargs = ["+seed=1"]

@@ -2012,7 +2012,7 @@ module unbrx_tb;
   // pwr_req is raised that many cycles into the run and lowered GATE_CYCLES
   // after pwr_ack, with the domain reset and the clamps left off. The
   // partition clock stops meanwhile, so the buffers miss March operations and
-  // their own comparators must set bits 13 and 14.
+  // bits 13 and 14 must be set.
   task automatic mbist_pass(input logic [14:0] expected, input int reset_at = 0, input bit held = 1'b0,
                             input int gate_at = 0, input int gate_cycles = GATE_CYCLES);
     longint start;
@@ -2110,11 +2110,8 @@ module unbrx_tb;
     mbist_pass(15'h0000);
     mbist_pass(15'h6000, 0, 1'b0, BIST_RESET_AT);
 
-    // A gate over the whole pass leaves the buffers untested, and the
-    // design still reports them as passing. The pass is a listed miss and
-    // runs only with +gate_whole (make miss-mbist-gate).
-    if ($test$plusargs("gate_whole"))
-      mbist_pass(15'h6000, 0, 1'b0, 12, GATE_WHOLE);
+    // A gate over the whole pass leaves both buffers untested.
+    mbist_pass(15'h6000, 0, 1'b0, 12, GATE_WHOLE);
     mbist_pass(15'h6000, BIST_RESET_AT);
     power_down();
     check_mbist_clamps();
