@@ -156,6 +156,15 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -max [expr {0.50 * $core_period + 0.6}] [get_ports pwr_iso_en]
   }
 
+  # The flat timing check counts these budgets from the mean clock arrival
+  # over the registers of both levels, and its reference register lay 0.59 ns
+  # earlier than sign-off's in run r15, where scan_out[2] missed there by
+  # 0.233 ns. The flow therefore times the clk_core control outputs 0.6 ns
+  # earlier.
+  if {$mode eq "flow"} {
+    set_output_delay {*}$core_outside -max [expr {0.50 * $core_period + 0.6}] $control_outputs
+  }
+
   set_input_delay  {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_in[18]}]
   set_input_delay  {*}$host_outside -min 0.0                          [get_ports {scan_in[18]}]
   set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_out[18]}]
