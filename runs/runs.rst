@@ -267,3 +267,14 @@ are not yet measured (n/m).
      - 0
      - 86,888
      - 1,566,968
+   * - r17
+     - 6ae1a85
+     - both
+     - make signoff from a clean clone (PASS at both levels; clock skew open)
+     - +0.128
+     - 0
+     - +0.073
+     - 40
+     - 0
+     - 87,448
+     - 1,568,719
