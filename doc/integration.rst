@@ -210,7 +210,7 @@ position_um   centre of the pin along its edge, in um from the die's west
 Every signal pin of the slice is a Metal3 shape of 0.72 x 0.20 um at the die
 edge. The west edge holds the sample stream and clk_core, the east edge
 everything else. The following table gives the order on each edge from
-south to north. The positions of run r15 are in section 9.2.
+south to north. The positions of run r17 are in section 9.2.
 
 =====  ===========================================================================
 Edge   Order from south to north
@@ -365,13 +365,14 @@ that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r15 (the release layout of
-commit edc83a1), its hand-off views and its sign-off reports.
+Every figure in this section comes from run r17 (the layout of commit
+6ae1a85), its hand-off views and its sign-off reports. The outline, the pin
+positions and the partition's layout are the same as in run r15.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r15 in um. Positions count from
+The next table gives the outlines of run r17 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -386,7 +387,7 @@ signal pins           127                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r15, in
+The next table gives the span and pitch of the slice's pins in run r17, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -405,7 +406,7 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r15 (86.60 mW on VDD in the slice, 18.81 mW
+at the workload's power of run r17 (85.40 mW on VDD in the slice, 18.81 mW
 in the partition), with ideal supplies at every landing point. The top's
 run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
 analysis treats the partition as an abstract and draws no current from its
@@ -422,17 +423,17 @@ with the current at its three landing points (mA) and in all.
 ======  ========  ===========  ===========  ===========  ========
 Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    5.789        10.485       5.161        21.435
-VSS     1,654.68  7.189        9.885        7.927        25.001
-VDD     2,752.68  7.853        2.721        9.213        19.786
-VSS     3,850.68  2.826        0.902        2.918        6.646
-VDD     4,948.68  8.513        12.558       9.855        30.926
-VSS     6,046.68  4.455        5.348        6.352        16.155
+VDD     556.68    5.539        9.915        4.285        19.739
+VSS     1,654.68  7.167        10.408       6.637        24.213
+VDD     2,752.68  8.729        2.794        8.970        20.493
+VSS     3,850.68  3.088        0.925        3.141        7.155
+VDD     4,948.68  8.527        12.662       9.766        30.956
+VSS     6,046.68  4.502        5.231        5.430        15.163
 ======  ========  ===========  ===========  ===========  ========
 
-The VDD points carry 72.15 mA in all, which matches the 86.60 mW that the
-analysis puts on VDD at 1.2 V. The VSS points carry only 47.80 mA, where the
-analysis's total power of 105.00 mW gives 87.50 mA (section 11).
+The VDD points carry 71.19 mA in all, which matches the 85.40 mW that the
+analysis puts on VDD at 1.2 V. The VSS points carry only 46.53 mA, where the
+analysis's total power of 104.00 mW gives 86.67 mA (section 11).
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
 
@@ -446,24 +447,24 @@ x (um)    Current (mA)
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. With the Metal5 mesh the slice drops 0.76% on VDD and 0.75% on VSS,
+1.2 V. With the Metal5 mesh the slice drops 0.90% on VDD and 0.55% on VSS,
 and the partition 0.285% on VDD_SW and 0.14% on VSS. Over both levels that
-is 0.76% on VDD, 0.89% on VSS and 0.29% on VDD_SW at peak, and 0.95%,
-1.11% and 0.36% at 1.25 times peak, against 2%.
+is 0.90% on VDD, 0.69% on VSS and 0.29% on VDD_SW at peak, and 1.12%,
+0.87% and 0.36% at 1.25 times peak, against 2%.
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r15 measured on its final netlists (build/checks_final) and in its bench.
+r17 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r15
+Figure                                      Run r17
 ==========================================  ===================================
-chains 0 to 17 (clk_core, VDD)              674 to 770 flops
+chains 0 to 17 (clk_core, VDD)              722 to 752 flops
 chain 18 (clk_host, VDD)                    66 flops
 chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
-scan shift of every chain                   1,026 shift cycles
+scan shift of every chain                   1,008 shift cycles
 memory BIST, mbist_run to mbist_done        10,249 cycles, no fail flag
 power down, pwr_req to pwr_ack              618 cycles (a column drained)
 power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,635)
@@ -543,14 +544,16 @@ folder of the faulty copies.
 11 Known weaknesses and open items
 ==================================
 
-The following points are open at release 1.0 (run r15):
+The following points are open on the layout of run r17:
 
-* Flat timing across both levels misses setup by 0.233 ns at scan_out[2]
-  in the func, func_swoff and capture modes at the slow corner, although
-  sign-off's slack check passes it. The chip should not time scan_out[2]
-  against clk_core outside shift mode until the path is repaired.
-* The clk_core skew over all registers is 0.257 ns against the tree's
-  0.15 ns target. Setup and hold are met with it.
+* The clk_core skew over all registers is 0.359 ns at the slow corner
+  against the tree's 0.15 ns target. Setup and hold are met with it, in
+  sign-off and in flat timing across both levels.
+* Timing repair rebuilt the partition reset's test-mode mux with a
+  redundant rst_core_n term. Outside test mode the partition reset still
+  follows the synchronizer alone, but a crossing tool that only applies
+  case analysis reports a path from rst_core_n to the partition's reset
+  pin.
 * The rows hold fill cells only. Decap cells passed DRC on the partition
   beside the clock tree and as fill (run r13). At the top, decaps beside
   the clock tree moved cells and blocked the routed clock repair, so the
@@ -558,7 +561,7 @@ The following points are open at release 1.0 (run r15):
 * The VSS currents of the top's IR-drop analysis add up to about half of
   what its total power implies, while VDD and the partition's VDD_SW and VSS
   add up. Until this is explained, the VSS straps must be sized for the sum
-  of the VDD and VDD_SW currents (87.8 mA in run r15), not for the VSS
+  of the VDD and VDD_SW currents (86.9 mA in run r17), not for the VSS
   figures of section 9.3.
 * The currents are static averages at the workload's power. Peak current,
   the inrush of VDD_SW at power-up and the ramp of the board's switch have

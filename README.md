@@ -12,66 +12,60 @@ its waterfall columns, so that search finds weaker bursts hidden under it.
 clk_core runs at 102.4 MHz. The design is signed off at two levels,
 unbrx_slice (the top) and unbrx_cancel (the partition).
 
-![Routed slice of run r15: macro strips north and south, the partition in the middle band, cell density in blue, fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r15.png)
+![Routed slice of run r17: macro strips north and south, the partition in the middle band, cell density in blue, fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r17.png)
 
-## Status: release 1.0, not signed off
+## Status: SIGNOFF PASS at both levels, one tree target open
 
-This is release 1.0. Its figures come from run r15, one `make signoff` from
-a clean clone of commit edc83a1 (runs/r15_make_signoff.rst), and from the
-release run of the sign-off command at commit b52780d, which changes
-only the testbench, a fault entry and the documents (run r16,
-runs/r16_release.rst). Both levels give SIGNOFF PASS in that release
-run. The RTL is frozen at commit 6a64612 (doc/plan.rst, section 12), and the flow, the checks and sign-off read a
-copy with the two ECO patches that eco/series lists. The outline is fixed
-at 6,603.36 x 1,648.08 um.
+The figures below come from run r17, one `make signoff` from a clean clone
+of commit 6ae1a85 (runs/r17_make_signoff.rst). It gave **SIGNOFF PASS** at
+unbrx_cancel (28 checks) and at unbrx_slice (31 checks, DRC
+with the kit's extra rules and LVS included), on one layout of both levels.
+Release 1.0 (run r16, commit b52780d) is superseded by this layout, which
+adds the ECO patch eco/0004 and repairs the top's scan outputs for flat
+timing. The RTL is frozen at commit 6a64612 (doc/plan.rst, section 12), and
+the flow, the checks and sign-off read a copy with the three ECO patches
+that eco/series lists. The outline is fixed at 6,603.36 x 1,648.08 um.
 
-The design is **not signed off**, because two of the project's own checks
-fail on the final netlists and one listed test of the RTL fails. Each
-stands in signoff/pending with its figure and cause:
+The project's own checks pass on the final netlists of r17 (scan shift,
+reset, ring bound, live FFT column, hidden frame, memory BIST, power
+cycling, flat timing), each with its bad input failing, except one:
 
-* Flat timing across both levels misses setup by 0.233 ns at one port,
-  scan_out[2], in the func, func_swoff and capture modes at the slow
-  corner (`make check-flat`). Sign-off's own slack check of the same
-  layout passes every port at +0.078 ns or more.
-* The clk_core tree spreads 0.257 ns over all registers at the slow
-  corner against its 0.15 ns target (`make check-clock`), after three
-  attempts (runs/r14_clock_eco_port.rst).
-* A memory BIST pass with the partition clock gated throughout reports
-  the two switched buffers as passing without testing them
-  (`make miss-mbist-gate`, a listed miss outside the bench).
+* The clk_core tree spreads 0.359 ns over all registers at the slow corner
+  (0.158 ns at the fast corner) against the 0.15 ns that the tree builder
+  is asked for (`make check-clock`). The specification sets no skew limit,
+  and setup and hold are met in sign-off and in flat timing. After three
+  attempts (runs/r14_clock_eco_port.rst) it stays in signoff/pending, with
+  its best figure of 0.257 ns on the r15 layout.
 
-What is closed:
-
-* unbrx_cancel: **SIGNOFF PASS**, 28 checks (r15).
-* unbrx_slice: every check of the sign-off command passed on the r15
-  layout, DRC with the kit's extra rules and LVS included. The r15 run
-  failed only its fault check, whose patch the bench did not read; after
-  the fix that check passed alone, and the release run r16 gave SIGNOFF
-  PASS with 32 checks.
-* The own checks of scan shift, reset, ring bound, live FFT column,
-  hidden frame, memory BIST and power cycling pass on the final netlists,
-  each with its bad input failing.
+The design is therefore not signed off in full: sign-off passes at both
+levels, and the clock report's tree target is open. Further known
+weaknesses stand in doc/integration.rst (section 11) and
+doc/verification.rst: the rows hold fill cells but no decap cells at the
+top, the VSS currents of the top's IR-drop analysis add up to about half of
+its power, and frames that start late in a column are often missed. One
+crossing of the top (a redundant rst_core_n term of the repaired partition
+reset mux) is listed in its sign-off configuration with its reason.
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.078 ns setup, +0.087 ns hold | sign-off, r15 |
-| Flat timing across both levels | setup and hold in every mode and corner | hold +0.040 ns; setup -0.233 ns at scan_out[2] in three modes at the slow corner (open) | make check-flat, r15 |
+| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.128 ns setup, +0.086 ns hold | sign-off, r17 |
+| Flat timing across both levels | setup and hold in every mode and corner | setup +0.504 ns (slow), hold +0.040 ns (fast) | make check-flat, r17 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
-| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r15 |
-| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r15 |
+| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r17 |
+| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r17 |
 | Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed, sign-off goals |
-| Utilization (cells and macros over core) | 52% | top 52.2%, partition 52.0% (routed) | make check-clock, r15 |
-| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.762%, VSS 0.752% at 105.4 mW; partition VDD_SW 0.285%, VSS 0.14% | sign-off ir, r15 |
-| IR over both levels | 2% at 1.25 x peak | VDD 0.76% (0.95% at 1.25 x peak), VSS 0.75% + 0.14% = 0.89% (1.11%), VDD_SW 0.285% (0.36%) | r15 |
-| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r15 |
-| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r15 |
-| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r15 |
-| Clock skew (tree target, no limit of the specification) | 0.15 ns | 0.257 ns slow, 0.143 ns fast (open) | make check-clock, r15 |
-| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 86,888, partition 21,036 (routed, without fill) | r15 |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 and 17 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, release run r16 |
-| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r15 |
+| Utilization (cells and macros over core) | 52% | top 52.2%, partition 52.0% (routed) | make check-clock, r17 |
+| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.899%, VSS 0.554% at 104.2 mW; partition VDD_SW 0.285%, VSS 0.14% | sign-off ir, r17 |
+| IR over both levels | 2% at 1.25 x peak | VDD 0.90% (1.12% at 1.25 x peak), VSS 0.55% + 0.14% = 0.69% (0.87%), VDD_SW 0.285% (0.36%) | r17 |
+| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r17 |
+| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r17 |
+| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r17 |
+| Clock skew (tree target, no limit of the specification) | 0.15 ns | 0.359 ns slow, 0.158 ns fast (open; 0.257 ns on r15) | make check-clock, r17 |
+| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 87,448, partition 21,036 (routed, without fill) | r17 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 17 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, r17 |
+| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r17 |
 
 Open items stand in signoff/pending with their figures. runs/runs.rst has
 the run table and a record of each run that decided something.
@@ -114,7 +108,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model and the generator of tests/cases/ |
-| tests/ | netlist testbenches, generated cases, the placed-check bad case and the fault patches |
+| tests/ | netlist testbenches, the partition's BIST comparator bench, generated cases, the placed-check bad case and the fault patches |
 | constraints/ | SDC of both levels for every mode |
 | upf/ | power intent of both domains |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, repair and report stages |
