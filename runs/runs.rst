@@ -278,3 +278,14 @@ are not yet measured (n/m).
      - 0
      - 87,448
      - 1,568,719
+   * - r18
+     - 9f73797
+     - both
+     - release run of the sign-off command (PASS at both levels)
+     - +0.128
+     - 0
+     - +0.073
+     - 40
+     - 0
+     - 87,448
+     - 1,568,719

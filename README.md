@@ -20,9 +20,11 @@ The figures below come from run r17, one `make signoff` from a clean clone
 of commit 6ae1a85 (runs/r17_make_signoff.rst). It gave **SIGNOFF PASS** at
 unbrx_cancel (28 checks) and at unbrx_slice (31 checks, DRC
 with the kit's extra rules and LVS included), on one layout of both levels.
-Release 1.0 (run r16, commit b52780d) is superseded by this layout, which
-adds the ECO patch eco/0004 and repairs the top's scan outputs for flat
-timing. The RTL is frozen at commit 6a64612 (doc/plan.rst, section 12), and
+This layout is release 1.1, and the release run of the sign-off command
+on it gave SIGNOFF PASS at both levels (run r18, commit 9f73797,
+runs/r18_release.rst). It supersedes release 1.0 (run r16, commit b52780d),
+and adds the ECO patch eco/0004 and the repair of the top's scan outputs
+for flat timing. The RTL is frozen at commit 6a64612 (doc/plan.rst, section 12), and
 the flow, the checks and sign-off read a copy with the three ECO patches
 that eco/series lists. The outline is fixed at 6,603.36 x 1,648.08 um.
 
