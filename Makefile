@@ -174,7 +174,7 @@ $(eval $(call stage_rules,unbrx_cancel,final_checks,report_routed,$(CANCEL)/fina
 $(eval $(call stage_rules,unbrx_slice,cts,cts,$(SLICE)/place.def,$(call route_inputs,unbrx_slice) $(BLOCK_LATENCY) flow/block_clock.tcl))
 $(eval $(call stage_rules,unbrx_slice,groute,groute,$(SLICE)/cts.def,$(call route_inputs,unbrx_slice) $(CLOCK_TREE_HOOK) $(BLOCK_LATENCY) flow/block_clock.tcl))
 $(eval $(call stage_rules,unbrx_slice,route,route,$(SLICE)/groute.def,$(call route_inputs,unbrx_slice)))
-$(eval $(call stage_rules,unbrx_slice,eco,eco,$(SLICE)/route.def,$(call route_inputs,unbrx_slice) $(ROUTED_REPAIR_HOOK)))
+$(eval $(call stage_rules,unbrx_slice,eco,eco,$(SLICE)/route.def,$(call route_inputs,unbrx_slice) $(ROUTED_REPAIR_HOOK) $(BLOCK_LATENCY) flow/clock_balance.tcl))
 $(eval $(call stage_rules,unbrx_slice,final,final,$(SLICE)/eco.def,$(call route_inputs,unbrx_slice)))
 $(eval $(call stage_rules,unbrx_slice,final_checks,report_routed,$(SLICE)/final.def,$(call route_inputs,unbrx_slice),rpt))
 
@@ -220,7 +220,7 @@ place: $(CANCEL)/place_checks.rpt $(SLICE)/place_checks.rpt
 
 # ---------------------------------------------------------------- partition views
 $(VIEWS)/views.hash: $(CANCEL)/$(VIEW_STAGE).def FORCE
-	@$(STAMP) $@ $(CANCEL)/$(VIEW_STAGE).def flow/write_views.tcl constraints/unbrx_cancel.sdc $(VIEW_STAGE)
+	@$(STAMP) $@ $(CANCEL)/$(VIEW_STAGE).def flow/write_views.tcl flow/settings_unbrx_cancel.tcl constraints/unbrx_cancel.sdc $(VIEW_STAGE)
 
 # The slow session also writes the mean clock latency of the partition's
 # registers, to which the top aligns the partition's clock pin.

@@ -20,10 +20,30 @@ set_dont_use $dont_use
 
 # ---------------------------------------------------------------- routed repair
 # Detailed routing moved slack by up to 0.4 ns against the global routes.
-# The repair works on extracted parasitics at both corners, reroutes only
-# the nets it touched, and keeps a round only where it gains.
+# The clock tree is evened out first. The repair then works on extracted
+# parasitics at both corners, reroutes only the nets it touched, and keeps a
+# round only where it gains.
 set extract_options [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
+extract_parasitics {*}$extract_options -for_timing
+
+# ---------------------------------------------------------------- register clocks
+# The partition counts with the latency of its view behind its clock pin.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set latencies {}
+set channel [open $::env(BLOCK_LATENCY)]
+foreach entry [split [string trim [read $channel]] "\n"] {
+  lassign $entry master_name pin_name clock_name latency
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend latencies [$inst getName]/$pin_name $latency
+    }
+  }
+}
+close $channel
+balance_routed_clock clk_core $clock_balance_window $clock_balance_rounds $latencies $extract_options $route_options
+
+# ---------------------------------------------------------------- timing
 source $::env(ROUTED_REPAIR_HOOK)
 
 check_antennas -report_file $::env(STAGE_DIR)/eco_antenna.rpt

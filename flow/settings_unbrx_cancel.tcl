@@ -48,6 +48,12 @@ set cts_cluster_size  8
 set cts_max_skew      0.15
 set clock_buffer      sg13g2_buf_4
 
+# Edge at the clock pin from the top's tree, for the latency that the view
+# stage writes. The slice's last clock buffer gives the pin 0.133 ns at the
+# slow corner (run r19). With the SDC's driving cell the latency read
+# 0.087 ns more than flat timing across both levels measured.
+set block_clock_transition 0.13
+
 # ---------------------------------------------------------------- repair after the tree
 # Setup reads about 0.6 ns worse at global route than after the tree, so
 # the tree stage keeps some in hand. Hold into the SRAMs needs 0.1 ns.

@@ -97,6 +97,14 @@ set hold_margin       0.1
 set eco_setup_margin  0.05
 set eco_hold_margin   0.05
 
+# ---------------------------------------------------------------- routed clock balance
+# The registers' leaves are brought within a window below the latest one,
+# in routed rounds. Sign-off's derates and extraction read the spread about
+# a fifth wider, and the partition adds its own 0.09 ns around its mean, so
+# the window is well inside the 0.15 ns that the tree is held to.
+set clock_balance_window 0.08
+set clock_balance_rounds 3
+
 # ---------------------------------------------------------------- global route
 # The strips close Metal1 to Metal4 and the partition Metal2 to Metal5 over
 # half of the core, so the channels carry all the traffic. The adjustments

@@ -30,14 +30,14 @@ if {$::env(VIEW_STAGE) eq "place"} {
 write_timing_model -library_name unbrx_cancel_$role $::env(VIEW_DIR)/unbrx_cancel_$role.lib
 
 # ---------------------------------------------------------------- clock latency of the registers
-# The top aligns its clock pin to the mean arrival at the registers. At the
-# top the pin is driven by a clock buffer, so the latency is measured with
-# the SDC's driving cell, which adds about 0.1 ns to an ideal edge.
-unset views_without_driver
-read_sdc $::env(SDC)
+# The top aligns its clock pin to the mean arrival at the registers. The
+# latency counts from the pin, so it is measured without a driving cell,
+# whose own delay the top's tree already holds, but with the edge that the
+# top's last clock buffer gives the pin.
 if {$::env(VIEW_STAGE) ne "place"} {
   set_propagated_clock [all_clocks]
 }
+set_input_transition $block_clock_transition [get_ports clk_core]
 set sum 0.0
 set count 0
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock==1"] {
