@@ -73,6 +73,14 @@ proc output_iterm {inst} {
 }
 
 # ---------------------------------------------------------------- spread
+proc leaf_slew {leaf} {
+  set largest 0.0
+  foreach pin [lindex $leaf 0] {
+    set largest [expr {max($largest, [get_property $pin slew_max_rise])}]
+  }
+  return $largest
+}
+
 proc group_arrival {leaves names} {
   set latest 0.0
   foreach name $names {
@@ -119,10 +127,12 @@ proc leaf_chain {name} {
 # Gives each cell in turn the size that lands the leaf nearest aim without
 # passing high, and returns the leaf's arrival. The cell on the parent's net
 # stays at most as large as the tree's own buffer, because a larger input
-# would delay the leaf's siblings.
+# would delay the leaf's siblings, and the leaf buffer keeps the edge at its
+# registers within the slew limit.
 proc size_for_leaf {cells leaf aim high} {
-  global clock_buffer
+  global clock_buffer clock_balance_slew clock_balance_block_slew
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set slew_limit [expr {[lindex $leaf 1] > 0.0 ? $clock_balance_block_slew : $clock_balance_slew}]
   set best_arrival [leaf_arrival $leaf]
   foreach cell_name $cells {
     set best [[[ord::get_db_block] findInst $cell_name] getMaster]
@@ -134,6 +144,9 @@ proc size_for_leaf {cells leaf aim high} {
     foreach size $choices {
       replace_cell $cell_name $size
       set trial [leaf_arrival $leaf]
+      if {$cell_name eq [lindex $cells 0] && [leaf_slew $leaf] > $slew_limit} {
+        continue
+      }
       if {$trial <= $high && abs($trial - $aim) < abs($best_arrival - $aim)} {
         set best $size
         set best_arrival $trial

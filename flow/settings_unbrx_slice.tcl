@@ -105,6 +105,14 @@ set eco_hold_margin   0.05
 set clock_balance_window 0.08
 set clock_balance_rounds 3
 
+# Sign-off holds the registers' clock pins to 150 ps at the typical corner,
+# and the slow corner reads 1.47 to 1.55 times the typical slew here, so a
+# leaf buffer keeps its registers' edge within 0.20 ns at the slow corner.
+# The partition's pin keeps the 0.13 ns edge that its view's latency was
+# measured with, within 0.14 ns.
+set clock_balance_slew       0.20
+set clock_balance_block_slew 0.14
+
 # ---------------------------------------------------------------- global route
 # The strips close Metal1 to Metal4 and the partition Metal2 to Metal5 over
 # half of the core, so the channels carry all the traffic. The adjustments
