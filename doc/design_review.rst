@@ -76,8 +76,8 @@ of tb/unbrx_tb.sv named by their +test argument.
      - The core is sized from area after scan, tree and repair; the count held
        to 32,000 is placed cells after repair.
      - placed-design check in CI, which also holds the die to the locked
-       area goal; instance counts in runs/; routed utilization 52.2% in the
-       fixed outline (run r17)
+       area goal; instance counts in runs/; routed utilization 52.6% in the
+       fixed outline (run r20)
    * - R8
      - A burst starting mid-column leaves half a column uncancelled.
      - minor
@@ -120,8 +120,8 @@ of tb/unbrx_tb.sv named by their +test argument.
      - TopMetal2 modelled as north-south straps at six positions, four for
        VDD_SW; sources only there.
      - power grid stage; sign-off IR with the chip's entry points as
-       sources (partition 0.285% VDD_SW, top 0.90% VDD and 0.55% VSS in
-       run r17)
+       sources (partition 0.285% VDD_SW, top 1.03% VDD and 0.68% VSS in
+       run r20)
    * - S3
      - Search on the residual finds a burst already sent and sends it again.
      - serious
@@ -141,7 +141,7 @@ of tb/unbrx_tb.sv named by their +test argument.
      - func mode times pwr_iso_en with its port budget instead of a constant.
        The flow times it 0.6 ns tighter, because sign-off read the path to
        the ring banks 0.59 ns slower than the flow.
-     - sign-off timing in func (whole sign-off, run r17)
+     - sign-off timing in func (whole sign-off, run r20)
    * - S6
      - After 655 s of power-off, 16-bit sequence numbers wrap and an old job
        resumes on new samples.

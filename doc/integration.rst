@@ -210,7 +210,7 @@ position_um   centre of the pin along its edge, in um from the die's west
 Every signal pin of the slice is a Metal3 shape of 0.72 x 0.20 um at the die
 edge. The west edge holds the sample stream and clk_core, the east edge
 everything else. The following table gives the order on each edge from
-south to north. The positions of run r17 are in section 9.2.
+south to north. The positions of run r20 are in section 9.2.
 
 =====  ===========================================================================
 Edge   Order from south to north
@@ -365,14 +365,14 @@ that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r17 (the layout of commit
-6ae1a85), its hand-off views and its sign-off reports. The outline, the pin
+Every figure in this section comes from run r20 (the layout of commit
+bd7a4e3), its hand-off views and its sign-off reports. The outline, the pin
 positions and the partition's layout are the same as in run r15.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r17 in um. Positions count from
+The next table gives the outlines of run r20 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -387,7 +387,7 @@ signal pins           127                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r17, in
+The next table gives the span and pitch of the slice's pins in run r20, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -406,7 +406,7 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r17 (85.40 mW on VDD in the slice, 18.81 mW
+at the workload's power of run r20 (100.00 mW on VDD in the slice, 18.81 mW
 in the partition), with ideal supplies at every landing point. The top's
 run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
 analysis treats the partition as an abstract and draws no current from its
@@ -423,17 +423,17 @@ with the current at its three landing points (mA) and in all.
 ======  ========  ===========  ===========  ===========  ========
 Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    5.539        9.915        4.285        19.739
-VSS     1,654.68  7.167        10.408       6.637        24.213
-VDD     2,752.68  8.729        2.794        8.970        20.493
-VSS     3,850.68  3.088        0.925        3.141        7.155
-VDD     4,948.68  8.527        12.662       9.766        30.956
-VSS     6,046.68  4.502        5.231        5.430        15.163
+VDD     556.68    6.499        11.371       4.855        22.726
+VSS     1,654.68  8.268        11.794       7.555        27.617
+VDD     2,752.68  10.217       3.254        10.397       23.869
+VSS     3,850.68  3.673        1.081        3.677        8.431
+VDD     4,948.68  10.147       15.294       11.566       37.007
+VSS     6,046.68  5.329        6.189        6.421        17.938
 ======  ========  ===========  ===========  ===========  ========
 
-The VDD points carry 71.19 mA in all, which matches the 85.40 mW that the
-analysis puts on VDD at 1.2 V. The VSS points carry only 46.53 mA, where the
-analysis's total power of 104.00 mW gives 86.67 mA (section 11).
+The VDD points carry 83.60 mA in all, which matches the 100.00 mW that the
+analysis puts on VDD at 1.2 V. The VSS points carry only 53.99 mA, where the
+analysis's total power of 119.00 mW gives 99.17 mA (section 11).
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
 
@@ -447,19 +447,19 @@ x (um)    Current (mA)
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. With the Metal5 mesh the slice drops 0.90% on VDD and 0.55% on VSS,
+1.2 V. With the Metal5 mesh the slice drops 1.03% on VDD and 0.68% on VSS,
 and the partition 0.285% on VDD_SW and 0.14% on VSS. Over both levels that
-is 0.90% on VDD, 0.69% on VSS and 0.29% on VDD_SW at peak, and 1.12%,
-0.87% and 0.36% at 1.25 times peak, against 2%.
+is 1.03% on VDD, 0.82% on VSS and 0.29% on VDD_SW at peak, and 1.28%,
+1.03% and 0.36% at 1.25 times peak, against 2%.
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r17 measured on its final netlists (build/checks_final) and in its bench.
+r20 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r17
+Figure                                      Run r20
 ==========================================  ===================================
 chains 0 to 17 (clk_core, VDD)              722 to 752 flops
 chain 18 (clk_host, VDD)                    66 flops
@@ -472,6 +472,27 @@ ring read to write-back                     7 edges in every lease word
 live FFT column                             623 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
 ==========================================  ===================================
+
+9.5 Clock arrival
+-----------------
+
+The next table gives the late arrival at the clock pins of each group, from
+the clock port, derates included, as ``make check-clock`` measured it on
+the final netlists of run r20 with both levels flat. The SRAMs are clocked
+ahead of their capture registers on purpose.
+
+=================================  ==================  ==================
+Sinks                              Slow (ns)           Fast (ns)
+=================================  ==================  ==================
+clk_core, top registers            2.868 to 2.981      1.144 to 1.225
+clk_core, partition registers      2.858 to 2.946      1.199 to 1.231
+clk_core, partition clock pin      1.929               0.790
+clk_core, top SRAMs                2.177 to 2.662      0.893 to 1.076
+clk_host, registers                0.608 to 0.622      0.246 to 0.251
+=================================  ==================  ==================
+
+The clk_core skew over the registers of both levels is 0.123 ns at the slow
+corner and 0.087 ns at the fast corner.
 
 10 Checks of the build
 ======================
@@ -544,11 +565,8 @@ folder of the faulty copies.
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r17:
+The following points are open on the layout of run r20:
 
-* The clk_core skew over all registers is 0.359 ns at the slow corner
-  against the tree's 0.15 ns target. Setup and hold are met with it, in
-  sign-off and in flat timing across both levels.
 * Timing repair rebuilt the partition reset's test-mode mux with a
   redundant rst_core_n term. Outside test mode the partition reset still
   follows the synchronizer alone, but a crossing tool that only applies
@@ -561,7 +579,7 @@ The following points are open on the layout of run r17:
 * The VSS currents of the top's IR-drop analysis add up to about half of
   what its total power implies, while VDD and the partition's VDD_SW and VSS
   add up. Until this is explained, the VSS straps must be sized for the sum
-  of the VDD and VDD_SW currents (86.9 mA in run r17), not for the VSS
+  of the VDD and VDD_SW currents (99.3 mA in run r20), not for the VSS
   figures of section 9.3.
 * The currents are static averages at the workload's power. Peak current,
   the inrush of VDD_SW at power-up and the ramp of the board's switch have

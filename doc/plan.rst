@@ -273,6 +273,16 @@ cross them, and those crossings are the sources of the IR-drop analysis.
 Metal5 stripes run east-west across the macros' Metal4 supply pins. clk_core
 enters at the middle of the west edge and drives a balanced trunk.
 
+The tree is built on placement estimates, where its 1,680 register leaves
+lie within about 0.13 ns, and the routes round the partition and the macro
+strips then spread them to about 0.35 ns. The routed top therefore brings
+every register leaf within 0.08 ns of the latest, by the size of the leaf
+buffer and by buffers ahead of it, in three routed rounds. The partition
+counts as one leaf, its pin plus the latency from its pin to the mean of
+its registers. The SRAMs and the partition's pin are clocked early on
+purpose and are not balanced against the registers. The tree is held to
+0.15 ns of skew over the registers of both levels at both corners.
+
 The chip feeds each of VDD and VSS at three TopMetal1 straps, 2,196 um
 apart, and the slice's own TopMetal1 straps of a net stand 244 um apart
 between them. Current therefore crosses up to 1,098 um east-west to the

@@ -731,7 +731,8 @@ level                                     room for the tree and repair
 
 The skew counts the registers of both levels together, because the paths
 between the levels see it. The SRAMs are reported and not judged, since
-their clock is tapped about 0.3 ns ahead of their capture registers.
+their clock is tapped ahead of their capture registers on purpose (0.2 to
+0.7 ns at the slow corner on the layout of run r19).
 
 8.3 Faulty inputs
 -----------------

@@ -289,3 +289,25 @@ are not yet measured (n/m).
      - 0
      - 87,448
      - 1,568,719
+   * - r19
+     - bd7a4e3
+     - slice
+     - routed layout with the register clock leaves balanced (clock report 0.123 ns)
+     - +0.234
+     - 0
+     - +0.093
+     - 40
+     - 0
+     - 89,140
+     - 1,608,001
+   * - r20
+     - bd7a4e3
+     - both
+     - make signoff from a clean clone (PASS at both levels, own checks pass)
+     - +0.137
+     - 0
+     - +0.073
+     - 40
+     - 0
+     - 89,140
+     - 1,608,001
