@@ -14,7 +14,7 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of run r20: macro strips north and south, the partition in the middle band, cell density in blue, fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r20.png)
 
-## Status: SIGNOFF PASS at both levels, own checks pass
+## Status: signed off, release 1.2
 
 The figures below come from run r20, one `make signoff` from a clean clone
 of commit bd7a4e3 (runs/r20_make_signoff.rst). It gave **SIGNOFF PASS** at
@@ -26,10 +26,13 @@ cycling, flat timing and the clock report, each with its bad input
 failing. Nothing stands in signoff/pending. The design is therefore signed
 off in full.
 
-This layout supersedes release 1.1 (runs r17 and r18), whose clock tree
-spread 0.359 ns over the registers. The top's routed stage now evens out the register leaves of the
-tree on the routed wires, and the partition's clock latency is measured
-from its pin (runs/r19_clock_balance.rst). The RTL is frozen at commit
+This layout is release 1.2, and the release run of the sign-off command on
+it gave SIGNOFF PASS at both levels (run r21, commit c701179,
+runs/r21_release.rst). It supersedes release 1.1 (runs r17 and r18), whose
+clock tree spread 0.359 ns over the registers. The top's routed stage now
+evens out the register leaves of the tree on the routed wires, and the
+partition's clock latency is measured from its pin
+(runs/r19_clock_balance.rst). The RTL is frozen at commit
 6a64612 (doc/plan.rst, section 12), and the flow, the checks and sign-off
 read a copy with the three ECO patches that eco/series lists. The outline
 is fixed at 6,603.36 x 1,648.08 um.
