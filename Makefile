@@ -52,7 +52,10 @@ RTL_unbrx_slice  ?= $(RTL)
 CANCEL := $(BUILD)/unbrx_cancel
 SLICE  := $(BUILD)/unbrx_slice
 VIEWS  := $(CANCEL)
-VIEW_STAGE ?= final
+# The views are taken from the detailed route. The decap cells that the final
+# stage adds join no signal net, but their Metal1 moves extracted delays in the
+# sixth digit, which is enough to move the top's timing-driven placement.
+VIEW_STAGE ?= route
 
 LIBS_unbrx_cancel := $(call cell_lib,$(SLOW)) $(call sram_lib,$(SRAM_SMALL),$(SLOW))
 LIBS_unbrx_slice  := $(call cell_lib,$(SLOW)) $(call sram_lib,$(SRAM_LARGE),$(SLOW)) \

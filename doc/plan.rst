@@ -315,6 +315,16 @@ six TopVia1 cuts beside the rail's own stack. The VDD straps of TopMetal1
 cross the partition, so the middle band is fed from the strap over its
 middle as well.
 
+Decap cells take part of the free rows once the routed repair is done. At
+the workload's power the slice's VDD switches about 680 pF in each cycle
+(100 mW / ((1.2 V)^2 x 102.4 MHz)) and the partition's VDD_SW about 128 pF,
+and each level holds that much decap. A cell counts the oxide of its gates
+at about 17 fF/um2, 48 fF for sg13g2_decap_8 and 24 fF for sg13g2_decap_4.
+The flow's drop map from the supply entry points places them, so they
+gather where the static drop is largest. Inserted ahead of detailed routing
+they took the free sites beside the critical cells, and the routed repair
+could no longer place its buffers.
+
 11 Sign-off levels
 ==================
 

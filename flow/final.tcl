@@ -11,6 +11,18 @@ if {[info exists ::env(ROUTED_INPUT)]} {
 }
 read_db $::env(STAGE_DIR)/$routed.odb
 
+# ---------------------------------------------------------------- decap cells
+# Decap cells go in after the routed repair, which needs the free sites
+# beside the critical cells. Inserted ahead of routing they filled those
+# sites round the drop's hot spots, and the repair's legalization failed.
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+analyze_power_grid -net $power_net -vsrc $::env(STAGE_DIR)/power_sources_$power_net.csv
+insert_decap -target_cap $decap_target -cells $decap_cells -net $power_net
+
 # ---------------------------------------------------------------- fill
 filler_placement $fill_cells
 check_placement -verbose

@@ -375,6 +375,14 @@ def main():
             for net, points in level_sources.items():
                 sources_file.write(f"sources.{net} = {json.dumps(points)}\n")
 
+    # The same points as sources of the flow's own drop map, which guides the
+    # decap cells. Each is a 10 um pad on its strap.
+    for level, level_sources in (("unbrx_slice", sources), ("unbrx_cancel", cancel_sources)):
+        for net, points in level_sources.items():
+            volts = 0.0 if net == "VSS" else 1.2
+            lines = [f"{x}, {y}, 10, {volts}\n" for _, x, y in points]
+            (out / level / f"power_sources_{net}.csv").write_text("".join(lines))
+
     # derivation
     print("floorplan derivation (um, um2)")
     for level, data in (("unbrx_cancel", cancel), ("unbrx_slice", top)):

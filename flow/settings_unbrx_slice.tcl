@@ -125,10 +125,13 @@ set route_again       1
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
 
+# ---------------------------------------------------------------- decap cells
+# The target is the capacitance that switches in one cycle at the slice's VDD
+# workload power, 100 mW / ((1.2 V)^2 x 102.4 MHz), in pF. A cell counts the
+# oxide of its gates at about 17 fF/um2 (the kit's models give 2.0 to 2.2 nm).
+# The flow's drop map from the supply entry points places them.
+set decap_cells       {sg13g2_decap_8 0.048 sg13g2_decap_4 0.024}
+set decap_target      680
+
 # ---------------------------------------------------------------- detailed route and fill
-# Decap cells passed DRC on the partition, both beside its clock buffers
-# before routing and as fill after it (run r13). Beside the top's clock
-# tree they moved cells and stopped the routed clock repair (DPL-0002), and
-# the top has had no DRC run with decap fill, so it is filled with fill
-# cells alone.
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
