@@ -210,7 +210,7 @@ position_um   centre of the pin along its edge, in um from the die's west
 Every signal pin of the slice is a Metal3 shape of 0.72 x 0.20 um at the die
 edge. The west edge holds the sample stream and clk_core, the east edge
 everything else. The following table gives the order on each edge from
-south to north. The positions of run r20 are in section 9.2.
+south to north. The positions of run r23 are in section 9.2.
 
 =====  ===========================================================================
 Edge   Order from south to north
@@ -259,6 +259,12 @@ logic, enabled by pwr_iso_en. Every output clamps to 0 except the two BIST
 fail flags, which clamp to 1. unbrx_slice.upf describes the clamps as
 isolation strategies with the location parent, and the partition's own
 unbrx_cancel.upf holds its single domain PD_SW.
+
+Decap cells take part of the free rows at both levels. The slice holds
+14,845 on VDD, 680 pF by the oxide of their gates, and the partition 2,786
+on VDD_SW, 128 pF, each about the capacitance that its net switches in one
+cycle at the workload's power. They gather where the static drop is largest
+(doc/plan.rst, section 10).
 
 7 VDD_SW power sequence
 =======================
@@ -365,14 +371,15 @@ that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r20 (the layout of commit
-bd7a4e3), its hand-off views and its sign-off reports. The outline, the pin
-positions and the partition's layout are the same as in run r15.
+Every figure in this section comes from run r23 (the layout of commit
+1e661ba), its hand-off views and its sign-off reports. The outline and the
+pin positions are the same as in run r15, and the cells and routes of both
+levels are those of run r20, to which r23 adds the decap cells.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r20 in um. Positions count from
+The next table gives the outlines of run r23 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -387,7 +394,7 @@ signal pins           127                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r20, in
+The next table gives the span and pitch of the slice's pins in run r23, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -406,7 +413,7 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r20 (100.00 mW on VDD in the slice, 18.81 mW
+at the workload's power of run r23 (100.00 mW on VDD in the slice, 18.81 mW
 in the partition), with ideal supplies at every landing point. The top's
 run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
 analysis treats the partition as an abstract and draws no current from its
@@ -423,16 +430,16 @@ with the current at its three landing points (mA) and in all.
 ======  ========  ===========  ===========  ===========  ========
 Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    6.499        11.371       4.855        22.726
-VSS     1,654.68  8.268        11.794       7.555        27.617
-VDD     2,752.68  10.217       3.254        10.397       23.869
-VSS     3,850.68  3.673        1.081        3.677        8.431
-VDD     4,948.68  10.147       15.294       11.566       37.007
-VSS     6,046.68  5.329        6.189        6.421        17.938
+VDD     556.68    6.579        11.262       4.870        22.711
+VSS     1,654.68  8.533        11.629       7.433        27.595
+VDD     2,752.68  10.277       3.259        10.393       23.929
+VSS     3,850.68  3.705        1.081        3.665        8.451
+VDD     4,948.68  10.148       15.255       11.559       36.962
+VSS     6,046.68  5.472        6.208        6.373        18.053
 ======  ========  ===========  ===========  ===========  ========
 
 The VDD points carry 83.60 mA in all, which matches the 100.00 mW that the
-analysis puts on VDD at 1.2 V. The VSS points carry only 53.99 mA, where the
+analysis puts on VDD at 1.2 V. The VSS points carry only 54.10 mA, where the
 analysis's total power of 119.00 mW gives 99.17 mA (section 11).
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
@@ -440,26 +447,26 @@ The next table lists the four VDD_SW straps, each landing at y 824.04.
 ========  ===========
 x (um)    Current (mA)
 ========  ===========
-2,066.43  2.112
-2,889.93  7.121
-3,713.43  4.451
-4,536.93  1.994
+2,066.43  2.107
+2,889.93  7.125
+3,713.43  4.420
+4,536.93  2.026
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. With the Metal5 mesh the slice drops 1.03% on VDD and 0.68% on VSS,
-and the partition 0.285% on VDD_SW and 0.14% on VSS. Over both levels that
-is 1.03% on VDD, 0.82% on VSS and 0.29% on VDD_SW at peak, and 1.28%,
-1.03% and 0.36% at 1.25 times peak, against 2%.
+1.2 V. With the Metal5 mesh the slice drops 1.03% on VDD and 0.67% on VSS,
+and the partition 0.39% on VDD_SW and 0.14% on VSS. Over both levels that
+is 1.03% on VDD, 0.80% on VSS and 0.39% on VDD_SW at peak, and 1.29%,
+1.01% and 0.48% at 1.25 times peak, against 2%.
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r20 measured on its final netlists (build/checks_final) and in its bench.
+r23 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r20
+Figure                                      Run r23
 ==========================================  ===================================
 chains 0 to 17 (clk_core, VDD)              722 to 752 flops
 chain 18 (clk_host, VDD)                    66 flops
@@ -478,14 +485,14 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r20 with both levels flat. The SRAMs are clocked
+the final netlists of run r23 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
 clk_core, top registers            2.868 to 2.981      1.144 to 1.225
-clk_core, partition registers      2.858 to 2.946      1.199 to 1.231
+clk_core, partition registers      2.858 to 2.947      1.199 to 1.231
 clk_core, partition clock pin      1.929               0.790
 clk_core, top SRAMs                2.177 to 2.662      0.893 to 1.076
 clk_host, registers                0.608 to 0.622      0.246 to 0.251
@@ -565,25 +572,26 @@ folder of the faulty copies.
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r20:
+The following points are open on the layout of run r23:
 
 * Timing repair rebuilt the partition reset's test-mode mux with a
   redundant rst_core_n term. Outside test mode the partition reset still
   follows the synchronizer alone, but a crossing tool that only applies
   case analysis reports a path from rst_core_n to the partition's reset
   pin.
-* The rows hold fill cells only. Decap cells passed DRC on the partition
-  beside the clock tree and as fill (run r13). At the top, decaps beside
-  the clock tree moved cells and blocked the routed clock repair, so the
-  top has had no DRC run with them.
 * The VSS currents of the top's IR-drop analysis add up to about half of
   what its total power implies, while VDD and the partition's VDD_SW and VSS
   add up. Until this is explained, the VSS straps must be sized for the sum
-  of the VDD and VDD_SW currents (99.3 mA in run r20), not for the VSS
+  of the VDD and VDD_SW currents (99.3 mA in run r23), not for the VSS
   figures of section 9.3.
+* With the decap cells the partition's worst VDD_SW drop rose from 0.285%
+  to 0.386% of its 0.4% share, at a row of decap cells between the first
+  two VDD_SW entries, although the grid and the power of every other cell
+  stayed the same. The cause has not been found (run r23).
 * The currents are static averages at the workload's power. Peak current,
-  the inrush of VDD_SW at power-up and the ramp of the board's switch have
-  not been analysed.
+  the dynamic drop that the decap cells are meant to hold, the inrush of
+  VDD_SW at power-up and the ramp of the board's switch have not been
+  analysed.
 * The scan chain order is not a hand-off view, and no test patterns exist.
   Only the shift of every chain is simulated.
 * Operation after a BIST run without a core reset has not been simulated.

@@ -716,8 +716,9 @@ included, at the registers of each level, over all registers and at the
 SRAM clock pins. Each group gets its least, largest and mean arrival, its
 skew (largest less least) and the spread between the 1st and 99th
 percentile. The check also reports the utilization of each level, standard
-cells and macros over the core of its final DEF, fill cells left out. It
-prints CLOCK PASS only when every item of the following table is met.
+cells and macros over the core of its final DEF, fill and decap cells left
+out. It prints CLOCK PASS only when every item of the following table is
+met.
 
 =======================  ===============  ============================================
 Item                     Bound            Reason

@@ -322,3 +322,25 @@ are not yet measured (n/m).
      - 0
      - 89,140
      - 1,608,001
+   * - r22
+     - 1e661ba
+     - both
+     - decap cells after the routed repair; top unchanged up to it (flow figures)
+     - +0.234
+     - 0
+     - +0.093
+     - 40
+     - n/m
+     - 89,140
+     - 1,608,001
+   * - r23
+     - 1e661ba
+     - both
+     - make signoff from a clean clone, with decaps (PASS at both levels, own checks pass)
+     - +0.137
+     - 0
+     - +0.073
+     - 40
+     - 0
+     - 89,140
+     - 1,608,001

@@ -7,7 +7,7 @@ unbrx_cancel,excepted_endpoints,0
 unbrx_cancel,exceptions,6
 unbrx_cancel,hold_slack_ns,0.072766
 unbrx_cancel,period_ns,9.76562
-unbrx_cancel,power_mw,18.8117
+unbrx_cancel,power_mw,18.8138
 unbrx_cancel,setup_slack_ns,0.887896
 unbrx_cancel,synth_cells,18336
 unbrx_cancel,timed_endpoints,19800
@@ -21,7 +21,7 @@ unbrx_slice,exceptions,17
 unbrx_slice,hold_slack_ns,0.089989
 unbrx_slice,max_delays_ns,9.76562
 unbrx_slice,period_ns,9.76562
-unbrx_slice,power_mw,119.134
+unbrx_slice,power_mw,119.148
 unbrx_slice,setup_slack_ns,0.136775
 unbrx_slice,synth_cells,62325
 unbrx_slice,timed_endpoints,169891

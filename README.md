@@ -12,12 +12,12 @@ its waterfall columns, so that search finds weaker bursts hidden under it.
 clk_core runs at 102.4 MHz. The design is signed off at two levels,
 unbrx_slice (the top) and unbrx_cancel (the partition).
 
-![Routed slice of run r20: macro strips north and south, the partition in the middle band, cell density in blue, fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r20.png)
+![Routed slice of run r23: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r23.png)
 
-## Status: signed off, release 1.2
+## Status: signed off, release 1.3
 
-The figures below come from run r20, one `make signoff` from a clean clone
-of commit bd7a4e3 (runs/r20_make_signoff.rst). It gave **SIGNOFF PASS** at
+The figures below come from run r23, one `make signoff` from a clean clone
+of commit 1e661ba (runs/r23_make_signoff.rst). It gave **SIGNOFF PASS** at
 unbrx_cancel (28 checks) and at unbrx_slice (31 checks, DRC with the kit's
 extra rules and LVS included), on one layout of both levels, and every one
 of the project's own checks passed on the final netlists: scan shift,
@@ -26,46 +26,45 @@ cycling, flat timing and the clock report, each with its bad input
 failing. Nothing stands in signoff/pending. The design is therefore signed
 off in full.
 
-This layout is release 1.2, and the release run of the sign-off command on
-it gave SIGNOFF PASS at both levels (run r21, commit c701179,
-runs/r21_release.rst). It supersedes release 1.1 (runs r17 and r18), whose
-clock tree spread 0.359 ns over the registers. The top's routed stage now
-evens out the register leaves of the tree on the routed wires, and the
-partition's clock latency is measured from its pin
-(runs/r19_clock_balance.rst). The RTL is frozen at commit
-6a64612 (doc/plan.rst, section 12), and the flow, the checks and sign-off
-read a copy with the three ECO patches that eco/series lists. The outline
-is fixed at 6,603.36 x 1,648.08 um.
+This layout is release 1.3. It is the layout of release 1.2 (runs r20 and
+r21) with decap cells added after the routed repair: 680 pF on VDD at the
+top and 128 pF on VDD_SW in the partition, placed by the static drop map
+(runs/r22_decap_cells.rst). Timing, the clock tree and every own check are
+unchanged. A stricter copy of the kit's antenna deck found no violation
+across the partition's edge. The RTL is frozen at commit 6a64612
+(doc/plan.rst, section 12), and the flow, the checks and sign-off read a
+copy with the three ECO patches that eco/series lists. The outline is fixed
+at 6,603.36 x 1,648.08 um.
 
 Known weaknesses stand in doc/integration.rst (section 11) and
-doc/verification.rst: the rows hold fill cells but no decap cells at the
-top, the VSS currents of the top's IR-drop analysis add up to about half
-of its power, and frames that start late in a column are often
-missed. One crossing of the top (a redundant rst_core_n term of the
-repaired partition reset mux) is listed in its sign-off configuration with
-its reason.
+doc/verification.rst: the VSS currents of the top's IR-drop analysis add up
+to about half of its power, the partition's VDD_SW drop rose to 0.386% of
+its 0.4% share with the decaps for a reason not found, the dynamic drop is
+not analysed, and frames that start late in a column are often missed. One
+crossing of the top (a redundant rst_core_n term of the repaired partition
+reset mux) is listed in its sign-off configuration with its reason.
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.137 ns setup, +0.090 ns hold | sign-off, r20 |
-| Flat timing across both levels | setup and hold in every mode and corner | setup +0.504 ns (slow), hold +0.040 ns (fast) | make check-flat, r20 |
+| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.137 ns setup, +0.090 ns hold | sign-off, r23 |
+| Flat timing across both levels | setup and hold in every mode and corner | setup +0.504 ns (slow), hold +0.040 ns (fast) | make check-flat, r23 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
-| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r20 |
-| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r20 |
+| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r23 |
+| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r23 |
 | Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed, sign-off goals |
-| Utilization (cells and macros over core) | 52% | top 52.6%, partition 52.0% (routed) | make check-clock, r20 |
-| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 1.027%, VSS 0.684% at 119.1 mW; partition VDD_SW 0.285%, VSS 0.14% | sign-off ir, r20 |
-| IR over both levels | 2% at 1.25 x peak | VDD 1.03% (1.28% at 1.25 x peak), VSS 0.68% + 0.14% = 0.82% (1.03%), VDD_SW 0.285% (0.36%) | r20 |
-| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r20 |
-| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r20 |
-| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r20 |
-| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.123 ns slow, 0.087 ns fast | make check-clock, r20 |
-| Clock-pin slew | 150 ps at the typical corner | 129 ps | sign-off clocks, r20 |
-| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 89,140, partition 21,036 (routed, without fill) | r20 |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 17 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, r20 |
-| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r20 |
+| Utilization (cells and macros over core) | 52% | top 52.6%, partition 52.0% (routed, decap and fill cells not counted) | make check-clock, r23 |
+| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 1.032%, VSS 0.666% at 119.1 mW; partition VDD_SW 0.386%, VSS 0.138% | sign-off ir, r23 |
+| IR over both levels | 2% at 1.25 x peak | VDD 1.03% (1.29% at 1.25 x peak), VSS 0.67% + 0.14% = 0.80% (1.01%), VDD_SW 0.39% (0.48%) | r23 |
+| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r23 |
+| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r23 |
+| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r23 |
+| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.123 ns slow, 0.087 ns fast | make check-clock, r23 |
+| Clock-pin slew | 150 ps at the typical corner | 129 ps | sign-off clocks, r23 |
+| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 89,140, partition 21,036 (routed, without fill and decap cells) | r23 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 17 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, r23 |
+| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r23 |
 
 runs/runs.rst has the run table and a record of each run that decided
 something.
