@@ -10,7 +10,7 @@ Until run r21 the rows held fill cells alone. This run puts decap cells
 into both levels, in four flow builds (dc1 to dc4, each a whole rebuild in
 a folder of its own), and probes the Metal1 rules and the antenna rules
 that sign-off does not cover. The flow of dc4 is that of commit 1e661ba;
-its layout is the one that run r23 signs off.
+its layout is the one that runs r23 and r24 sign off.
 
 1 Placement of the decaps
 =========================
@@ -24,18 +24,18 @@ analyze_power_grid computes from the supply entry points of the floorplan.
 The following table lists the four builds at the top's final stage, with the
 flow's own figures at the slow corner.
 
-=====  ==============================================  =========  ==========  =============
-Build  Change                                          Setup (ns) Hold fast   Register
-                                                                  (ns)        arrival (ns)
-=====  ==============================================  =========  ==========  =============
-r20    no decaps                                       +0.234     +0.093      2.731 - 2.819
-dc1    decaps after global route, ahead of detailed    -0.625     +0.060      3.257 - 3.340
+=====  ==============================================  ==========  ==========  =============
+Build  Change                                          Setup (ns)  Hold fast   Register
+                                                                   (ns)        arrival (ns)
+=====  ==============================================  ==========  ==========  =============
+r20    no decaps                                       +0.234      +0.093      2.731 - 2.819
+dc1    decaps after global route, ahead of detailed    -0.625      +0.060      3.257 - 3.340
        routing, at both levels
-dc2    dc1 with the top's scan chains folded           -0.054     +0.077      3.255 - 3.338
-dc3    decaps in the final stage, after the routed     +0.193     +0.035      3.326 - 3.405
+dc2    dc1 with the top's scan chains folded           -0.054      +0.077      3.255 - 3.338
+dc3    decaps in the final stage, after the routed     +0.193      +0.035      3.326 - 3.405
        repair
-dc4    dc3, partition views from its detailed route    +0.234     +0.093      2.731 - 2.819
-=====  ==============================================  =========  ==========  =============
+dc4    dc3, partition views from its detailed route    +0.234      +0.093      2.731 - 2.819
+=====  ==============================================  ==========  ==========  =============
 
 In dc1 the decaps filled the free sites round the drop's hot spots, where
 the critical paths also lie. The routed repair's first round then failed

@@ -344,3 +344,14 @@ are not yet measured (n/m).
      - 0
      - 89,140
      - 1,608,001
+   * - r24
+     - 9eb1131
+     - both
+     - release run of the sign-off command (PASS at both levels)
+     - +0.137
+     - 0
+     - +0.073
+     - 40
+     - 0
+     - 89,140
+     - 1,608,001

@@ -26,8 +26,10 @@ cycling, flat timing and the clock report, each with its bad input
 failing. Nothing stands in signoff/pending. The design is therefore signed
 off in full.
 
-This layout is release 1.3. It is the layout of release 1.2 (runs r20 and
-r21) with decap cells added after the routed repair: 680 pF on VDD at the
+This layout is release 1.3, and the release run of the sign-off command on
+it gave SIGNOFF PASS at both levels (run r24, commit 9eb1131,
+runs/r24_release.rst). It is the layout of release 1.2 (runs r20 and r21)
+with decap cells added after the routed repair: 680 pF on VDD at the
 top and 128 pF on VDD_SW in the partition, placed by the static drop map
 (runs/r22_decap_cells.rst). Timing, the clock tree and every own check are
 unchanged. A stricter copy of the kit's antenna deck found no violation
