@@ -39,7 +39,7 @@ dc4    dc3, partition views from its detailed route    +0.234      +0.093      2
 
 In dc1 the decaps filled the free sites round the drop's hot spots, where
 the critical paths also lie. The routed repair's first round then failed
-to legalize its buffers (RCX-0913, DPL-0002) and was undone, which left
+to legalize its buffers (DPL-0002) and was undone, which left
 scan_out[1] 0.625 ns short behind a chain of 14 inverters from ring bank 0.
 The decaps also changed the partition's routes, so its timing views moved
 and the top's timing-driven placement took a different course from the
