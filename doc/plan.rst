@@ -353,6 +353,12 @@ Patch                                       Level        Reason
                                                          starts on residue was never decoded
 0003-cancel-regen-clamp (not applied)       partition    sample wrap at an amplitude that the ring
                                                          cannot hold (section 14)
+0004-bist-stopped-partition-clock           top          bench run +test=mbist: a BIST run with the
+                                                         partition clock stopped reported the
+                                                         cancel buffers as passed
+0005-burst-engine-acquisition-gate          top          make check-late: a track opened on the far
+                                                         side of its burst with a peak of 192 was
+                                                         never acquired (section 15)
 ==========================================  ===========  ===========================================
 
 
@@ -589,3 +595,91 @@ comes only from the burst engine's overflow clamp. The defect is therefore
 latent. eco/0003-cancel-regen-clamp.patch saturates x at 255, and it is not
 in eco/series, because it would rebuild the partition's layout for a case
 that the ring cannot hold.
+
+15 Start offset
+===============
+
+A frame that starts on a column boundary is decoded in every case measured.
+Elsewhere a column holds the end of one symbol and the start of the next,
+and a phase flip between them spreads the burst over its own bin and the
+bin beside it. A bin that is not detected updates its noise floor from its
+own level (interface datasheet, 7.3), and the bin beside a burst 0.15 bin
+or more off a bin centre carries the burst's skirt. Over some tens of
+columns that floor comes within the threshold of the skirt. A column whose
+flip moves the peak into that bin then holds no detection, because the bin
+is below its floor plus threshold and its neighbour is no local maximum.
+The candidate closes, so the track is shorter than 40 columns and is
+discarded, or it ends before the frame and the CRC fails. The loss is worst
+where a column holds a quarter and three quarters of two symbols (32 and 96
+samples), and it grows with the distance from the bin centre. The reference
+model loses the same frames, because its search is the slice's bit for bit,
+so this is a limit of the specified search and not of its implementation.
+In a variant of the model in which the bins beside a detection keep their
+floor as the detected bin does, all 400 frames of every row from 0 to 104
+samples in the first table below are decoded. That variant changes the
+interface datasheet and the search RTL, and it is not implemented.
+
+A frame that starts 104 samples or more into a column fills only the last
+few samples of its first column, whose spectrum is too wide to put the peak
+in the burst's own bin. The track then often opens one bin beside the
+burst, and the carrier loop starts up to 1.45 bins off. The frequency
+detector of acquisition compares windows 32 samples apart with their angles
+folded into 90 degrees, so it is ambiguous beyond one bin. Before
+eco/0005-burst-engine-acquisition-gate.patch the loop gate was
+2^(peak[7:4] + 6) in acquisition too, which doubles between track peaks of
+191 and 192. A burst tracked from the far side with a peak of 192 or more
+then passed no window, and acquisition made no update (none of 31 such
+tracks over seeds 1100 to 1279 of the late case, against 83 of 93 with
+lower peaks). The patch gates acquisition at
+(16 + peak[3:0]) << (peak[7:4] + 1), which is the old gate at the top of
+each step and follows the peak in between. Tracking keeps the old gate.
+
+The following table gives the decoded frames for bursts 0.15 to 0.3 bin off
+a bin centre at amplitudes 26 to 36 with noise of sigma 5, as in the late
+case, 400 frames a row (100 seeds of four 48-bit frames in bins at least 12
+apart, all starting at the given sample of column 2). The slice columns come
+from the testbench run ``+test=single`` with ``+case`` set to each generated
+case, on the RTL with patches 0001 to 0004 and with 0005 added, and the
+model column from the reference model on the same samples.
+
+======  ===============  ===============  ======
+Offset  Slice, 0001-04   Slice, 0001-05   Model
+======  ===============  ===============  ======
+0       400              400              400
+32      58               58               66
+64      338              338              338
+96      59               61               61
+104     344              364              367
+112     374              399              384
+120     369              400              400
+124     381              399              400
+======  ===============  ===============  ======
+
+The next table gives the same three counts, in the same order, for other
+distances from the bin centre (400 frames a row, amplitudes 26 to 36) and
+other amplitudes (240 frames a row, 0.15 to 0.3 bin).
+
+======  ===============  ===============  ===============  ===============
+Offset  0.05-0.15 bin    0.3-0.45 bin     Amplitude 18-24  Amplitude 40-50
+======  ===============  ===============  ===============  ===============
+0       400, 400, 400    399, 399, 399    240, 240, 240    240, 240, 240
+32      258, 258, 270    0, 0, 0          11, 11, 15       64, 64, 69
+64      400, 400, 400    5, 5, 5          171, 171, 171    223, 223, 223
+96      258, 284, 284    0, 0, 0          7, 7, 8          70, 70, 70
+104     342, 400, 399    93, 105, 107     157, 197, 197    188, 220, 220
+112     330, 400, 397    280, 310, 358    183, 240, 223    188, 239, 231
+120     343, 400, 395    316, 354, 398    206, 240, 240    180, 240, 240
+124     366, 400, 393    366, 374, 400    238, 240, 240    212, 239, 240
+======  ===============  ===============  ===============  ===============
+
+Over all 13,440 frames the slice decodes 9,057 without eco/0005, 9,789 with
+it, and the model 9,888. With eco/0005 three frames that decoded before are
+lost, all tracked 1.15 to 1.37 bins off at 112 samples, where acquisition
+takes more windows and ends 13 to 96 increment steps further from the
+burst. The rest of the gap to the model lies at 0.3 to 0.45 bin, in tracks
+that start 1.3 to 1.45 bins off, beyond the one-bin range of the frequency
+detector (53 of 106 such tracks decoded at 112 samples, 100 in the model).
+Frames that start 32 to 96 samples into a column are limited by the search
+alone and gain nothing from the patch. The model's count matches frames by
+payload, and 27 of the 3,540 generated cases repeat a one-byte payload (55
+frames), so it can read slightly high.

@@ -1,3 +1,4 @@
 0001-bist-untested-switched-buffers.patch
 0002-burst-engine-reacquire.patch
 0004-bist-stopped-partition-clock.patch
+0005-burst-engine-acquisition-gate.patch

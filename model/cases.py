@@ -162,6 +162,24 @@ def late_link(seed):
     return case
 
 
+def late_miss(seed):
+    """Late frames of a seed that the slice missed, one of them listed as a miss of search.
+
+    The burst that starts first (bin 82 at seed 1111) is never tracked,
+    because the floor of its bin rises in the columns whose peak falls in
+    the next bin. It is kept in the case as a frame that may be missed. The
+    burst in bin 53 is tracked from bin 54, 1.24 bins off, with a peak of
+    192, and acquisition needs the gate that follows the peak in full.
+    """
+    case = late(seed)
+    case.name = "late_miss"
+    min(case.bursts, key=lambda b: b.start).optional = True
+    case.description = ("Four 48-bit frames starting 96 to 123 samples into column 2, 0.15 to 0.3 bin off a "
+                        "bin centre, single pass. Search never tracks the first, which is listed as a frame that "
+                        "may be missed. One track opens on the far side of its burst with a peak of 192.")
+    return case
+
+
 def masked(seed):
     """A frame sent while the threshold is 255, then two frames that are cancelled.
 
@@ -263,10 +281,11 @@ def longoff(seed):
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked}
+            "masked": masked, "late_miss": late_miss}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
-              "late": 1176, "late_link": 1122, "masked": 1313}
+              "late": 1176, "late_link": 1122, "masked": 1313,
+              "late_miss": 1111}
 
 
 def build(name, seed=None):
@@ -357,6 +376,11 @@ def check(case, beats=None, variants=VARIANTS):
             found[(decoded.length, decoded.payload, decoded.crc)] = decoded
         for key, burst_truth in wanted.items():
             decoded = found.get(key)
+            if burst_truth.optional:
+                # A listed miss must stay a miss of the model's own search.
+                if decoded is not None and label == "plain":
+                    problems.append(f"{label}: listed miss at column {burst_truth.first_column} decoded")
+                continue
             if decoded is None:
                 problems.append(f"{label}: frame at column {burst_truth.first_column} not decoded")
                 continue
