@@ -579,15 +579,32 @@ The following points are open on the layout of run r23:
   follows the synchronizer alone, but a crossing tool that only applies
   case analysis reports a path from rst_core_n to the partition's reset
   pin.
-* The VSS currents of the top's IR-drop analysis add up to about half of
-  what its total power implies, while VDD and the partition's VDD_SW and VSS
-  add up. Until this is explained, the VSS straps must be sized for the sum
-  of the VDD and VDD_SW currents (99.3 mA in run r23), not for the VSS
-  figures of section 9.3.
-* With the decap cells the partition's worst VDD_SW drop rose from 0.285%
-  to 0.386% of its 0.4% share, at a row of decap cells between the first
-  two VDD_SW entries, although the grid and the power of every other cell
-  stayed the same. The cause has not been found (run r23).
+* The slice's IR-drop analysis takes the partition's abstract as one VSS
+  terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
+  without resistance. One of those nodes lies in the VSS entry at
+  (3,850.68, 824.04), so the joint acts as an ideal bus across the
+  partition. No current file lists the joint, which is why the VSS entries
+  of section 9.3 add up to 54.10 mA. Counted with the joint
+  (``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VSS
+  --joint 822.34 15.68``, the second value being the partition's own
+  current), they carry 99.28 mA against the 99.17 mA of 119.0 mW. The ideal
+  bus also shortens the paths to that entry, so the VSS drop of 0.666% in
+  run r23 is too low (run r25). With the partition's own grid in place of the joint,
+  the layout tool's network of both levels drops 1.40 times as much on VSS.
+  This puts the slice's VSS drop at 0.93% to 1.07% at peak against its 1.2%
+  share, and at 1.34% to 1.51% over both levels at 1.25 times peak against
+  2%. The VSS straps must be sized from the flat currents of that analysis,
+  not from sign-off's VSS figures.
+* The partition's worst VDD_SW drop rose from 0.285% to 0.386% with the
+  decap cells because of the way the sign-off solver cuts Metal1 into
+  pieces. Where the right VDD finger of an sg13g2_decap_8 and the left VDD finger
+  of the next cell in the row overlap by 5 nm across the rail, the solver
+  drops the rail between the two fingers and joins their centres by a piece
+  5 nm wide and 1.415 um long (about 38 ohm). At x 389.6 um in the rail at
+  y 86.94 um, the rail's 29.8 uA loses 1.15 mV in that piece, and the rail
+  east of it inherits the loss. The metal is a continuous 0.44 um rail, so
+  the drop there is that of run r20 (3.37 mV). Overlaps of 10 nm between
+  ordinary cells cause the same error, estimated at up to 0.9 mV in run r20.
 * The currents are static averages at the workload's power. Peak current,
   the dynamic drop that the decap cells are meant to hold, the inrush of
   VDD_SW at power-up and the ramp of the board's switch have not been

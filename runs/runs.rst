@@ -355,3 +355,14 @@ are not yet measured (n/m).
      - 0
      - 89,140
      - 1,608,001
+   * - r25
+     - 4640d18
+     - both
+     - own IR-drop analysis of the r23 layout (VSS balance, VDD_SW rise with decaps)
+     - n/m
+     -
+     - n/m
+     - n/m
+     - n/m
+     - 89,140
+     - 1,608,001
