@@ -411,8 +411,9 @@ Plusargs                       Case        Covers                               
                                            and its rewrite
 +test=resets +seed=3           workload,   host reset just after a frame, domain reset     R5, R9
                                single      and early clamp at three word positions,
-                                           core reset in mid-record, first-cycle access,
-                                           clean restart
+                                           core reset in test mode with clk_core stopped
+                                           in a rewrite (4.4), core reset in mid-record,
+                                           first-cycle access, clean restart
 +test=resets_min +seed=4       none        both resets at minimum length from a random     R5
                                            start, each reset in every cycle of a status
                                            record transfer, one in every cycle of a
@@ -459,27 +460,43 @@ burst in these two cases, and requires at least one. The bench compares
 the bin within 2, as for every frame.
 
 The seeds were chosen by simulation of the single run's bench on the RTL
-and on copies with one change each. Of seeds 1100 to 1279, the slice
-decoded all four frames in 56. The next table lists the frames that show
-the changes.
+with the acquisition gate that follows the track's peak in full, and on
+copies with one change each. Of seeds 1100 to 1400, the slice decoded all
+four frames in 121, and the generator accepts 102 of them. In late_link,
+one burst opens candidates one bin below and one above a detection in
+column 3. The model's search was run with a log of every detection that
+lies one bin from two candidates of equal rank, and for seed 1122 it
+shows the candidate opened first being extended and decoded. The next
+table lists the frame of each case that shows the changes.
 
 =========  ====  =================  =============================================
 Case       Seed  Frame              Outcome
 =========  ====  =================  =============================================
-late       1176  bin 58.16,         tracked from bin 57, acquisition ends 24
-                 CRC f7d3           increment steps (0.05 bin) off, decoded
+late       1176  bin 58.16,         tracked from bin 57 with a peak of 187,
+                 CRC f7d3           acquisition ends 24 increment steps (0.05
+                                    bin) off, decoded
 late_link  1122  bin 23.81,         column 2 opens candidates in bins 23 and 25,
                  CRC e7f2           a detection in bin 24 extends the one in
-                                    bin 23, decoded
+                                    bin 23, acquisition ends 15 steps off,
+                                    decoded
 =========  ====  =================  =============================================
 
-The frame of late is missed when the frequency detector takes every window
-(acquisition then ends 88 steps, 0.17 bin, off) and when the linker loads
-its next level while it is busy (the track's peak then reads 192 instead of
-187, the loop gate is one step higher and acquisition makes no update). The
-frame of late_link is missed when the tie-break level's bit 2 is stuck at
-1, because the candidate in bin 25 is extended and acquisition from bin 25
-makes no update.
+The frame of late is missed when the frequency detector takes every
+window. Acquisition then ends 106 to 130 steps (0.2 to 0.25 bin) off, the
+retry on the last columns ends further off, and no sync word is found.
+This holds whether the detector's flag is held at 1 or only its magnitude
+test is removed.
+
+The late cases no longer show a stuck tie-break level bit or a linker that
+loads its next level while it is busy. With bit 2 of the tie-break level
+stuck at 1, the candidate in bin 25 of late_link is extended, and
+acquisition pulls in from bin 25 to 50 steps off. With the next level
+loaded while the link is busy, the peak of the late frame's track reads
+192 instead of 187, and acquisition still ends 24 steps off. Both frames
+are decoded with the same record as on the RTL. Neither change made a
+frame go missing on any of the 410 seeds from 1100 to 2100 whose four
+frames the slice decodes, and every run of the bench passes with either
+change, so another case must be added to catch them.
 
 4.2 Masked frame
 ----------------
@@ -501,6 +518,70 @@ column of the second job, and the case exercises the attribution of 3.3.
 When pwr_job does not load the first column of the job it takes, every
 rescan starts at column 0, and the run fails with ``unexpected frame:
 column 2 bin 44 length 1 CRC 2e9f pass 1``.
+
+4.3 Late starts with a listed miss
+----------------------------------
+
+The late_miss case holds the four frames of late-case seed 1111, which start
+97 to 117 samples into column 2. Search never tracks the first (bin 82),
+because the floor of the bin beside it rises until a column holds no
+detection (plan, section 15). The model misses it too, so the case lists it
+as a frame that may be missed (flag bit 1), and the generator rejects the
+seed if the model decodes a listed frame. The frame in bin 53 (CRC d581) is
+tracked from bin 54, 1.24 bins off, with a peak of 192. Without
+eco/0005-burst-engine-acquisition-gate.patch acquisition passes none of its
+windows, and the run fails with ``frame 1 (column 2, bin 53, length 1, CRC
+d581) not decoded``.
+
+``make check-late`` runs the single run on the case and needs ``BENCH
+PASS``. ``make check-late-bad`` runs it on a copy of the RTL with eco/0005
+taken off again and needs the frame line above and no pass. The testbench
+ends a failing run with status 0, so this check reads the log alone. The
+following table lists the runs of the check.
+
+==========================  ================================  ==============
+Run                         RTL                               Result
+==========================  ================================  ==============
+make check-late             eco/series with 0005              BENCH PASS
+make check-late             eco/series without 0005           fails, frame 1
+make check-late-bad         0005 taken off again              passes
+make check-late-bad         LATE_FRAME of the listed miss     fails
+==========================  ================================  ==============
+
+``make sweep-offset`` writes the cases of model/sweep_offset.py (four
+frames starting at one offset of column 2, for each offset, distance from
+the bin centre and amplitude range of the plan's section 15), runs the
+single run on each and counts the frames that the slice and the model
+decode.
+
+4.4 Stopped reset in a rewrite
+------------------------------
+
+After the three aborts the resets run reads waterfall column 0, waits for a
+trace record and raises pwr_req. pwr_req falls five cycles after pwr_ack
+rises, so the next column of the job is issued a fixed number of cycles
+later, and clk_core stops after the edge 533 cycles after the fall. In the
+following cycle the rewrite holds a bin group that it has read from the FFT
+buffer and not yet moved into its waterfall register. test_mode rises while
+the clock is stopped, rst_core_n is low for 16 periods with no clock edge,
+the clock resumes one period after the release, and test_mode falls 20
+cycles later. Column 0 is read again before any sample is offered, and both
+reads must agree in every beat.
+
+The workload case holds 256 columns and no frame in column 0, so column 0
+holds the live transform of sequence 0 from early in the case and is never
+rewritten. With test_mode high the core reset acts on the partition
+directly (datasheet, section 3), so a register of the partition that kept
+its value would act at the first edge after the clock resumes.
+
+The offset of 533 cycles was taken from a simulation of the RTL. The
+rewrite holds each group for one cycle, and these cycles lie 3 to 12 cycles
+apart. On a copy of the partition whose rewrite flag held is not reset
+(mutant 111 of the partition's mutation check), stops 533, 537, 549 and 553
+cycles after the fall of pwr_req fail with ``column 0 beat 1 changed across
+the core reset: 00000000, before it 51594c35``, and stops 529 to 532, 534 to
+536 and 545 pass. The stale flag moves group 0 with the reset data into
+column 0, so bins 0 to 7 read level 0.
 
 5 Options
 =========
@@ -544,23 +625,50 @@ The bench has these known weaknesses:
   runs cancel; the replay of ``make capture-check`` covers all of them but
   is not part of the bench.
 * The partition's mutation check catches 29 of 30 mutants drawn over all
-  modules (26 before the exact comparison) and 17 of 20 in control logic.
-  The error in the tracking loop (mutant 2, imag_word[2] inverted), in the
-  regenerator's NCO (mutant 10, cos_out[3] stuck at 0) and in the rewrite's
-  log power (mutant 29, levels 44 to 47 read as 40 to 43) are caught by the
-  power and workload runs. The clear input of the cancel buffers' BIST
-  comparators stuck at 1 (mutant 4) is caught by the comparator bench of
-  the partition (3.6), which counts for the mutation check but not at a
-  release, where the partition's own bench catches 28 of 30. Since eco/0001 and eco/0004 every pass with a
-  domain reset or a stopped partition clock sets bits 13 and 14 in the
-  always-on controller, so no other run needs the comparators to report a
-  failure. Of the control mutants, three survive:
-  the FFT buffer read enable stuck at 1 (91) and the ring column register
-  loaded in every cycle (96) do not change what is read or written, because
-  buffer reads have no side effect and pwr_ctrl holds job_col through the
-  lease; the rewrite's held flag without reset (111) would send one
-  spurious group write at reset release only when the flag powers up at 1,
-  which the two-state simulation with its fixed seed does not give.
+  modules (26 before the exact comparison) and 18 of 20 in control logic.
+  The error in the tracking loop (mutant 2, imag_word[2] inverted) is
+  caught by the power run, and those in the regenerator's NCO (mutant 10,
+  cos_out[3] stuck at 0) and in the rewrite's log power (mutant 29, levels
+  44 to 47 read as 40 to 43) by the midcol and collision runs. The clear
+  input of the cancel buffers' BIST comparators stuck at 1 (mutant 4) is
+  caught by the comparator bench of the partition (3.6), which counts for
+  the mutation check but not at a release, where the partition's own bench
+  catches 28 of 30. The rewrite's
+  held flag without reset (111) is caught by the stopped reset of the
+  resets run (4.4). Two control mutants survive, and neither changes an
+  output of the slice.
+
+  With the FFT buffer read enable stuck at 1 (91), both buffers are read in
+  every cycle at the last read address, and a write to the buffer being
+  read passes through to the capture register. The FFT takes each capture
+  exactly two cycles after its own read, which no other access can reach.
+  The rewrite moves a group from the capture register into its waterfall
+  register three cycles after the read, as long as the waterfall port is
+  free then. The port's request buffer holds one group and empties within
+  two cycles, because the live FFT's request buffer offers a write in at
+  most every second cycle, and the rewrite reads a group at most every third
+  cycle. A simulation of the workload, overlap, midcol and power runs with
+  a monitor on the partition found all 15,776 groups moved in their first
+  held cycle. While the final stage runs, its reads
+  turn the read port back to buffer 0 in the cycle after each group read,
+  so a group write can pass through to the capture register only after the
+  stage's last read. The last group before the final pair is read one cycle
+  before that read, and the final pair is written nine cycles after it, so
+  the groups would have to wait at least seven cycles in all, which this
+  port never gives. At the partition's own ports wf_ready is free, so the
+  check's proof cannot exclude it.
+
+  With the ring column register loaded in every cycle (96), ring_col
+  follows job_col one cycle late. job_col is the column of pwr_job, which
+  changes only when it takes a job or when job_done ends a column. The
+  partition raises ring_req on the job_start after that change and drops it
+  after the last write-back, before job_done, and the ring controller reads
+  the column only while ring_req is high or a granted lease is in use. A
+  domain reset clears ring_req, and in the handshake of the datasheet
+  (section 9) the domain reset always falls before the clamps open. A clamp
+  that opened again without a domain reset would let pwr_job take the next
+  job while the partition still leases the aborted column. The datasheet
+  does not describe that sequence, and the bench does not make it.
 * An inverted bit 7 in one byte lane of the rewrite's pack register
   (mutant 16) survives and is equivalent. Yosys's mux of the lane drives
   the register's D input, so the inverted bit loads the inverted level and
@@ -574,42 +682,63 @@ The bench has these known weaknesses:
   at the load and 13 - 2b times after it, when the group is written, and
   pack_low is read nowhere else. None of the 3,456 exact bins changed.
 * The top's mutation check, run on the RTL with the patches of eco/series,
-  catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
+  catches 29 of 30 mutants over all modules and 17 of 20 in control logic.
   The fit sum of the decimator (mutant 20) and the carrier loop held in
   acquisition (91) are caught by the exact comparison of rewritten columns,
-  which sees their effect on the job descriptor. The single run catches
-  four more with its added cases. The frequency detector taking windows
-  across a phase flip (14) and the linker's next_level register loaded
-  while the link is busy (102) miss the frame in bin 58 of late, and the
-  tie-break level with bit 2 stuck at 1 (7) misses the frame in bin 24 of
-  late_link (4.1). On bursts 0.05 to 0.15 bin off a bin centre, whose
-  tracks open in their own bin, every run passed with 14 and every NCO
-  increment was unchanged. pwr_job's first column not loaded when it takes
-  a job (95) starts every rescan at column 0 and decodes the masked frame
-  (4.2). The collision run caught it in run r12, and on the current RTL and
-  cases no run did before the masked case was added. Two survive. The lost resets
-  of input_first in cancel_subtract (92) and of second_1 in cancel_regen
-  (93) are equivalent in effect. Both are pipeline stages whose inputs are
-  held at 0 while the partition is in reset, so the at least two edges of
-  every reset outside test mode flush them. After a test-mode reset with
-  the clock stopped, second_1 reaches only carrier_second and
-  sample_second, which nothing reads without sample_valid, and that is
-  reset. A stale input_first gives one ring write and one buffer write of
-  word 0, both overwritten before they are read, since ingest writes ring
-  column 0 first after a core reset and every column fills its buffer
-  before reading it.
+  which sees their effect on the job descriptor. The frequency detector
+  taking windows across a phase flip (14) misses the frame in bin 58 of late
+  (4.1). On bursts 0.05 to 0.15 bin off a bin centre, whose tracks open in
+  their own bin, every run passed with 14 and every NCO increment was
+  unchanged. pwr_job's first column not loaded when it takes a job (95)
+  starts every rescan at column 0 and decodes the masked frame (4.2). The
+  collision run caught it in run r12, and on the current RTL and cases no
+  run did before the masked case was added. Four survive. The tie-break
+  level with bit 2 stuck at 1 (7) and the linker's next_level register
+  loaded while the link is busy (102) were caught through the late cases
+  until eco/0005, because each made a track's acquisition fail. With the
+  acquisition gate of eco/0005 both frames are acquired and decoded with the
+  record of the RTL, and no seed from 1100 to 2100 of the late generator
+  whose four frames the slice decodes makes either of them miss a frame.
+  Both still change which candidate is extended or the peak that a track
+  reports, which no run reads, and no better test has been written. The lost
+  resets of input_first in cancel_subtract (92) and of second_1 in
+  cancel_regen (93) change no output of the slice. Outside test mode every
+  reset holds the partition for at least two clock edges, and both registers
+  then load 0, because active and second_0 are reset. In test mode a core
+  reset with clk_core stopped leaves them as they were, and the stopped
+  reset of the resets run (4.4) comes with second_1 at 1. A stale second_1
+  reaches only second_2, carrier_second and sample_second, and regen_word
+  takes sample_second only with sample_valid, which is reset. A stale
+  input_first gives buffer writes to words 0 and 1 of the residual buffer,
+  which the next column's subtract writes again before the FFT reads them.
+  It also gives a ring write that the ring controller drops, because the
+  core reset has cleared its lease, and one tracking correction of zero,
+  because the ring data, the reference and the amplitude state are reset.
+  The next job's load replaces the tracking state in any case.
+
 * A case ends 4,000 cycles after its last record once its frames and jobs
   are complete, which can be before the rescan of its last job has ended.
   A frame that this rescan decodes wrongly is then not seen. The masked
   case avoids this for the rescan it tests (4.2).
-* The slice often misses frames that start late in a column: over seeds
-  1100 to 1279 of the late cases' generator it decoded all four frames in
-  56. The datasheet gives no sensitivity, so the bench takes two seeds
-  that the slice decodes.
+* The slice misses many frames that start inside a column (plan, section
+  15). Over seeds 1100 to 1279 of the late cases' generator it decodes 529
+  of 720 frames without eco/0005 (all four in 56 seeds), 568 with it (71
+  seeds), and the model 567. Of the 152 frames that it still misses, the
+  model misses 149, in 113 because search opens no track and in 36 on a
+  track that does not decode, most of which ends before the frame. The
+  single run's late and late_link cases take seeds that the slice decodes,
+  and the late_miss case (4.3) keeps one frame that it misses as a listed
+  miss.
 * A register that misses its reset is caught after a core reset only in test
-  mode (3.6). Outside test mode the synchronizers give at least two clock
+  mode (3.6 and 4.4). Outside test mode the synchronizers give at least two clock
   edges inside every reset, and a register whose input other reset logic
   holds at its reset value is flushed by them unseen.
+* The stopped reset of the resets run (4.4) hits the one cycle in which
+  the rewrite holds a group only because the next column starts a known
+  number of cycles after pwr_req falls. A change of one cycle in the lease
+  grant or in the partition's pipeline moves that cycle, and the check
+  then passes with the flag's reset removed. The run cannot see the cycle
+  at its ports.
 * The reset runs do not check rewritten columns, so a column cancelled after
   a domain reset or an early clamp is checked only through later decodes.
 * The longoff case relies on ingest being held by the overwrite guard near

@@ -36,6 +36,7 @@ module unbrx_tb;
   localparam int OFF_COLUMNS    = 260;
   localparam int TRACK_COLUMNS  = 170;
   localparam int HOLD_STALL     = 4000;
+  localparam int REWRITE_STOP   = 533;
   localparam real HOST_PERIOD   = 20.0;
 
   localparam int READY_PATTERN = 0;
@@ -44,6 +45,8 @@ module unbrx_tb;
 
   localparam int TAG_NONE      = -1;
   localparam int TAG_ZERO      = -2;
+  localparam int TAG_KEEP      = -3;
+  localparam int TAG_SAME      = -4;
 
   // ==========================================================================
   // Run options
@@ -945,6 +948,8 @@ module unbrx_tb;
   // ==========================================================================
   // Column and status records
   // ==========================================================================
+  logic [31:0] column_kept [0:31];
+
   function automatic void check_column();
     int col;
     int tag;
@@ -965,7 +970,17 @@ module unbrx_tb;
     tag = column_req_tag.pop_front();
     if (column_req_col.pop_front() != col)
       fail($sformatf("column record of column %0d out of order", col));
-    if (tag >= RESIDUAL_TAG) begin
+    if (tag == TAG_KEEP) begin
+      for (int k = 0; k < 32; k++)
+        column_kept[k] = record_beat[1 + k];
+    end else if (tag == TAG_SAME) begin
+      for (int k = 0; k < 32; k++)
+        if (record_beat[1 + k] !== column_kept[k]) begin
+          fail($sformatf("column %0d beat %0d changed across the core reset: %08h, before it %08h",
+                         col, 1 + k, record_beat[1 + k], column_kept[k]));
+          break;
+        end
+    end else if (tag >= RESIDUAL_TAG) begin
       check_residual(col, tag - RESIDUAL_TAG);
     end else if (tag >= 0) begin
       base = 33 * tag;
@@ -1776,6 +1791,8 @@ module unbrx_tb;
     if (aborts < 2)
       fail($sformatf("only %0d columns aborted of 3", aborts));
 
+    rewrite_stopped_reset();
+
     // core reset in mid-record, first-cycle access after it
     phase   = "core reset in mid-record";
     feed_on = 1'b0;
@@ -1829,6 +1846,61 @@ module unbrx_tb;
       fail("frames of the single case not decoded after the core reset");
     feed_on = 1'b0;
     wait_core(2000);
+  endtask
+
+  // A core reset in test mode acts on every register directly. It is given
+  // here with clk_core stopped in a cycle in which a bin group read from the
+  // FFT buffer waits to enter the waterfall register, so no clock edge falls
+  // inside it, and test_mode rises only once the clock has stopped. The
+  // pwr_req handshake makes the next column start at a known cycle, and
+  // REWRITE_STOP was taken from a simulation of the RTL. The workload case
+  // never rewrites or overwrites waterfall column 0, and no sample follows
+  // the reset, so the column must read the same before and after it.
+  task automatic rewrite_stopped_reset();
+    bit     ok;
+    int     traced;
+    longint deadline;
+    longint released;
+    phase = "core reset in test mode with clk_core stopped in a rewrite";
+    push_beat(config_beat(5, 0), TAG_KEEP);
+    wait_requests(20000, "column read before the stopped reset");
+    traced = trace_rx;
+    wait_traces(traced + 1, 60000, ok);
+    if (!ok) begin
+      fail("no cancelled column before the stopped reset");
+      return;
+    end
+    wait_core(100);
+    @(posedge clk_core);
+    pwr_req <= 1'b1;
+    deadline = core_cycle + 4000;
+    while (!pwr_ack) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("pwr_ack did not rise within 4000 cycles of pwr_req");
+        return;
+      end
+    end
+    wait_core(5);
+    pwr_req <= 1'b0;
+    released = core_cycle;
+    feed_on  = 1'b0;
+    while (core_cycle < released + REWRITE_STOP)
+      @(posedge clk_core);
+    core_stopped = 1'b1;
+    @(negedge clk_core);
+    #(core_period);
+    test_mode  = 1'b1;
+    rst_core_n = 1'b0;
+    #(core_period * CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    #(core_period);
+    core_stopped = 1'b0;
+    wait_core(STOP_SETTLE);
+    test_mode <= 1'b0;
+    wait_core(4);
+    push_beat(config_beat(5, 0), TAG_SAME);
+    wait_requests(20000, "column read after the stopped reset");
   endtask
 
   // Status or column record cut by a reset at every core cycle of its transfer.
