@@ -640,7 +640,8 @@ case, 400 frames a row (100 seeds of four 48-bit frames in bins at least 12
 apart, all starting at the given sample of column 2). The slice columns come
 from the testbench run ``+test=single`` with ``+case`` set to each generated
 case, on the RTL with patches 0001 to 0004 and with 0005 added, and the
-model column from the reference model on the same samples.
+model column from the reference model on the same samples
+(``make sweep-offset``, run r26).
 
 ======  ===============  ===============  ======
 Offset  Slice, 0001-04   Slice, 0001-05   Model

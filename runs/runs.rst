@@ -366,3 +366,14 @@ are not yet measured (n/m).
      - n/m
      - 89,140
      - 1,608,001
+   * - r26
+     - 4640d18
+     - top
+     - start-offset sweep; eco/0005 acquisition gate, top rebuilt to GDS (flow figures)
+     - +0.052
+     - 0
+     - +0.096
+     - n/m
+     - n/m
+     - 89,345
+     - 1,589,623
