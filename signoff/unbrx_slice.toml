@@ -106,18 +106,6 @@ from   = ["rst_core_n"]
 to     = ["u_core_reset.stages", "u_power.u_partition_reset.stages"]
 reason = "the core reset is released through the core and partition reset synchronizers"
 
-# Timing repair rebuilt the partition reset's test-mode mux as
-# (rst_in & (s | test_mode)) | (s & !test_mode), with s the synchronizer's
-# last stage. With test_mode 0 this is (rst_in & s) | s, which is s, but case
-# analysis alone does not remove the redundant term, so rst_core_n shows a
-# path to the partition's reset pin. Assertion and release still follow s.
-[[crossing]]
-scheme = "other"
-modes  = ["func", "func_swoff"]
-from   = ["rst_core_n"]
-to     = ["u_cancel.rst_n"]
-reason = "redundant term of the repaired reset mux: outside test mode the partition reset equals the synchronizer's last stage, which the final netlist's equivalence to the RTL confirms"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_swoff"]
