@@ -207,6 +207,11 @@ proc balance_clock_leaves {clock_name window latencies {high 0.0}} {
   set aim  [expr {$high - $window / 2.0}]
   puts [format "clock balance: window %.3f to %.3f ns" $low $high]
 
+  # The partition counts with its view's latency, which the flat clock
+  # report reads about 0.06 ns shorter against the top's derated tree, so
+  # its pin aims at the top of the window.
+  set block_aim $high
+
   # A leaf's new size changes the load on its parent, which moves the
   # leaf's siblings, so the leaves outside the window are taken again until
   # none is left.
@@ -215,7 +220,7 @@ proc balance_clock_leaves {clock_name window latencies {high 0.0}} {
     set early {}
     foreach entry $arrivals {
       lassign $entry name arrival
-      if {$arrival < $low || $arrival > $high || ([lindex [dict get $leaves $name] 1] > 0.0 && $arrival < $aim - 0.02)} {
+      if {$arrival < $low || $arrival > $high || ([lindex [dict get $leaves $name] 1] > 0.0 && $arrival < $block_aim - 0.02)} {
         lappend early $name
       }
     }
@@ -226,9 +231,10 @@ proc balance_clock_leaves {clock_name window latencies {high 0.0}} {
     foreach name $early {
       set leaf [dict get $leaves $name]
       set inst [$block findInst $name]
-      set arrival [size_for_leaf [leaf_chain $name] $leaf $aim $high]
+      set target [expr {[lindex $leaf 1] > 0.0 ? $block_aim : $aim}]
+      set arrival [size_for_leaf [leaf_chain $name] $leaf $target $high]
       set added 0
-      set floor [expr {[lindex $leaf 1] > 0.0 ? $aim - 0.02 : $low}]
+      set floor [expr {[lindex $leaf 1] > 0.0 ? $block_aim - 0.02 : $low}]
       while {$arrival < $floor && $added < 3} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
@@ -238,7 +244,7 @@ proc balance_clock_leaves {clock_name window latencies {high 0.0}} {
           -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]
         incr inserted
         incr added
-        set arrival [size_for_leaf [leaf_chain $name] $leaf $aim $high]
+        set arrival [size_for_leaf [leaf_chain $name] $leaf $target $high]
         lappend changed [$buffer getName]
       }
       lappend changed $name
