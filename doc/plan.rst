@@ -279,7 +279,9 @@ strips then spread them to about 0.35 ns. The routed top therefore brings
 every register leaf within 0.08 ns of the latest, by the size of the leaf
 buffer and by buffers ahead of it, in three routed rounds. The partition
 counts as one leaf, its pin plus the latency from its pin to the mean of
-its registers. The SRAMs and the partition's pin are clocked early on
+its registers, and is aimed at the latest end of the window, because the
+flat timing of both levels, with its derates, reads that latency about
+0.06 ns shorter than the view gives it. The SRAMs and the partition's pin are clocked early on
 purpose and are not balanced against the registers. The tree is held to
 0.15 ns of skew over the registers of both levels at both corners.
 

@@ -377,3 +377,14 @@ are not yet measured (n/m).
      - n/m
      - 89,345
      - 1,589,623
+   * - r27
+     - e9ad1d0
+     - both
+     - make signoff from a clean clone with eco/0005 (partition PASS, top FAIL on a stale crossing entry, own clock report 0.181 ns)
+     - +0.342
+     - 0
+     - +0.094
+     - n/m
+     - 0
+     - 89,345
+     - 1,589,623
