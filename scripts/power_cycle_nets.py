@@ -251,6 +251,9 @@ def clamp_readers(top, cells, net, cone):
                 continue
             if cell not in cells:
                 return None
+            # antenna diodes beside the partition's outputs read the bit too
+            if not cells[cell]["outputs"]:
+                continue
             others = [(other, nets[0]) for other, nets in pins.items()
                       if other != pin and other not in cells[cell]["outputs"]]
             enables = [(other, net) for other, net in others if net in cone]
