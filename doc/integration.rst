@@ -210,7 +210,7 @@ position_um   centre of the pin along its edge, in um from the die's west
 Every signal pin of the slice is a Metal3 shape of 0.72 x 0.20 um at the die
 edge. The west edge holds the sample stream and clk_core, the east edge
 everything else. The following table gives the order on each edge from
-south to north. The positions of run r23 are in section 9.2.
+south to north. The positions of run r28 are in section 9.2.
 
 =====  ===========================================================================
 Edge   Order from south to north
@@ -371,15 +371,16 @@ that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r23 (the layout of commit
-1e661ba), its hand-off views and its sign-off reports. The outline and the
-pin positions are the same as in run r15, and the cells and routes of both
-levels are those of run r20, to which r23 adds the decap cells.
+Every figure in this section comes from run r28 (the layout of commit
+be70a36), its hand-off views and its sign-off reports. The outline and the
+pin positions are the same as in run r15. The partition's cells and routes
+are those of run r20 with the decap cells of run r23, and the top was
+rebuilt from synthesis with eco/0005 in run r26.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r23 in um. Positions count from
+The next table gives the outlines of run r28 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -394,7 +395,7 @@ signal pins           127                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r23, in
+The next table gives the span and pitch of the slice's pins in run r28, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -413,16 +414,21 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r23 (100.00 mW on VDD in the slice, 18.81 mW
+at the workload's power of run r28 (95.90 mW on VDD in the slice, 18.81 mW
 in the partition), with ideal supplies at every landing point. The top's
 run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
 analysis treats the partition as an abstract and draws no current from its
 VDD_SW straps, so the VDD_SW points come from the partition's own run of
 the same layout (build/signoff/unbrx_cancel/ir), moved into the slice's
-frame. The figures are written by ``python3 scripts/source_current.py
-build/signoff/unbrx_slice/ir VDD VSS`` and ``python3
-scripts/source_current.py build/signoff/unbrx_cancel/ir VDD_SW --offset
-1998.24 665.28``.
+frame. The top's analysis also joins the partition's VSS terminal to its
+eleven VSS straps at y 822.34 um without resistance, inside the VSS point
+at (3,850.68, 824.04), so that point carries the partition's VSS current
+and that of the straps joined to it (section 11). The figures are written
+by ``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VDD``,
+``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VSS
+--joint 822.34 15.68`` and ``python3 scripts/source_current.py
+build/signoff/unbrx_cancel/ir VDD_SW --offset 1998.24 665.28``, each of
+which fails when its points do not carry the net's power over 1.2 V.
 
 The following table lists the six VDD and VSS straps of TopMetal2, each
 with the current at its three landing points (mA) and in all.
@@ -430,17 +436,21 @@ with the current at its three landing points (mA) and in all.
 ======  ========  ===========  ===========  ===========  ========
 Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    6.579        11.262       4.870        22.711
-VSS     1,654.68  8.533        11.629       7.433        27.595
-VDD     2,752.68  10.277       3.259        10.393       23.929
-VSS     3,850.68  3.705        1.081        3.665        8.451
-VDD     4,948.68  10.148       15.255       11.559       36.962
-VSS     6,046.68  5.472        6.208        6.373        18.053
+VDD     556.68    6.046        10.846       4.833        21.725
+VSS     1,654.68  7.549        11.698       7.533        26.780
+VDD     2,752.68  9.978        3.171        10.009       23.159
+VSS     3,850.68  2.973        44.698       3.581        51.252
+VDD     4,948.68  9.588        14.246       11.163       34.997
+VSS     6,046.68  5.141        6.092        6.299        17.532
 ======  ========  ===========  ===========  ===========  ========
 
-The VDD points carry 83.60 mA in all, which matches the 100.00 mW that the
-analysis puts on VDD at 1.2 V. The VSS points carry only 54.10 mA, where the
-analysis's total power of 119.00 mW gives 99.17 mA (section 11).
+The VDD points carry 79.88 mA, which matches the 95.90 mW that the analysis
+puts on VDD at 1.2 V, and the VSS points 95.56 mA against the 95.83 mA of
+its 115.0 mW. The middle VSS point's 44.70 mA is an artefact of the ideal
+joint. A flat analysis of the layout of r23 with the partition's own grid
+in place of it (run r25) spread the VSS current over the three straps as
+40.4, 35.8 and 23.1 mA, and the VSS straps should be sized from such a
+flat analysis.
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
 
@@ -454,21 +464,24 @@ x (um)    Current (mA)
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. With the Metal5 mesh the slice drops 1.03% on VDD and 0.67% on VSS,
+1.2 V. With the Metal5 mesh the slice drops 0.99% on VDD and 0.68% on VSS,
 and the partition 0.39% on VDD_SW and 0.14% on VSS. Over both levels that
-is 1.03% on VDD, 0.80% on VSS and 0.39% on VDD_SW at peak, and 1.29%,
-1.01% and 0.48% at 1.25 times peak, against 2%.
+is 0.99% on VDD, 0.82% on VSS and 0.39% on VDD_SW at peak, and 1.24%,
+1.02% and 0.48% at 1.25 times peak, against 2%. The VSS figure is low by
+the ideal joint: the flat analysis of run r25 put the slice's VSS drop on
+the layout of r23 at 0.93% to 1.07%, and over both levels at 1.34% to
+1.51% at 1.25 times peak (section 11).
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r23 measured on its final netlists (build/checks_final) and in its bench.
+r28 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r23
+Figure                                      Run r28
 ==========================================  ===================================
-chains 0 to 17 (clk_core, VDD)              722 to 752 flops
+chains 0 to 17 (clk_core, VDD)              700 to 768 flops
 chain 18 (clk_host, VDD)                    66 flops
 chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
 scan shift of every chain                   1,008 shift cycles
@@ -485,21 +498,21 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r23 with both levels flat. The SRAMs are clocked
+the final netlists of run r28 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
-clk_core, top registers            2.868 to 2.981      1.144 to 1.225
-clk_core, partition registers      2.858 to 2.947      1.199 to 1.231
-clk_core, partition clock pin      1.929               0.790
-clk_core, top SRAMs                2.177 to 2.662      0.893 to 1.076
-clk_host, registers                0.608 to 0.622      0.246 to 0.251
+clk_core, top registers            3.742 to 3.853      1.490 to 1.565
+clk_core, partition registers      3.744 to 3.833      1.559 to 1.592
+clk_core, partition clock pin      2.848               1.160
+clk_core, top SRAMs                3.252 to 3.449      1.294 to 1.391
+clk_host, registers                0.603 to 0.607      0.243 to 0.247
 =================================  ==================  ==================
 
-The clk_core skew over the registers of both levels is 0.123 ns at the slow
-corner and 0.087 ns at the fast corner.
+The clk_core skew over the registers of both levels is 0.111 ns at the slow
+corner and 0.102 ns at the fast corner.
 
 10 Checks of the build
 ======================
@@ -572,19 +585,14 @@ folder of the faulty copies.
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r23:
+The following points are open on the layout of run r28:
 
-* Timing repair rebuilt the partition reset's test-mode mux with a
-  redundant rst_core_n term. Outside test mode the partition reset still
-  follows the synchronizer alone, but a crossing tool that only applies
-  case analysis reports a path from rst_core_n to the partition's reset
-  pin.
 * The slice's IR-drop analysis takes the partition's abstract as one VSS
   terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
   without resistance. One of those nodes lies in the VSS entry at
   (3,850.68, 824.04), so the joint acts as an ideal bus across the
   partition. No current file lists the joint, which is why the VSS entries
-  of section 9.3 add up to 54.10 mA. Counted with the joint
+  of run r23 added up to 54.10 mA. Counted with the joint
   (``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VSS
   --joint 822.34 15.68``, the second value being the partition's own
   current), they carry 99.28 mA against the 99.17 mA of 119.0 mW. The ideal

@@ -388,3 +388,14 @@ are not yet measured (n/m).
      - 0
      - 89,345
      - 1,589,623
+   * - r28
+     - be70a36
+     - both
+     - make signoff from a clean clone, partition aimed late in the clock balance (PASS at both levels; own checks pass, power-cycling bad input rebuilt at a3bd4d6)
+     - +0.342
+     - 0
+     - +0.094
+     - n/m
+     - 0
+     - 89,045
+     - 1,587,439
