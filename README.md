@@ -53,7 +53,7 @@ into a column is often never tracked, because the noise floor of the bin
 beside the burst learns its skirt (58 of 400 frames decoded at 32 samples
 and 0.15 to 0.3 bin off a bin centre, 66 in the model). Sign-off's VSS
 drop at the top is too low, because its analysis joins the partition's
-VSS straps without resistance; a flat analysis put the top's VSS drop at
+VSS straps without resistance. A flat analysis put the top's VSS drop at
 0.93% to 1.07% on the layout of r23, still inside its 1.2% share
 (runs/r25_ir_analysis.rst). The partition's VDD_SW figure of 0.386% holds
 an error of the same analysis at a 5 nm overlap of two pin fingers. The
