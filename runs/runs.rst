@@ -399,3 +399,14 @@ are not yet measured (n/m).
      - 0
      - 89,045
      - 1,587,439
+   * - r29
+     - 3431183
+     - both
+     - release run of the sign-off command on the r28 layout (PASS at both levels)
+     - +0.342
+     - 0
+     - +0.094
+     - n/m
+     - 0
+     - 89,045
+     - 1,587,439

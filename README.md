@@ -14,7 +14,7 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of run r28: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r28.png)
 
-## Status: SIGNOFF PASS at both levels (run r28); release 1.3 is the last release
+## Status: signed off, release 1.4
 
 The figures below come from run r28, one `make signoff` from a clean clone
 of commit be70a36 (runs/r28_make_signoff.rst). It gave **SIGNOFF PASS** at
@@ -27,9 +27,11 @@ run (the power-cycling check's, because antenna diodes now read the
 clamped bits), so make ended with status 1. Commit a3bd4d6 fixes the
 script, and the own checks run again on the same final netlists all pass
 with each bad input failing. A whole `make signoff` of that commit has not
-been run. Nothing stands in signoff/pending. The release run of the
-sign-off command has not been made on this layout, so release 1.3 (runs
-r23 and r24) remains the last release.
+been run. Nothing stands in signoff/pending.
+
+This layout is release 1.4, and the release run of the sign-off command on
+it gave SIGNOFF PASS at both levels (run r29, commit 3431183,
+runs/r29_release.rst).
 
 The layout differs from that of release 1.3 (runs r23 and r24) in the top
 alone, which was rebuilt from synthesis with
