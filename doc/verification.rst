@@ -396,9 +396,11 @@ Plusargs                       Case        Covers                               
 +test=single +seed=1           single,     one burst at iteration limit 0, random
 +ready_pct=70                  late,       m_axis_tready at 70%, then after core
                                late_link,  resets frames that start late in a column,
-                               masked      so that tracks open a bin beside their
-                                           burst (4.1), and a frame sent below the
-                                           threshold that no rescan may reach (4.2)
+                               masked,     so that tracks open a bin beside their
+                               link_pair   burst (4.1), a frame sent below the
+                                           threshold that no rescan may reach (4.2),
+                                           and two frames whose tracks must open on
+                                           the stronger of two candidates (4.1)
 +test=collision +seed=1        collision   drifting burst over a weaker one, hidden        R3
                                            frame decoded after cancellation
 +test=overlap +seed=1          overlap     two overlapping 168-bit frames and a hidden     R1
@@ -435,8 +437,9 @@ Plusargs                       Case        Covers                               
 The sign-off design check allows twelve runs, and all twelve are taken, so
 the carrier case is run inside the mbist run instead of the noise case that
 ended it before. It takes about 300,000 of the run's 385,000 clk_core cycles
-and 1.1 s of its 1.7 s. The late and masked cases are run inside the single
-run for the same reason, and take about 320,000 of its 363,000 cycles.
+and 1.1 s of its 1.7 s. The late, masked and link_pair cases are run inside
+the single run for the same reason, and take about 375,000 of its 420,000
+cycles.
 
 Every case run also checks the waterfall columns of its case, and the
 workload, collision, overlap, power, midcol and backpressure runs read
@@ -445,8 +448,8 @@ reset lengths are 16 clk_core cycles for rst_core_n and pwr_sw_rst_n and 8
 clk_host cycles for rst_host_n. The reset runs apply them measured on the
 clock as it runs, because delays are rounded to 1 ps.
 
-4.1 Late starts
----------------
+4.1 Late starts and candidate pairs
+-----------------------------------
 
 The late and late_link cases each hold four 48-bit frames at amplitudes 26
 to 36, in bins at least 12 apart and 0.15 to 0.3 bin off a bin centre, that
@@ -487,16 +490,68 @@ retry on the last columns ends further off, and no sync word is found.
 This holds whether the detector's flag is held at 1 or only its magnitude
 test is removed.
 
-The late cases no longer show a stuck tie-break level bit or a linker that
+The late cases do not show a stuck tie-break level bit or a linker that
 loads its next level while it is busy. With bit 2 of the tie-break level
 stuck at 1, the candidate in bin 25 of late_link is extended, and
 acquisition pulls in from bin 25 to 50 steps off. With the next level
 loaded while the link is busy, the peak of the late frame's track reads
 192 instead of 187, and acquisition still ends 24 steps off. Both frames
-are decoded with the same record as on the RTL. Neither change made a
+are decoded with the same record as on the RTL, and neither change made a
 frame go missing on any of the 410 seeds from 1100 to 2100 whose four
-frames the slice decodes, and every run of the bench passes with either
-change, so another case must be added to catch them.
+frames the slice decodes.
+
+The link_pair case makes the choice between two candidates decide whether
+a frame is decoded. It holds two 48-bit frames, single pass, that start up
+to 15 samples into column 5, 0.05 to 0.15 bin off the centres of bins 29
+and 91 and away from bins 30 and 90. Column 3 holds one-column tones on
+the centres of bins 29 and 31 and of bins 89 and 91, and column 4 a tone in
+bins 30 and 90, which therefore lies one bin from two candidates opened in
+the same column. The tone on the side of the frame is two steps stronger,
+so its candidate is the older one and must be extended, and the track opens
+in the frame's own bin. A track that opens on the other candidate is two
+bins off its frame. Trial cases built the same way with the stronger tone
+on the far side gave nine such tracks, 1.7 to 2.3 bins off, and the slice
+decoded none of their frames. A carrier in bin 79 over columns 2 to 4 is
+extended in column 3 just before bin 89 is linked, so that this detection
+waits in the linker while the detection in bin 91 is offered. The
+generator rejects a seed unless the search makes exactly the planned
+detections in columns 0 to 4, at the planned levels, because the order in
+which the candidates pass the head of the table follows from them. The
+following table lists the plan.
+
+======  ==========================================================
+Column  Detections, bin (level)
+======  ==========================================================
+2       79 (185)
+3       29 (189), 31 (187), 79 (185), 89 (187), 91 (189)
+4       30 (190), 79 (185), 90 (190)
+======  ==========================================================
+
+Seed 1531 is the first from 1515 that the generator accepts. Both changes
+were made as one-line edits of a copy of the RTL with the patches of
+eco/series, and the single run was simulated on each. The next table lists
+the outcome of the link_pair case.
+
+==============================  ================================================
+RTL                             Outcome
+==============================  ================================================
+with the patches of eco/series  bins 30 and 90 extend the candidates in bins 29
+                                and 91, both frames decoded, BENCH PASS
+bit 2 of the tie-break level    the candidates in bins 31 and 89 (level 187)
+stuck at 1                      pass the head first and read as 191, so they
+                                are extended, neither frame decoded
+next_level loaded while the     bin 89 opens with the level 189 of bin 91, the
+link is busy                    equal levels go to the lower bin, the frame in
+                                bin 91 not decoded
+==============================  ================================================
+
+A run on either change fails with ``frame 0 (column 5, bin 91, length 1,
+CRC 021c) not decoded``. The stuck bit shows only when the weaker candidate
+of a pair passes the head of the table first. The candidate in bin 89 is
+opened one table position ahead of the one in bin 91, so it passes first
+unless the choice starts in exactly one of the 32 cycles of a turn. The
+candidate in bin 31 passed first in the very cycle that the choice started,
+so the pair at bin 30 shows the stuck bit only at the present timing.
 
 4.2 Masked frame
 ----------------
@@ -682,7 +737,7 @@ The bench has these known weaknesses:
   at the load and 13 - 2b times after it, when the group is written, and
   pack_low is read nowhere else. None of the 3,456 exact bins changed.
 * The top's mutation check, run on the RTL with the patches of eco/series,
-  catches 29 of 30 mutants over all modules and 17 of 20 in control logic.
+  catches 30 of 30 mutants over all modules and 18 of 20 in control logic.
   The fit sum of the decimator (mutant 20) and the carrier loop held in
   acquisition (91) are caught by the exact comparison of rewritten columns,
   which sees their effect on the job descriptor. The frequency detector
@@ -692,15 +747,13 @@ The bench has these known weaknesses:
   unchanged. pwr_job's first column not loaded when it takes a job (95)
   starts every rescan at column 0 and decodes the masked frame (4.2). The
   collision run caught it in run r12, and on the current RTL and cases no
-  run did before the masked case was added. Four survive. The tie-break
-  level with bit 2 stuck at 1 (7) and the linker's next_level register
-  loaded while the link is busy (102) were caught through the late cases
-  until eco/0005, because each made a track's acquisition fail. With the
-  acquisition gate of eco/0005 both frames are acquired and decoded with the
-  record of the RTL, and no seed from 1100 to 2100 of the late generator
-  whose four frames the slice decodes makes either of them miss a frame.
-  Both still change which candidate is extended or the peak that a track
-  reports, which no run reads, and no better test has been written. The lost
+  run did before the masked case was added. The tie-break level with bit 2
+  stuck at 1 (7) and the linker's next_level register loaded while the link
+  is busy (102) were caught through the late cases until eco/0005, because
+  each made a track's acquisition fail. With the acquisition gate of
+  eco/0005 the late frames are acquired and decoded with the record of the
+  RTL. The link_pair case (4.1) catches both, because each opens a track two
+  bins off its frame, which is not decoded. Two survive. The lost
   resets of input_first in cancel_subtract (92) and of second_1 in
   cancel_regen (93) change no output of the slice. Outside test mode every
   reset holds the partition for at least two clock edges, and both registers

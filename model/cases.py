@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import fft, power, records, receiver, waveform
+from . import fft, power, records, receiver, search, waveform
 
 CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 HIDDEN_RATIO = 1 / math.sqrt(10)
@@ -31,6 +31,7 @@ class Case:
     description: str = ""
     bin_slack: int = 0
     masked: list = field(default_factory=list)
+    detections: dict = field(default_factory=dict)
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
@@ -79,6 +80,12 @@ def pick_bin(rng, used, spacing=6):
 def frequency(k, offset):
     signed = k - 128 if k >= 64 else k
     return (signed + offset) * waveform.BIN_HZ
+
+
+def level_amplitude(level):
+    """Amplitude of a tone on a bin centre whose log power lies mid-way in the given level."""
+    octave, step = divmod(level, 8)
+    return math.sqrt(2 ** octave * (8.5 + step) / 8) / 128
 
 
 def strong(rng, start, length, k, **options):
@@ -178,6 +185,49 @@ def late_miss(seed):
                         "bin centre, single pass. Search never tracks the first, which is listed as a frame that "
                         "may be missed. One track opens on the far side of its burst with a peak of 192.")
     return case
+
+
+def link_pair(seed):
+    """Two frames whose tracks open from the stronger of two candidates one bin either side of a detection.
+
+    Column 3 holds tones one bin below and one bin above bins 30 and 90, two
+    steps apart, with the stronger on the side of the frame. A tone in
+    column 4 at bins 30 and 90 then extends one candidate of each pair, and
+    the frames start in column 5 on the stronger candidate's bin. A track
+    that opens on the weaker candidate is two bins off its frame, which
+    acquisition cannot pull in. The carrier in bin 79 over columns 2 to 4
+    is extended just before bin 89 is linked in column 3, so that detection
+    waits behind it in the linker. The search must make exactly the
+    detections of the plan in columns 0 to 4, at the planned levels.
+    """
+    rng = np.random.default_rng(seed)
+    strong_level, weak_level, middle_level, carrier_level = 189, 187, 190, 185
+    carrier_bin = 79
+    tones = [waveform.Tone(start=2 * 128, stop=5 * 128, frequency=frequency(carrier_bin, 0.0),
+                           amplitude=level_amplitude(carrier_level), phase=float(rng.uniform(0, 2 * math.pi)))]
+    bursts = []
+    detections = {2: [(carrier_bin, carrier_level)], 3: [], 4: []}
+    for middle, side in ((30, -1), (90, 1)):
+        for k, level in ((middle + side, strong_level), (middle - side, weak_level)):
+            tones.append(waveform.Tone(start=3 * 128, stop=4 * 128, frequency=frequency(k, 0.0),
+                                       amplitude=level_amplitude(level), phase=float(rng.uniform(0, 2 * math.pi))))
+            detections[3].append((k, level))
+        tones.append(waveform.Tone(start=4 * 128, stop=5 * 128, frequency=frequency(middle, 0.0),
+                                   amplitude=level_amplitude(middle_level), phase=float(rng.uniform(0, 2 * math.pi))))
+        detections[4].append((middle, middle_level))
+        offset = side * float(rng.uniform(0.05, 0.15))
+        bursts.append(waveform.Burst(start=5 * 128 + int(rng.integers(0, 16)), payload=payload(rng, 1),
+                                     frequency=frequency(middle + side, offset), amplitude=float(rng.uniform(26, 36)),
+                                     phase=float(rng.uniform(0, 2 * math.pi))))
+    detections[3].append((carrier_bin, carrier_level))
+    detections[4].append((carrier_bin, carrier_level))
+    for seq in detections:
+        detections[seq].sort()
+    return Case("link_pair", seed, 5.0, 60, 0, bursts, tones=tones, detections=detections,
+                description="Two 48-bit frames from column 5 in bins 29 and 91, single pass. Column 3 opens "
+                            "candidates one bin below and above bins 30 and 90 at levels 189 and 187, the "
+                            "stronger on the side of its frame, and tones at bins 30 and 90 in column 4 must "
+                            "extend the stronger ones. A carrier in bin 79 covers columns 2 to 4.")
 
 
 def masked(seed):
@@ -281,11 +331,11 @@ def longoff(seed):
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111}
+              "late_miss": 1111, "link_pair": 1515}
 
 
 def build(name, seed=None):
@@ -359,14 +409,33 @@ def bin_distance(a, b):
     return min(abs(a - b), 128 - abs(a - b))
 
 
+def planned_detections(case, result):
+    """Columns whose detections differ from the case's plan, up to its last planned column."""
+    finder = search.Search(threshold=THRESHOLD, floor=case.floor)
+    problems = []
+    for seq in range(max(case.detections) + 1):
+        levels = result.live[seq]
+        found = [(int(k), int(levels[k])) for k in np.flatnonzero(finder.detect(levels))]
+        if found != case.detections.get(seq, []):
+            problems.append(f"column {seq} detects {found}, the plan {case.detections.get(seq, [])}")
+        finder.column(seq, levels)
+    return problems
+
+
 def check(case, beats=None, variants=VARIANTS):
     """Problems that make a case unsafe for a real receiver, empty when sound.
 
     A case with bin_slack accepts tracks that open that many bins beside
-    their burst, and needs at least one such track in every variant.
+    their burst, and needs at least one such track in every variant. A case
+    with planned detections is rejected first if the search does not make
+    exactly those.
     """
     beats = case.beats() if beats is None else beats
     problems = []
+    if case.detections:
+        problems = planned_detections(case, run_variant(case, beats, {}))
+        if problems:
+            return problems
     wanted = {(len(b.payload), b.payload, b.crc): b for b in case.bursts}
     for label, options in variants.items():
         beside = 0

@@ -80,16 +80,19 @@ class Burst:
 
 @dataclass
 class Tone:
-    """Unmodulated carrier from sample start to the end of the stimulus."""
+    """Unmodulated carrier from sample start to sample stop, or to the end of the stimulus."""
     start: int
     frequency: float
     amplitude: float
     phase: float = 0.0
+    stop: int = None
 
     def render(self, first, count):
         index = np.arange(first, first + count)
         out = np.zeros(count, dtype=complex)
         inside = index >= self.start
+        if self.stop is not None:
+            inside &= index < self.stop
         times = (index[inside] - self.start) / SAMPLE_RATE
         out[inside] = self.amplitude * np.exp(1j * (self.phase + 2 * math.pi * self.frequency * times))
         return out

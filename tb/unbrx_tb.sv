@@ -1587,10 +1587,11 @@ module unbrx_tb;
       fail("no cancellation in this run");
   endtask
 
-  // Three more cases follow the single case, each after a core reset. The
+  // Four more cases follow the single case, each after a core reset. The
   // frames of late and late_link start late in a column, so some tracks open
   // a bin beside the burst. The first frame of masked is sent below the
-  // threshold, and no rescan may reach it.
+  // threshold, and no rescan may reach it. Each frame of link_pair is found
+  // only if its track opens on the stronger of two candidates.
   task automatic test_single();
     test_plain("single", 1'b0);
     if (case_option != "")
@@ -1604,6 +1605,9 @@ module unbrx_tb;
     reset_core(CORE_RESET_MIN);
     wait_core(10);
     run_case("masked");
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("link_pair");
   endtask
 
   task automatic power_sequence();
