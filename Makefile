@@ -471,7 +471,8 @@ checks:
 CI_STEPS += checks
 
 # ---------------------------------------------------------------- further checks
-# Netlist simulations and timing reports of their own stand in make/.
+# Netlist simulations, timing reports and the flat IR-drop analysis stand
+# in make/, each in a file of its own.
 FINAL_CHECK_STEPS :=
 include $(sort $(wildcard make/*.mk))
 
