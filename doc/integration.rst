@@ -447,10 +447,10 @@ VSS     6,046.68  5.141        6.092        6.299        17.532
 The VDD points carry 79.88 mA, which matches the 95.90 mW that the analysis
 puts on VDD at 1.2 V, and the VSS points 95.56 mA against the 95.83 mA of
 its 115.0 mW. The middle VSS point's 44.70 mA is an artefact of the ideal
-joint. A flat analysis of the layout of r23 with the partition's own grid
-in place of it (run r25) spread the VSS current over the three straps as
-40.4, 35.8 and 23.1 mA, and the VSS straps should be sized from such a
-flat analysis.
+joint. The flat analysis of this layout with the partition's own grid in
+place of it (``make ir-flat``, run r32) spreads the VSS current over the
+three straps as 39.4, 34.0 and 22.2 mA, and the VSS straps should be sized
+from that analysis.
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
 
@@ -468,9 +468,9 @@ They carry 15.68 mA in all, which matches the partition's 18.81 mW at
 and the partition 0.39% on VDD_SW and 0.14% on VSS. Over both levels that
 is 0.99% on VDD, 0.82% on VSS and 0.39% on VDD_SW at peak, and 1.24%,
 1.02% and 0.48% at 1.25 times peak, against 2%. The VSS figure is low by
-the ideal joint: the flat analysis of run r25 put the slice's VSS drop on
-the layout of r23 at 0.93% to 1.07%, and over both levels at 1.34% to
-1.51% at 1.25 times peak (section 11).
+the ideal joint: the flat analysis of run r32 puts the slice's VSS drop
+at 0.94% to 1.04%, and over both levels at 1.07% to 1.18% at peak and
+1.34% to 1.47% at 1.25 times peak (section 11).
 
 9.4 Test and sequencing
 -----------------------
@@ -582,6 +582,24 @@ HANDOFF_FROM selects the folder of the final layouts (build/flow by
 default), HANDOFF the output folder (build/handoff) and HANDOFF_BAD the
 folder of the faulty copies.
 
+``make ir-flat`` repeats the slice's static VSS analysis with the
+partition's own VSS network in place of the ideal joint that sign-off uses
+(section 11). It reads the final databases of both levels and the IR-drop
+and power reports of a finished sign-off. The partition's position and VSS
+pins are taken from the slice's database, the entry points from the files
+that the floorplan writes (power_sources.toml and its source files), and
+the joint height from the strap nodes that sign-off's VSS current file
+leaves unbalanced. The layout tool's networks are solved again with
+ngspice, which must be on the PATH. The target fails unless every network
+draws its level's reported power within 0.01%, ngspice matches the tool's
+terminal voltages within 10 uV, the entries of every case carry its sinks
+within 0.01 mA and sign-off's entries balance once the joint is counted.
+Its last lines give the slice's VSS drop scaled to sign-off, and the drop
+over both levels at peak and at 1.25 times peak. ``make ir-flat-bad`` runs
+each of these checks once on a faulty input and fails unless every one of
+them fails. IR_FLAT_SIGNOFF selects the sign-off folder (build/signoff by
+default) and IR_FLAT_DIR the output folder (build/flow/ir_flat).
+
 11 Known weaknesses and open items
 ==================================
 
@@ -592,17 +610,19 @@ The following points are open on the layout of run r28:
   without resistance. One of those nodes lies in the VSS entry at
   (3,850.68, 824.04), so the joint acts as an ideal bus across the
   partition. No current file lists the joint, which is why the VSS entries
-  of run r23 added up to 54.10 mA. Counted with the joint
+  of run r28 add up to 51.92 mA. Counted with the joint
   (``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VSS
   --joint 822.34 15.68``, the second value being the partition's own
-  current), they carry 99.28 mA against the 99.17 mA of 119.0 mW. The ideal
-  bus also shortens the paths to that entry, so the VSS drop of 0.666% in
-  run r23 is too low (run r25). With the partition's own grid in place of the joint,
-  the layout tool's network of both levels drops 1.40 times as much on VSS.
-  This puts the slice's VSS drop at 0.93% to 1.07% at peak against its 1.2%
-  share, and at 1.34% to 1.51% over both levels at 1.25 times peak against
-  2%. The VSS straps must be sized from the flat currents of that analysis,
-  not from sign-off's VSS figures.
+  current), they carry 95.56 mA against the 95.83 mA of 115.0 mW. The ideal
+  bus also shortens the paths to that entry, so sign-off's VSS drop (0.680%
+  in run r28) is too low. With the partition's own grid in place of the
+  joint, the layout tool's network of both levels drops 1.375 times as much
+  on VSS (``make ir-flat``, run r32). This puts the slice's VSS drop at
+  0.94% to 1.04% at peak against its 1.2% share, and at 1.34% to 1.47% over
+  both levels at 1.25 times peak against 2%. The estimate is a ratio taken
+  from the layout tool's network, not a solution at sign-off's settings.
+  The VSS straps must be sized from the flat currents of that analysis, not
+  from sign-off's VSS figures.
 * The partition's worst VDD_SW drop rose from 0.285% to 0.386% with the
   decap cells because of the way the sign-off solver cuts Metal1 into
   pieces. Where the right VDD finger of an sg13g2_decap_8 and the left VDD finger

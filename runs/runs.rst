@@ -410,3 +410,36 @@ are not yet measured (n/m).
      - 0
      - 89,045
      - 1,587,439
+   * - r30
+     - b7ebc60
+     - both
+     - make signoff from a clean clone, stopped in the top's sign-off so that the whole run would hold the link_pair case (partition PASS, layout equal to r28's)
+     - +0.342
+     - 0
+     - +0.094
+     - n/m
+     - n/m
+     - 89,045
+     - 1,587,439
+   * - r31
+     - ad9445b
+     - both
+     - make signoff from a clean clone with the link_pair case (PASS at both levels, own checks pass, make status 0; layout equal to r28's)
+     - +0.342
+     - 0
+     - +0.094
+     - n/m
+     - 0
+     - 89,045
+     - 1,587,439
+   * - r32
+     - 1597856
+     - unbrx_slice
+     - make ir-flat on the build of r31: the slice's VSS drop with the partition's own grid, 0.94% to 1.04% (see record)
+     - n/m
+     -
+     - n/m
+     - n/m
+     - n/m
+     - 89,045
+     - 1,587,439

@@ -12,26 +12,24 @@ its waterfall columns, so that search finds weaker bursts hidden under it.
 clk_core runs at 102.4 MHz. The design is signed off at two levels,
 unbrx_slice (the top) and unbrx_cancel (the partition).
 
-![Routed slice of run r28: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r28.png)
+![Routed slice of runs r28 and r31 (one layout): macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r28.png)
 
 ## Status: signed off, release 1.4
 
-The figures below come from run r28, one `make signoff` from a clean clone
-of commit be70a36 (runs/r28_make_signoff.rst). It gave **SIGNOFF PASS** at
+The figures below come from run r31, one `make signoff` from a clean clone
+of commit ad9445b (runs/r31_make_signoff.rst). It gave **SIGNOFF PASS** at
 unbrx_cancel (28 checks) and at unbrx_slice (31 checks, DRC with the kit's
 extra rules and LVS included), on one layout of both levels. The project's
-own checks passed on the final netlists: scan shift, reset, ring bound,
-live FFT column, hidden and late-start frames, memory BIST, power cycling,
-flat timing and the clock report. One bad input could not be built in that
-run (the power-cycling check's, because antenna diodes now read the
-clamped bits), so make ended with status 1. Commit a3bd4d6 fixes the
-script, and the own checks run again on the same final netlists all pass
-with each bad input failing. A whole `make signoff` of that commit has not
-been run. Nothing stands in signoff/pending.
+own checks passed on the final netlists, and each of them failed on its bad
+input: scan shift, reset, ring bound, live FFT column, hidden and
+late-start frames, memory BIST, power cycling, flat timing and the clock
+report. make ended with status 0. Nothing stands in signoff/pending.
 
-This layout is release 1.4, and the release run of the sign-off command on
-it gave SIGNOFF PASS at both levels (run r29, commit 3431183,
-runs/r29_release.rst).
+The layout of r31 equals that of run r28 (final DEF md5 5a61b5e67dd2 for
+the top, 2f02f0806bb4 for the partition). It is release 1.4, and the
+release run of the sign-off command on it gave SIGNOFF PASS at both levels
+(run r29, commit 3431183, runs/r29_release.rst). Later commits add the
+link_pair case to the bench, the `make ir-flat` analysis and documents.
 
 The layout differs from that of release 1.3 (runs r23 and r24) in the top
 alone, which was rebuilt from synthesis with
@@ -55,35 +53,38 @@ into a column is often never tracked, because the noise floor of the bin
 beside the burst learns its skirt (58 of 400 frames decoded at 32 samples
 and 0.15 to 0.3 bin off a bin centre, 66 in the model). Sign-off's VSS
 drop at the top is too low, because its analysis joins the partition's
-VSS straps without resistance. A flat analysis put the top's VSS drop at
-0.93% to 1.07% on the layout of r23, still inside its 1.2% share
-(runs/r25_ir_analysis.rst). The partition's VDD_SW figure of 0.386% holds
-an error of the same analysis at a 5 nm overlap of two pin fingers. The
-GDS holds no fill and is below the kit's density minima on every metal,
-the dynamic drop is not analysed, and mutants 7 and 102 of the top
-survive since eco/0005.
+VSS straps without resistance. `make ir-flat` puts the top's VSS drop at
+0.94% to 1.04% on the layout of r31, still inside its 1.2% share
+(runs/r32_ir_flat.rst), but the figure is a ratio taken from the layout
+tool's network, not a solution at sign-off's settings. The partition's
+VDD_SW figure of 0.386% holds an error of the same analysis at a 5 nm
+overlap of two pin fingers. The GDS holds no fill and is below the kit's
+density minima on every metal (measured on the r23 GDS), and the dynamic
+drop is not analysed. Two control mutants of the top (lost resets in the
+partition) and three of the partition survive, each argued in
+doc/verification.rst (section 6).
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.342 ns setup, +0.094 ns hold | sign-off, r28 |
-| Flat timing across both levels | setup and hold in every mode and corner | setup +0.265 ns (slow), hold +0.040 ns (fast) | make check-flat, r28 |
+| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.342 ns setup, +0.094 ns hold | sign-off, r31 |
+| Flat timing across both levels | setup and hold in every mode and corner | setup +0.265 ns (slow), hold +0.040 ns (fast) | make check-flat, r31 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
-| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r28 |
-| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r28 |
+| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r31 |
+| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r31 |
 | Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed, sign-off goals |
-| Utilization (cells and macros over core) | 52% | top 52.4%, partition 52.0% (routed, decap and fill cells not counted) | make check-clock, r28 |
-| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.993%, VSS 0.680% at 114.7 mW; partition VDD_SW 0.386%, VSS 0.138% | sign-off ir, r28 |
-| IR over both levels | 2% at 1.25 x peak | VDD 0.99% (1.24% at 1.25 x peak), VSS 0.68% + 0.14% = 0.82% (1.02%), VDD_SW 0.39% (0.48%); VSS 1.07% to 1.21% (1.34% to 1.51%) by the flat analysis of r25 on the r23 layout | r28, r25 |
-| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r28 |
-| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r28 |
-| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r28 |
-| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.111 ns slow, 0.102 ns fast | make check-clock, r28 |
-| Clock-pin slew | 150 ps at the typical corner | 110 ps | sign-off clocks, r28 |
-| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 89,045, partition 21,036 (routed, without fill and decap cells) | r28 |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 18 of 20 mutants; top 99.1% lines, 98.4% branches, 29 of 30 and 17 of 20 mutants | sign-off, r28 |
-| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r28 |
+| Utilization (cells and macros over core) | 52% | top 52.4%, partition 52.0% (routed, decap and fill cells not counted) | make check-clock, r31 |
+| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.993%, VSS 0.680% at 114.7 mW; partition VDD_SW 0.386%, VSS 0.138% | sign-off ir, r31 |
+| IR over both levels | 2% at 1.25 x peak | VDD 0.99% (1.24% at 1.25 x peak), VSS 0.68% + 0.14% = 0.82% (1.02%), VDD_SW 0.39% (0.48%); VSS 1.07% to 1.18% (1.34% to 1.47%) by the flat analysis of r32 | r31, r32 |
+| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r31 |
+| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r31 |
+| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r31 |
+| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.111 ns slow, 0.102 ns fast | make check-clock, r31 |
+| Clock-pin slew | 150 ps at the typical corner | 110 ps | sign-off clocks, r31 |
+| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 89,045, partition 21,036 (routed, without fill and decap cells) | r31 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 18 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, r31 |
+| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r31 |
 
 runs/runs.rst has the run table and a record of each run that decided
 something.
@@ -111,14 +112,17 @@ GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF and the pin order of
 both levels into build/handoff (doc/integration.rst). `make route` builds
 both levels to GDS in about 6 minutes on 4 threads, `make picture` draws
 the layout, `make sweep-offset` measures the decode rate against the start
-offset in a column (16 minutes on five cores), and `python3 -m
-model.selftest` checks the reference model and the generated cases.
+offset in a column (16 minutes on five cores), `make ir-flat` solves the
+slice's VSS drop with the partition's own grid after a `make signoff`
+(about 2 minutes on three cores, doc/integration.rst section 10), and
+`python3 -m model.selftest` checks the reference model and the generated
+cases.
 
 Required tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and
 equivalence tools that tools/ names with their versions (tools/README.rst),
 OpenROAD, KLayout through `$PYTHON_EXE`, Verilator 5, Python 3 with NumPy,
-and the IHP SG13G2 kit in `$PDK_ROOT`.
+ngspice for `make ir-flat` alone, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Contents
 
