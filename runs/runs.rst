@@ -443,3 +443,14 @@ are not yet measured (n/m).
      - n/m
      - 89,045
      - 1,587,439
+   * - r33
+     - 41a2988
+     - both
+     - release run of the sign-off command on the r31 build (PASS at both levels)
+     - +0.342
+     - 0
+     - +0.094
+     - n/m
+     - 0
+     - 89,045
+     - 1,587,439

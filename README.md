@@ -14,7 +14,7 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of runs r28 and r31 (one layout): macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r28.png)
 
-## Status: signed off, release 1.4
+## Status: signed off, release 1.5
 
 The figures below come from run r31, one `make signoff` from a clean clone
 of commit ad9445b (runs/r31_make_signoff.rst). It gave **SIGNOFF PASS** at
@@ -25,11 +25,12 @@ input: scan shift, reset, ring bound, live FFT column, hidden and
 late-start frames, memory BIST, power cycling, flat timing and the clock
 report. make ended with status 0. Nothing stands in signoff/pending.
 
-The layout of r31 equals that of run r28 (final DEF md5 5a61b5e67dd2 for
-the top, 2f02f0806bb4 for the partition). It is release 1.4, and the
-release run of the sign-off command on it gave SIGNOFF PASS at both levels
-(run r29, commit 3431183, runs/r29_release.rst). Later commits add the
-link_pair case to the bench, the `make ir-flat` analysis and documents.
+The layout of r31 equals that of run r28 and release 1.4 (final DEF md5
+5a61b5e67dd2 for the top, 2f02f0806bb4 for the partition). Commit 41a2988
+is release 1.5: the same layout, with the link_pair case in the bench and
+the `make ir-flat` analysis. The release run of the sign-off command in
+the clone of r31 at that commit gave SIGNOFF PASS at both levels (run r33,
+runs/r33_release.rst).
 
 The layout differs from that of release 1.3 (runs r23 and r24) in the top
 alone, which was rebuilt from synthesis with
