@@ -638,12 +638,12 @@ The following points are open on the layout of run r28:
   VDD_SW at power-up and the ramp of the board's switch have not been
   analysed.
 * The GDS holds no fill. The kit's density deck (run_drc.py
-  --density_only, 57 minutes) on the slice's hand-off GDS of run r23 gives
-  Activ 29.9% against a minimum of 35%, Metal1 to Metal5 15.2% to 25.2%
+  --density_only, 44 minutes) on the slice's hand-off GDS of run r31 gives
+  Activ 29.9% against a minimum of 35%, Metal1 to Metal5 15.2% to 25.1%
   against 35%, TopMetal1 5.4% against 25% and TopMetal2 0% against 25%,
-  with 240 local windows of Metal1 to Metal5 under their minimum. GatPoly
-  (23.6%) meets its 15%. The chip's fill must bring every layer of the
-  slice's area to its minimum.
+  with 239 local windows of Metal1 to Metal5 under their minimum (240 on
+  the GDS of run r23). GatPoly (23.6%) meets its 15%. The chip's fill must
+  bring every layer of the slice's area to its minimum.
 * The scan chain order is not a hand-off view, and no test patterns exist.
   Only the shift of every chain is simulated.
 * Operation after a BIST run without a core reset has not been simulated.

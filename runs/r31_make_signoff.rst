@@ -83,5 +83,10 @@ decode. ``make ir-flat`` on this run's build is recorded in run r32.
 3 Not checked
 =============
 
-Density was not checked (the sign-off command notes the same for its DRC),
-and the GDS still holds no fill. The dynamic drop remains unanalysed.
+The sign-off command's DRC notes that density was not checked. The GDS
+holds no fill, and the kit's density deck (run_drc.py --density_only,
+2,629 s) on this run's hand-off GDS of the slice finds every metal below
+its minimum: Activ 29.9% against 35%, Metal1 to Metal5 15.2% to 25.1%
+against 35%, TopMetal1 5.4% and TopMetal2 0% against 25%, and 239 local
+windows of Metal1 to Metal5 under their minimum. GatPoly (23.6%) meets its
+15%. The dynamic drop remains unanalysed.

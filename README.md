@@ -60,8 +60,8 @@ VSS straps without resistance. `make ir-flat` puts the top's VSS drop at
 tool's network, not a solution at sign-off's settings. The partition's
 VDD_SW figure of 0.386% holds an error of the same analysis at a 5 nm
 overlap of two pin fingers. The GDS holds no fill and is below the kit's
-density minima on every metal (measured on the r23 GDS), and the dynamic
-drop is not analysed. Two control mutants of the top (lost resets in the
+density minima on every metal (measured on the hand-off GDS of r31,
+doc/integration.rst section 11), and the dynamic drop is not analysed. Two control mutants of the top (lost resets in the
 partition) and three of the partition survive, each argued in
 doc/verification.rst (section 6).
 
