@@ -11,9 +11,11 @@ Design review of the plan
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
-cases S1 to S6. Each row gives the failing case, its severity, the fix now in
-the specification, and the test or run that covers it. Runs are testbench runs
-of tb/unbrx_tb.sv named by their +test argument.
+cases S1 to S6. Case S7 came from the start-offset sweep of run r26 and
+changed the noise floor rule of the interface datasheet (7.3). Each row gives
+the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
+by their +test argument.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -149,3 +151,13 @@ of tb/unbrx_tb.sv named by their +test argument.
      - A job is marked dropped in always-on state as soon as ingest opens a
        column it needs.
      - +test=longoff, pwr_ctrl unit test
+   * - S7
+     - A frame starting 32 or 96 samples into a column, 0.15 to 0.3 bin off a
+       bin centre, is tracked in 58 and 61 of 400 cases, because the floor of
+       the bin beside the burst learns its skirt.
+     - serious
+     - A bin keeps its floor while it or a neighbour is detected
+       (eco/0006-search-floor-beside-detection.patch); 400 and 398 of 400
+       are then decoded.
+     - make check-late (late_miss case), +test=single (late_edge case),
+       make sweep-offset (run r34)

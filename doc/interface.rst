@@ -235,9 +235,10 @@ bank g mod 4.
 Each bin has a noise floor F of 12 bits (8 integer, 4 fraction). A floor
 preset sets F = value << 4. For each live column, a bin k with log power L is
 detected when L >= (F >> 4) + threshold, L >= L[k-1] and L > L[k+1] (bins
-outside 0 to 127 read 0). A bin that is not detected updates F = F + (((L <<
-4) - F) >>> 4). Rescans of rewritten columns read the floor but never update
-it.
+outside 0 to 127 read 0 and are never detected). A bin updates F = F + (((L
+<< 4) - F) >>> 4) when neither it nor bin k-1 nor bin k+1 is detected in
+that column, and otherwise keeps F. Rescans of rewritten columns read the
+floor but never update it.
 
 7.4 Track linking
 -----------------

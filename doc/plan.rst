@@ -361,6 +361,10 @@ Patch                                       Level        Reason
 0005-burst-engine-acquisition-gate          top          make check-late: a track opened on the far
                                                          side of its burst with a peak of 192 was
                                                          never acquired (section 15)
+0006-search-floor-beside-detection          top          make check-late: a frame starting 96
+                                                         samples into a column was never tracked,
+                                                         because the floor beside it learned its
+                                                         skirt (section 15)
 ==========================================  ===========  ===========================================
 
 
@@ -604,22 +608,20 @@ that the ring cannot hold.
 A frame that starts on a column boundary is decoded in every case measured.
 Elsewhere a column holds the end of one symbol and the start of the next,
 and a phase flip between them spreads the burst over its own bin and the
-bin beside it. A bin that is not detected updates its noise floor from its
-own level (interface datasheet, 7.3), and the bin beside a burst 0.15 bin
-or more off a bin centre carries the burst's skirt. Over some tens of
-columns that floor comes within the threshold of the skirt. A column whose
-flip moves the peak into that bin then holds no detection, because the bin
-is below its floor plus threshold and its neighbour is no local maximum.
-The candidate closes, so the track is shorter than 40 columns and is
-discarded, or it ends before the frame and the CRC fails. The loss is worst
-where a column holds a quarter and three quarters of two symbols (32 and 96
-samples), and it grows with the distance from the bin centre. The reference
-model loses the same frames, because its search is the slice's bit for bit,
-so this is a limit of the specified search and not of its implementation.
-In a variant of the model in which the bins beside a detection keep their
-floor as the detected bin does, all 400 frames of every row from 0 to 104
-samples in the first table below are decoded. That variant changes the
-interface datasheet and the search RTL, and it is not implemented.
+bin beside it. The bin beside a burst 0.15 bin or more off a bin centre then
+carries the burst's skirt. While that bin updated its noise floor whenever
+it was not detected itself, its floor came within the threshold of the
+skirt over some tens of columns. A column whose flip moved the peak into
+that bin then held no detection, because the bin was below its floor plus
+threshold and its neighbour was no local maximum. The candidate closed, so
+the track was shorter than 40 columns and was discarded, or it ended before
+the frame and the CRC failed. The loss was worst where a column holds a
+quarter and three quarters of two symbols (32 and 96 samples), and grew with
+the distance from the bin centre. The reference model lost the same frames,
+because its search is the slice's bit for bit. Since
+eco/0006-search-floor-beside-detection.patch a bin keeps its floor when
+either neighbour is detected, as the detected bin does (interface
+datasheet, 7.3), and these frames are tracked.
 
 A frame that starts 104 samples or more into a column fills only the last
 few samples of its first column, whose spectrum is too wide to put the peak
@@ -641,48 +643,51 @@ a bin centre at amplitudes 26 to 36 with noise of sigma 5, as in the late
 case, 400 frames a row (100 seeds of four 48-bit frames in bins at least 12
 apart, all starting at the given sample of column 2). The slice columns come
 from the testbench run ``+test=single`` with ``+case`` set to each generated
-case, on the RTL with patches 0001 to 0004 and with 0005 added, and the
-model column from the reference model on the same samples
-(``make sweep-offset``, run r26).
+case, on the RTL with the patches named, and the model columns from the
+reference model on the same samples, with the floor rule before and after
+eco/0006 (``make sweep-offset``, runs r26 and r34).
 
-======  ===============  ===============  ======
-Offset  Slice, 0001-04   Slice, 0001-05   Model
-======  ===============  ===============  ======
-0       400              400              400
-32      58               58               66
-64      338              338              338
-96      59               61               61
-104     344              364              367
-112     374              399              384
-120     369              400              400
-124     381              399              400
-======  ===============  ===============  ======
+======  ==========  ==========  ==========  ============  ======
+Offset  Slice,      Slice,      Slice,      Model, rule   Model
+        0001-04     0001-05     0001-06     before 0006
+======  ==========  ==========  ==========  ============  ======
+0       400         400         400         400           400
+32      58          58          400         66            400
+64      338         338         400         338           400
+96      59          61          398         61            400
+104     344         364         400         367           400
+112     374         399         399         384           384
+120     369         400         400         400           400
+124     381         399         399         400           400
+======  ==========  ==========  ==========  ============  ======
 
-The next table gives the same three counts, in the same order, for other
-distances from the bin centre (400 frames a row, amplitudes 26 to 36) and
-other amplitudes (240 frames a row, 0.15 to 0.3 bin).
+The next table gives the slice with eco/0006 and the model, in that order,
+for other distances from the bin centre (400 frames a row, amplitudes 26 to
+36) and other amplitudes (240 frames a row, 0.15 to 0.3 bin). The figures
+before eco/0006 stand in run r26.
 
-======  ===============  ===============  ===============  ===============
-Offset  0.05-0.15 bin    0.3-0.45 bin     Amplitude 18-24  Amplitude 40-50
-======  ===============  ===============  ===============  ===============
-0       400, 400, 400    399, 399, 399    240, 240, 240    240, 240, 240
-32      258, 258, 270    0, 0, 0          11, 11, 15       64, 64, 69
-64      400, 400, 400    5, 5, 5          171, 171, 171    223, 223, 223
-96      258, 284, 284    0, 0, 0          7, 7, 8          70, 70, 70
-104     342, 400, 399    93, 105, 107     157, 197, 197    188, 220, 220
-112     330, 400, 397    280, 310, 358    183, 240, 223    188, 239, 231
-120     343, 400, 395    316, 354, 398    206, 240, 240    180, 240, 240
-124     366, 400, 393    366, 374, 400    238, 240, 240    212, 239, 240
-======  ===============  ===============  ===============  ===============
+======  ==========  ==========  ===============  ===============
+Offset  0.05-0.15   0.3-0.45    Amplitude 18-24  Amplitude 40-50
+        bin         bin
+======  ==========  ==========  ===============  ===============
+0       400, 400    400, 400    240, 240         240, 240
+32      400, 400    400, 400    240, 240         240, 240
+64      400, 400    400, 400    240, 240         240, 240
+96      399, 398    396, 400    237, 240         239, 240
+104     400, 399    375, 400    240, 240         240, 240
+112     400, 397    338, 394    240, 223         239, 231
+120     400, 395    354, 400    240, 240         240, 240
+124     400, 393    374, 400    240, 240         239, 240
+======  ==========  ==========  ===============  ===============
 
-Over all 13,440 frames the slice decodes 9,057 without eco/0005, 9,789 with
-it, and the model 9,888. With eco/0005 three frames that decoded before are
-lost, all tracked 1.15 to 1.37 bins off at 112 samples, where acquisition
-takes more windows and ends 13 to 96 increment steps further from the
-burst. The rest of the gap to the model lies at 0.3 to 0.45 bin, in tracks
-that start 1.3 to 1.45 bins off, beyond the one-bin range of the frequency
-detector (53 of 106 such tracks decoded at 112 samples, 100 in the model).
-Frames that start 32 to 96 samples into a column are limited by the search
-alone and gain nothing from the patch. The model's count matches frames by
-payload, and 27 of the 3,540 generated cases repeat a one-byte payload (55
-frames), so it can read slightly high.
+Over all 13,440 frames the slice decodes 9,057 with patches 0001 to 0004,
+9,789 with 0005 and 13,266 with 0006, and the model 9,888 with the floor
+rule before eco/0006 and 13,374 with it. Over seeds 1100 to 1279 of the
+late case the slice with 0006 decodes all 720 frames (568 before) and the
+model 716. The rest of the gap to the model lies at 0.3 to 0.45 bin and
+104 samples or more, in tracks that start 1.3 to 1.45 bins off, beyond the
+one-bin range of the frequency detector. At 112 samples the slice decodes
+more than the model, whose search is the slice's bit for bit but whose
+acquisition is not. The model's count matches frames by payload, and 27 of the 3,540
+generated cases repeat a one-byte payload (55 frames), so it can read
+slightly high.

@@ -397,10 +397,12 @@ Plusargs                       Case        Covers                               
 +ready_pct=70                  late,       m_axis_tready at 70%, then after core
                                late_link,  resets frames that start late in a column,
                                masked,     so that tracks open a bin beside their
-                               link_pair   burst (4.1), a frame sent below the
-                                           threshold that no rescan may reach (4.2),
-                                           and two frames whose tracks must open on
-                                           the stronger of two candidates (4.1)
+                               link_pair,  burst (4.1), a frame sent below the
+                               late_edge   threshold that no rescan may reach (4.2),
+                                           two frames whose tracks must open on
+                                           the stronger of two candidates (4.1), and
+                                           frames whose neighbour bin lies across a
+                                           search step boundary (4.3)
 +test=collision +seed=1        collision   drifting burst over a weaker one, hidden        R3
                                            frame decoded after cancellation
 +test=overlap +seed=1          overlap     two overlapping 168-bit frames and a hidden     R1
@@ -437,9 +439,9 @@ Plusargs                       Case        Covers                               
 The sign-off design check allows twelve runs, and all twelve are taken, so
 the carrier case is run inside the mbist run instead of the noise case that
 ended it before. It takes about 300,000 of the run's 385,000 clk_core cycles
-and 1.1 s of its 1.7 s. The late, masked and link_pair cases are run inside
-the single run for the same reason, and take about 375,000 of its 420,000
-cycles.
+and 1.1 s of its 1.7 s. The late, masked, link_pair and late_edge cases are
+run inside the single run for the same reason, and take about 453,000 of its
+498,000 cycles.
 
 Every case run also checks the waterfall columns of its case, and the
 workload, collision, overlap, power, midcol and backpressure runs read
@@ -574,34 +576,50 @@ When pwr_job does not load the first column of the job it takes, every
 rescan starts at column 0, and the run fails with ``unexpected frame:
 column 2 bin 44 length 1 CRC 2e9f pass 1``.
 
-4.3 Late starts with a listed miss
-----------------------------------
+4.3 Late starts and the noise floor
+-----------------------------------
 
 The late_miss case holds the four frames of late-case seed 1111, which start
-97 to 117 samples into column 2. Search never tracks the first (bin 82),
-because the floor of the bin beside it rises until a column holds no
-detection (plan, section 15). The model misses it too, so the case lists it
-as a frame that may be missed (flag bit 1), and the generator rejects the
-seed if the model decodes a listed frame. The frame in bin 53 (CRC d581) is
-tracked from bin 54, 1.24 bins off, with a peak of 192. Without
+97 to 117 samples into column 2. The first (bin 82, CRC 5218) is tracked
+only if the bins beside a detection keep their floor (interface datasheet,
+7.3). Before eco/0006-search-floor-beside-detection.patch the floor of the
+bin beside it learned its skirt until a column held no detection (plan,
+section 15), and the case listed the frame as one that may be missed. It is
+now expected. The frame in bin 53 (CRC d581) is tracked from bin 54, 1.24
+bins off, with a peak of 192. Without
 eco/0005-burst-engine-acquisition-gate.patch acquisition passes none of its
-windows, and the run fails with ``frame 1 (column 2, bin 53, length 1, CRC
-d581) not decoded``.
+windows.
 
 ``make check-late`` runs the single run on the case and needs ``BENCH
-PASS``. ``make check-late-bad`` runs it on a copy of the RTL with eco/0005
-taken off again and needs the frame line above and no pass. The testbench
-ends a failing run with status 0, so this check reads the log alone. The
-following table lists the runs of the check.
+PASS``. ``make check-late-bad`` runs it twice, each time on a copy of the
+RTL with one of the two patches taken off again, and needs the frame line of
+that patch and no pass: ``frame 1 (column 2, bin 53, length 1, CRC d581)
+not decoded`` without eco/0005 and ``frame 0 (column 2, bin 82, length 1,
+CRC 5218) not decoded`` without eco/0006. The testbench ends a failing run
+with status 0, so this check reads the log alone.
 
-==========================  ================================  ==============
-Run                         RTL                               Result
-==========================  ================================  ==============
-make check-late             eco/series with 0005              BENCH PASS
-make check-late             eco/series without 0005           fails, frame 1
-make check-late-bad         0005 taken off again              passes
-make check-late-bad         LATE_FRAME of the listed miss     fails
-==========================  ================================  ==============
+Search takes eight bins a step, bins 8c-1 to 8c+6 (track_search). The floor
+of the last bin of a step is written before the next step detects the bin
+to its right, and the first bin of a step needs the detection of the bin to
+its left from the step before. The late_edge case (seed 1932) holds four
+48-bit frames starting about 32 or 96 samples into column 2, two in bins
+8c+7 leaking into 8c+6 (bins 111 and 47) and two in bins 8c+6 leaking into
+8c+7 (bins 14 and 78). The next table lists the single run on the case for
+the patched RTL and for copies with one of these paths cut.
+
+==========================================  ========================================
+RTL                                         Result of +test=single +case=late_edge
+==========================================  ========================================
+eco/series                                  BENCH PASS
+restore of the last bin of a step removed   frame 0 (bin 111, CRC 6caa) not decoded
+left detection into a step tied to 0        frame 1 (bin 14, CRC 8104) not decoded
+eco/0006 taken off                          frame 0 (bin 111, CRC 6caa) not decoded
+==========================================  ========================================
+
+The noise floors of all 128 bins after every live column of the late_miss,
+late and single cases were also compared with the model's, through a
+hierarchical probe outside the testbench, and were equal in all 176
+columns. With either path cut, 58 of the 60 columns of late_miss differed.
 
 ``make sweep-offset`` writes the cases of model/sweep_offset.py (four
 frames starting at one offset of column 2, for each offset, distance from
@@ -773,15 +791,13 @@ The bench has these known weaknesses:
   are complete, which can be before the rescan of its last job has ended.
   A frame that this rescan decodes wrongly is then not seen. The masked
   case avoids this for the rescan it tests (4.2).
-* The slice misses many frames that start inside a column (plan, section
-  15). Over seeds 1100 to 1279 of the late cases' generator it decodes 529
-  of 720 frames without eco/0005 (all four in 56 seeds), 568 with it (71
-  seeds), and the model 567. Of the 152 frames that it still misses, the
-  model misses 149, in 113 because search opens no track and in 36 on a
-  track that does not decode, most of which ends before the frame. The
-  single run's late and late_link cases take seeds that the slice decodes,
-  and the late_miss case (4.3) keeps one frame that it misses as a listed
-  miss.
+* Frames that start inside a column were often missed before
+  eco/0006 (plan, section 15). With it the slice decodes 13,266 of the
+  13,440 frames of the start-offset sweep and all 720 of seeds 1100 to 1279
+  of the late cases' generator. Most of the frames that it still misses
+  start 104 samples or more into a column 0.3 to 0.45 bin off a bin centre,
+  where the track opens more than a bin off and acquisition cannot pull it
+  in. No case of the bench holds such a frame.
 * A register that misses its reset is caught after a core reset only in test
   mode (3.6 and 4.4). Outside test mode the synchronizers give at least two clock
   edges inside every reset, and a register whose input other reset logic

@@ -2,3 +2,4 @@
 0002-burst-engine-reacquire.patch
 0004-bist-stopped-partition-clock.patch
 0005-burst-engine-acquisition-gate.patch
+0006-search-floor-beside-detection.patch

@@ -170,21 +170,50 @@ def late_link(seed):
 
 
 def late_miss(seed):
-    """Late frames of a seed that the slice missed, one of them listed as a miss of search.
+    """Late frames of a seed that the slice missed before the search and acquisition fixes.
 
-    The burst that starts first (bin 82 at seed 1111) is never tracked,
-    because the floor of its bin rises in the columns whose peak falls in
-    the next bin. It is kept in the case as a frame that may be missed. The
-    burst in bin 53 is tracked from bin 54, 1.24 bins off, with a peak of
-    192, and acquisition needs the gate that follows the peak in full.
+    The burst that starts first (bin 82 at seed 1111) is tracked only if
+    the bins beside a detection keep their floor, because otherwise the
+    floor of its bin rises in the columns whose peak falls in the next bin.
+    The burst in bin 53 is tracked from bin 54, 1.24 bins off, with a peak
+    of 192, and acquisition needs the gate that follows the peak in full.
     """
     case = late(seed)
     case.name = "late_miss"
-    min(case.bursts, key=lambda b: b.start).optional = True
     case.description = ("Four 48-bit frames starting 96 to 123 samples into column 2, 0.15 to 0.3 bin off a "
-                        "bin centre, single pass. Search never tracks the first, which is listed as a frame that "
-                        "may be missed. One track opens on the far side of its burst with a peak of 192.")
+                        "bin centre, single pass. The first is tracked only if the bins beside a detection keep "
+                        "their floor. One track opens on the far side of its burst with a peak of 192.")
     return case
+
+
+def late_edge(seed):
+    """Late frames whose skirt falls on the bin across a search step boundary.
+
+    Search takes eight bins a step, bins 8c-1 to 8c+6. Two bursts sit in a
+    bin 8c+7 and leak into 8c+6, whose floor must stay put although the
+    detection beside it comes in the next step. Two sit in a bin 8c+6 and
+    leak into 8c+7, which must see the detection of the step before.
+    """
+    rng = np.random.default_rng(seed)
+    used = []
+    bursts = []
+    for lane in (7, 7, 6, 6):
+        while True:
+            k = 8 * int(rng.integers(1, 15)) + lane
+            if 60 < k < 68 or not 4 <= k <= 124:
+                continue
+            if all(min(abs(k - u), 128 - abs(k - u)) >= 12 for u in used):
+                used.append(k)
+                break
+        side = -1 if lane == 7 else 1
+        offset = side * float(rng.uniform(0.15, 0.3))
+        start = 2 * 128 + (32 if rng.integers(0, 2) else 96) + int(rng.integers(-4, 5))
+        bursts.append(waveform.Burst(start=start, payload=payload(rng, 1), frequency=frequency(k, offset),
+                                     amplitude=float(rng.uniform(26, 36)), phase=float(rng.uniform(0, 2 * math.pi))))
+    return Case("late_edge", seed, 5.0, 60, 0, bursts, bin_slack=1,
+                description="Four 48-bit frames starting about 32 or 96 samples into column 2, in bins 8c+7 "
+                            "leaking into 8c+6 and in bins 8c+6 leaking into 8c+7, single pass. The bin beside "
+                            "each burst lies across a search step boundary and must keep its floor.")
 
 
 def link_pair(seed):
@@ -331,11 +360,11 @@ def longoff(seed):
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss, "link_pair": link_pair}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111, "link_pair": 1515}
+              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932}
 
 
 def build(name, seed=None):

@@ -95,9 +95,12 @@ class Search:
                 self.open.remove(candidate)
                 closed.append(candidate)
 
-        # floor update on bins without detection
+        # floor update on bins with no detection at or beside them
         if update_floor:
-            quiet = ~detected
+            beside = np.zeros_like(detected)
+            beside[1:] |= detected[:-1]
+            beside[:-1] |= detected[1:]
+            quiet = ~(detected | beside)
             self.floor[quiet] += ((levels[quiet] << 4) - self.floor[quiet]) >> 4
         return [track for track in closed if track.columns >= MIN_TRACK_COLUMNS]
 

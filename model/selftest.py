@@ -148,8 +148,8 @@ def check_case(folder, failures, corrupt=False):
         match = [f for f in found if f.length == wanted["length"] and f.payload == wanted["payload"]
                  and f.crc == wanted["crc"]]
         label = f"{name}: frame at column {wanted['start_seq']}"
-        # A frame that may be missed is a miss of the specified search in
-        # the late_miss case, which the model shares.
+        # A frame that may be missed is a miss of the specified search,
+        # which the model shares.
         if wanted["flags"] & 2 and not match:
             continue
         if not failures.expect(len(match) == 1, f"{label} decoded {len(match)} times"):

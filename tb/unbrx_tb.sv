@@ -1587,11 +1587,13 @@ module unbrx_tb;
       fail("no cancellation in this run");
   endtask
 
-  // Four more cases follow the single case, each after a core reset. The
+  // Five more cases follow the single case, each after a core reset. The
   // frames of late and late_link start late in a column, so some tracks open
   // a bin beside the burst. The first frame of masked is sent below the
   // threshold, and no rescan may reach it. Each frame of link_pair is found
-  // only if its track opens on the stronger of two candidates.
+  // only if its track opens on the stronger of two candidates. The frames of
+  // late_edge are found only if the bin beside each burst, across a search
+  // step boundary, keeps its floor.
   task automatic test_single();
     test_plain("single", 1'b0);
     if (case_option != "")
@@ -1608,6 +1610,9 @@ module unbrx_tb;
     reset_core(CORE_RESET_MIN);
     wait_core(10);
     run_case("link_pair");
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("late_edge");
   endtask
 
   task automatic power_sequence();
