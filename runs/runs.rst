@@ -454,3 +454,14 @@ are not yet measured (n/m).
      - 0
      - 89,045
      - 1,587,439
+   * - r34
+     - 82d841a
+     - top
+     - eco/0006 noise floor kept beside detections: start-offset sweep 13,266 of 13,440 frames, top rebuilt to GDS (flow figures)
+     - +0.085
+     - 0
+     - +0.095
+     - 54
+     - 0
+     - 89,246
+     - 1,601,420
