@@ -14,7 +14,16 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of runs r28 and r31 (one layout): macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r28.png)
 
-## Status: signed off, release 1.5
+## Status: release 1.5 signed off; eco/0006 routed, whole sign-off pending
+
+Commit 82d841a adds eco/0006-search-floor-beside-detection.patch: a bin
+now keeps its noise floor while a neighbour is detected, so that frames
+starting 32 to 96 samples into a column are tracked. The slice then
+decodes 13,266 of the 13,440 frames of the start-offset sweep, against
+9,789 with release 1.5 (runs/r34_floor_rule.rst). The rebuilt top routes
+without violations, and the sign-off command's slack and electrical checks
+pass on it, but its whole sign-off has not been recorded yet. The
+figures below are those of release 1.5, the layout before eco/0006.
 
 The figures below come from run r31, one `make signoff` from a clean clone
 of commit ad9445b (runs/r31_make_signoff.rst). It gave **SIGNOFF PASS** at
