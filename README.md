@@ -57,11 +57,11 @@ checks and sign-off read a copy with the four ECO patches that eco/series
 lists. The outline is fixed at 6,603.36 x 1,648.08 um.
 
 Known weaknesses stand in doc/integration.rst (section 11),
-doc/verification.rst (section 6) and doc/plan.rst (section 15). The
-largest is the specified search: a frame that starts 32 to 96 samples
-into a column is often never tracked, because the noise floor of the bin
-beside the burst learns its skirt (58 of 400 frames decoded at 32 samples
-and 0.15 to 0.3 bin off a bin centre, 66 in the model). Sign-off's VSS
+doc/verification.rst (section 6) and doc/plan.rst (section 15). With
+eco/0006 the frames still missed most often start 104 samples or more into
+a column 0.3 to 0.45 bin off a bin centre, whose track opens more than a
+bin off, beyond the range of acquisition's frequency detector (338 to 375
+of 400 decoded at 104 to 124 samples, plan section 15). Sign-off's VSS
 drop at the top is too low, because its analysis joins the partition's
 VSS straps without resistance. `make ir-flat` puts the top's VSS drop at
 0.94% to 1.04% on the layout of r31, still inside its 1.2% share
