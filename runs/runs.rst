@@ -465,3 +465,14 @@ are not yet measured (n/m).
      - 0
      - 89,246
      - 1,601,420
+   * - r35
+     - c2ea40b
+     - both
+     - make signoff from a clean clone with eco/0006 (PASS at both levels, own checks pass, make status 0); make ir-flat on its build
+     - +0.353
+     - 0
+     - +0.096
+     - n/m
+     - 0
+     - 89,246
+     - 1,601,420

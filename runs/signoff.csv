@@ -13,16 +13,16 @@ unbrx_cancel,synth_cells,18336
 unbrx_cancel,timed_endpoints,19800
 unbrx_cancel,wire_length_um,1.13407e+06
 unbrx_slice,bench_cancel_column_cycles,649
-unbrx_slice,cell_area_um2,1.58744e+06
+unbrx_slice,cell_area_um2,1.60142e+06
 unbrx_slice,core_area_um2,1.07579e+07
 unbrx_slice,die_area_um2,1.08829e+07
-unbrx_slice,excepted_endpoints,54172
+unbrx_slice,excepted_endpoints,54228
 unbrx_slice,exceptions,17
-unbrx_slice,hold_slack_ns,0.09378
+unbrx_slice,hold_slack_ns,0.096113
 unbrx_slice,max_delays_ns,9.76562
 unbrx_slice,period_ns,9.76562
-unbrx_slice,power_mw,114.683
-unbrx_slice,setup_slack_ns,0.341609
-unbrx_slice,synth_cells,62519
-unbrx_slice,timed_endpoints,170085
-unbrx_slice,wire_length_um,9.35676e+06
+unbrx_slice,power_mw,114.73
+unbrx_slice,setup_slack_ns,0.353071
+unbrx_slice,synth_cells,62558
+unbrx_slice,timed_endpoints,170253
+unbrx_slice,wire_length_um,9.22196e+06
