@@ -623,6 +623,28 @@ eco/0006-search-floor-beside-detection.patch a bin keeps its floor when
 either neighbour is detected, as the detected bin does (interface
 datasheet, 7.3), and these frames are tracked.
 
+The rule has a cost on noise alone. While the floor lies far below the
+noise, many bins are detected in every column, and their neighbours keep
+their floors as well, so fewer bins learn in each column. The next table
+gives the columns after a start or a change of the noise until ten
+successive columns hold fewer than ten detections on average, for the rule
+before and after eco/0006 (``python3 model/floor_settle.py``, with
+``--before`` for the old rule, run r34).
+
+=========================================  ===========  ==========
+Start or change                            Before 0006  With 0006
+=========================================  ===========  ==========
+reset floor (64), noise of sigma 5 (93)    46           131
+floor preset 0, noise of sigma 5           80           306
+noise rises by 6 dB                        30           58
+noise rises by 12 dB                       47           137
+=========================================  ===========  ==========
+
+Until the floor settles, the candidate table fills with noise tracks and
+new detections are dropped, so a frame can be missed. A floor preset near
+the noise level (configuration opcode 2, interface datasheet section 4)
+avoids the wait at start-up.
+
 A frame that starts 104 samples or more into a column fills only the last
 few samples of its first column, whose spectrum is too wide to put the peak
 in the burst's own bin. The track then often opens one bin beside the

@@ -798,6 +798,10 @@ The bench has these known weaknesses:
   start 104 samples or more into a column 0.3 to 0.45 bin off a bin centre,
   where the track opens more than a bin off and acquisition cannot pull it
   in. No case of the bench holds such a frame.
+* Every case presets the noise floor at its settled level, so no case
+  sends a frame while the floor settles after a reset or a rise of the
+  noise, which takes two to four times longer since eco/0006 (plan,
+  section 15).
 * A register that misses its reset is caught after a core reset only in test
   mode (3.6 and 4.4). Outside test mode the synchronizers give at least two clock
   edges inside every reset, and a register whose input other reset logic

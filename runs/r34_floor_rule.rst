@@ -122,9 +122,32 @@ The skew row comes from ``make check-clock`` on the routed layout, which
 also passed ``make check-flat``. The whole sign-off of this layout is run
 r35.
 
-5 Unchecked
+5 Settling on noise alone
+=========================
+
+The rule slows the floor where it lies far below the noise, because many
+bins are then detected and their neighbours learn nothing either.
+``python3 model/floor_settle.py`` counts the columns until ten successive
+columns hold fewer than ten detections on average, on noise alone in the
+model, and ``--before`` does the same for the old rule.
+
+::
+
+    reset floor, sigma 5       131 columns
+    floor preset 0, sigma 5    306 columns
+    noise rise 6 dB            58 columns
+    noise rise 12 dB           137 columns
+
+The old rule gives 46, 80, 30 and 47 columns. Until the floor settles the
+candidate table fills with noise tracks, so a frame can be missed. The
+bench's cases preset the floor at the settled noise level, as the plan's
+power-cycling timeline does, and see no settling.
+
+6 Unchecked
 ===========
 
 The floor probe is not part of the bench, which sees the floors only
-through decodes. The variant that keeps floors at or above the threshold
-was judged by reasoning, not by a run with a noise rise.
+through decodes. The settling figures come from the model on noise alone,
+not from the slice, and no bench case sends a frame while the floor
+settles. The variant that keeps floors at or above the threshold was
+rejected by reasoning, not by a run with a noise rise.
