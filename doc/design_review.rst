@@ -105,7 +105,7 @@ by their +test argument.
        a column.
      - minor
      - The last pass feeds log power directly; budget 615 with a lease.
-     - make check-column (largest 623 cycles, overlap case)
+     - make check-column (largest 622 cycles, overlap case, run r35)
    * - S1
      - A track open for 256 columns (a steady carrier) holds the guard for
        ever and hangs intake.

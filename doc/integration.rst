@@ -210,7 +210,7 @@ position_um   centre of the pin along its edge, in um from the die's west
 Every signal pin of the slice is a Metal3 shape of 0.72 x 0.20 um at the die
 edge. The west edge holds the sample stream and clk_core, the east edge
 everything else. The following table gives the order on each edge from
-south to north. The positions of run r28 are in section 9.2.
+south to north. The positions of run r35 are in section 9.2.
 
 =====  ===========================================================================
 Edge   Order from south to north
@@ -371,16 +371,16 @@ that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r28 (the layout of commit
-be70a36), its hand-off views and its sign-off reports. The outline and the
+Every figure in this section comes from run r35 (the layout of commit
+c2ea40b), its hand-off views and its sign-off reports. The outline and the
 pin positions are the same as in run r15. The partition's cells and routes
 are those of run r20 with the decap cells of run r23, and the top was
-rebuilt from synthesis with eco/0005 in run r26.
+rebuilt from synthesis with eco/0006 in run r34.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r28 in um. Positions count from
+The next table gives the outlines of run r35 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -395,7 +395,7 @@ signal pins           127                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r28, in
+The next table gives the span and pitch of the slice's pins in run r35, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -414,7 +414,7 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r28 (95.90 mW on VDD in the slice, 18.81 mW
+at the workload's power of run r35 (95.90 mW on VDD in the slice, 18.81 mW
 in the partition), with ideal supplies at every landing point. The top's
 run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
 analysis treats the partition as an abstract and draws no current from its
@@ -436,21 +436,21 @@ with the current at its three landing points (mA) and in all.
 ======  ========  ===========  ===========  ===========  ========
 Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    6.046        10.846       4.833        21.725
-VSS     1,654.68  7.549        11.698       7.533        26.780
-VDD     2,752.68  9.978        3.171        10.009       23.159
-VSS     3,850.68  2.973        44.698       3.581        51.252
-VDD     4,948.68  9.588        14.246       11.163       34.997
-VSS     6,046.68  5.141        6.092        6.299        17.532
+VDD     556.68    6.965        11.628       5.096        23.689
+VSS     1,654.68  8.542        11.879       8.385        28.806
+VDD     2,752.68  9.550        3.165        10.027       22.742
+VSS     3,850.68  3.442        43.654       2.834        49.930
+VDD     4,948.68  9.796        13.831       9.863        33.490
+VSS     6,046.68  5.631        5.898        5.331        16.859
 ======  ========  ===========  ===========  ===========  ========
 
-The VDD points carry 79.88 mA, which matches the 95.90 mW that the analysis
-puts on VDD at 1.2 V, and the VSS points 95.56 mA against the 95.83 mA of
-its 115.0 mW. The middle VSS point's 44.70 mA is an artefact of the ideal
+The VDD points carry 79.92 mA, which matches the 95.90 mW that the analysis
+puts on VDD at 1.2 V, and the VSS points 95.59 mA against the 95.83 mA of
+its 115.0 mW. The middle VSS point's 43.65 mA is an artefact of the ideal
 joint. The flat analysis of this layout with the partition's own grid in
-place of it (``make ir-flat``, run r32) spreads the VSS current over the
-three straps as 39.4, 34.0 and 22.2 mA, and the VSS straps should be sized
-from that analysis.
+place of it (``make ir-flat`` on the build of run r35) spreads the VSS
+current over the three straps as 41.4, 32.8 and 21.4 mA, and the VSS
+straps should be sized from that analysis.
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
 
@@ -464,32 +464,32 @@ x (um)    Current (mA)
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. With the Metal5 mesh the slice drops 0.99% on VDD and 0.68% on VSS,
+1.2 V. With the Metal5 mesh the slice drops 1.03% on VDD and 0.70% on VSS,
 and the partition 0.39% on VDD_SW and 0.14% on VSS. Over both levels that
-is 0.99% on VDD, 0.82% on VSS and 0.39% on VDD_SW at peak, and 1.24%,
-1.02% and 0.48% at 1.25 times peak, against 2%. The VSS figure is low by
-the ideal joint: the flat analysis of run r32 puts the slice's VSS drop
-at 0.94% to 1.04%, and over both levels at 1.07% to 1.18% at peak and
-1.34% to 1.47% at 1.25 times peak (section 11).
+is 1.03% on VDD, 0.84% on VSS and 0.39% on VDD_SW at peak, and 1.29%,
+1.05% and 0.48% at 1.25 times peak, against 2%. The VSS figure is low by
+the ideal joint: the flat analysis puts the slice's VSS drop at 0.86% to
+1.04%, and over both levels at 1.00% to 1.18% at peak and 1.25% to 1.48%
+at 1.25 times peak (section 11).
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r28 measured on its final netlists (build/checks_final) and in its bench.
+r35 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r28
+Figure                                      Run r35
 ==========================================  ===================================
-chains 0 to 17 (clk_core, VDD)              700 to 768 flops
+chains 0 to 17 (clk_core, VDD)              702 to 758 flops
 chain 18 (clk_host, VDD)                    66 flops
 chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
-scan shift of every chain                   1,008 shift cycles
+scan shift of every chain                   1,014 shift cycles
 memory BIST, mbist_run to mbist_done        10,249 cycles, no fail flag
 power down, pwr_req to pwr_ack              618 cycles (a column drained)
 power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,635)
 ring read to write-back                     7 edges in every lease word
-live FFT column                             623 cycles at most (limit 640)
+live FFT column                             622 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
 ==========================================  ===================================
 
@@ -498,21 +498,21 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r28 with both levels flat. The SRAMs are clocked
+the final netlists of run r35 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
-clk_core, top registers            3.742 to 3.853      1.490 to 1.565
-clk_core, partition registers      3.744 to 3.833      1.559 to 1.592
-clk_core, partition clock pin      2.848               1.160
-clk_core, top SRAMs                3.252 to 3.449      1.294 to 1.391
-clk_host, registers                0.603 to 0.607      0.243 to 0.247
+clk_core, top registers            3.356 to 3.493      1.338 to 1.412
+clk_core, partition registers      3.362 to 3.451      1.369 to 1.402
+clk_core, partition clock pin      2.466               0.970
+clk_core, top SRAMs                2.884 to 3.078      1.153 to 1.226
+clk_host, registers                0.613 to 0.621      0.246 to 0.252
 =================================  ==================  ==================
 
-The clk_core skew over the registers of both levels is 0.111 ns at the slow
-corner and 0.102 ns at the fast corner.
+The clk_core skew over the registers of both levels is 0.137 ns at the slow
+corner and 0.074 ns at the fast corner.
 
 10 Checks of the build
 ======================
@@ -603,23 +603,23 @@ default) and IR_FLAT_DIR the output folder (build/flow/ir_flat).
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r28:
+The following points are open on the layout of run r35:
 
 * The slice's IR-drop analysis takes the partition's abstract as one VSS
   terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
   without resistance. One of those nodes lies in the VSS entry at
   (3,850.68, 824.04), so the joint acts as an ideal bus across the
   partition. No current file lists the joint, which is why the VSS entries
-  of run r28 add up to 51.92 mA. Counted with the joint
+  of run r35 add up to 52.88 mA. Counted with the joint
   (``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VSS
   --joint 822.34 15.68``, the second value being the partition's own
-  current), they carry 95.56 mA against the 95.83 mA of 115.0 mW. The ideal
-  bus also shortens the paths to that entry, so sign-off's VSS drop (0.680%
-  in run r28) is too low. With the partition's own grid in place of the
-  joint, the layout tool's network of both levels drops 1.375 times as much
-  on VSS (``make ir-flat``, run r32). This puts the slice's VSS drop at
-  0.94% to 1.04% at peak against its 1.2% share, and at 1.34% to 1.47% over
-  both levels at 1.25 times peak against 2%. The estimate is a ratio taken
+  current), they carry 95.59 mA against the 95.83 mA of 115.0 mW. The ideal
+  bus also shortens the paths to that entry, so sign-off's VSS drop (0.702%
+  in run r35) is too low. With the partition's own grid in place of the
+  joint, the layout tool's network of both levels drops 1.224 times as much
+  on VSS (``make ir-flat`` on the build of run r35). This puts the slice's
+  VSS drop at 0.86% to 1.04% at peak against its 1.2% share, and at 1.25%
+  to 1.48% over both levels at 1.25 times peak against 2%. The estimate is a ratio taken
   from the layout tool's network, not a solution at sign-off's settings.
   The VSS straps must be sized from the flat currents of that analysis, not
   from sign-off's VSS figures.
@@ -638,12 +638,18 @@ The following points are open on the layout of run r28:
   VDD_SW at power-up and the ramp of the board's switch have not been
   analysed.
 * The GDS holds no fill. The kit's density deck (run_drc.py
-  --density_only, 44 minutes) on the slice's hand-off GDS of run r31 gives
-  Activ 29.9% against a minimum of 35%, Metal1 to Metal5 15.2% to 25.1%
+  --density_only, 36 minutes) on the slice's hand-off GDS of run r35 gives
+  Activ 29.9% against a minimum of 35%, Metal1 to Metal5 15.2% to 25.2%
   against 35%, TopMetal1 5.4% against 25% and TopMetal2 0% against 25%,
-  with 239 local windows of Metal1 to Metal5 under their minimum (240 on
-  the GDS of run r23). GatPoly (23.6%) meets its 15%. The chip's fill must
+  with 240 local windows of Metal1 to Metal5 under their minimum (239 on
+  the GDS of run r31). GatPoly (23.6%) meets its 15%. The chip's fill must
   bring every layer of the slice's area to its minimum.
+* Since eco/0006 the noise floor settles two to four times more slowly when
+  it starts far below the noise: 131 columns (1.3 s) from the reset floor
+  of 64 on noise of sigma 5, and 137 columns after a noise rise of 12 dB,
+  against 46 and 47 before (doc/plan.rst, section 15). Frames can be
+  missed while it settles. The host should preset the floor near the
+  expected noise level with configuration opcode 2 after every core reset.
 * The scan chain order is not a hand-off view, and no test patterns exist.
   Only the shift of every chain is simulated.
 * Operation after a BIST run without a core reset has not been simulated.
