@@ -476,3 +476,14 @@ are not yet measured (n/m).
      - 0
      - 89,246
      - 1,601,420
+   * - r36
+     - a111894
+     - both
+     - release run of the sign-off command on the r35 build (PASS at both levels), released as 1.6
+     - +0.353
+     - 0
+     - +0.096
+     - n/m
+     - 0
+     - 89,246
+     - 1,601,420

@@ -14,63 +14,53 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of run r35: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r35.png)
 
-## Status: release 1.5 signed off; eco/0006 routed, whole sign-off pending
+## Status: signed off, release 1.6
 
-Commit 82d841a adds eco/0006-search-floor-beside-detection.patch: a bin
-now keeps its noise floor while a neighbour is detected, so that frames
-starting 32 to 96 samples into a column are tracked. The slice then
-decodes 13,266 of the 13,440 frames of the start-offset sweep, against
-9,789 with release 1.5 (runs/r34_floor_rule.rst). The rebuilt top routes
-without violations, and the sign-off command's slack and electrical checks
-pass on it, but its whole sign-off has not been recorded yet. The
-figures below are those of release 1.5, the layout before eco/0006.
-
-The figures below come from run r31, one `make signoff` from a clean clone
-of commit ad9445b (runs/r31_make_signoff.rst). It gave **SIGNOFF PASS** at
+The figures below come from run r35, one `make signoff` from a clean clone
+of commit c2ea40b (runs/r35_make_signoff.rst). It gave **SIGNOFF PASS** at
 unbrx_cancel (28 checks) and at unbrx_slice (31 checks, DRC with the kit's
 extra rules and LVS included), on one layout of both levels. The project's
 own checks passed on the final netlists, and each of them failed on its bad
 input: scan shift, reset, ring bound, live FFT column, hidden and
 late-start frames, memory BIST, power cycling, flat timing and the clock
 report. make ended with status 0. Nothing stands in signoff/pending.
+Commit a111894 is release 1.6: the release run of the sign-off command in
+the clone of r35 at that commit gave SIGNOFF PASS at both levels (run r36,
+runs/r36_release.rst).
 
-The layout of r31 equals that of run r28 and release 1.4 (final DEF md5
-5a61b5e67dd2 for the top, 2f02f0806bb4 for the partition). Commit 41a2988
-is release 1.5: the same layout, with the link_pair case in the bench and
-the `make ir-flat` analysis. The release run of the sign-off command in
-the clone of r31 at that commit gave SIGNOFF PASS at both levels (run r33,
-runs/r33_release.rst).
-
-The layout differs from that of release 1.3 (runs r23 and r24) in the top
-alone, which was rebuilt from synthesis with
-eco/0005-burst-engine-acquisition-gate.patch. A track that opened on the
-far side of its burst with a peak of 192 or more was never acquired,
-because the carrier loop's gate doubles at every 16th peak level. With the
-patch the slice decodes 9,789 of the 13,440 frames of the start-offset
-sweep, against 9,057 before and 9,888 for the reference model
-(runs/r26_start_offset.rst, doc/plan.rst section 15). The routed clock
-balance now aims the partition's clock pin at the top of its window, which
-the rebuilt top needed to keep clk_core's skew under 0.15 ns
-(runs/r27_make_signoff.rst). The partition's layout is unchanged. The RTL
-is frozen at commit 6a64612 (doc/plan.rst, section 12), and the flow, the
-checks and sign-off read a copy with the four ECO patches that eco/series
-lists. The outline is fixed at 6,603.36 x 1,648.08 um.
+Release 1.6 differs from release 1.5 (runs r31 and r33) in the top alone,
+which was rebuilt from synthesis with
+eco/0006-search-floor-beside-detection.patch. A bin now keeps its noise
+floor while a neighbour is detected. Before, the bin beside a burst that
+starts inside a column learned the burst's skirt into its floor, so that
+frames starting 32 to 96 samples into a column were rarely tracked. The
+slice now decodes 13,266 of the 13,440 frames of the start-offset sweep,
+against 9,789 with release 1.5 and 13,374 for the reference model
+(runs/r34_floor_rule.rst, doc/plan.rst section 15). The partition's layout
+is unchanged (final DEF md5 2f02f0806bb4), and the top's final DEF has md5
+047d45cd9027. The RTL is frozen at commit 6a64612 (doc/plan.rst, section
+12), and the flow, the checks and sign-off read a copy with the five ECO
+patches that eco/series lists. The outline is fixed at 6,603.36 x
+1,648.08 um.
 
 Known weaknesses stand in doc/integration.rst (section 11),
 doc/verification.rst (section 6) and doc/plan.rst (section 15). With
 eco/0006 the frames still missed most often start 104 samples or more into
 a column 0.3 to 0.45 bin off a bin centre, whose track opens more than a
 bin off, beyond the range of acquisition's frequency detector (338 to 375
-of 400 decoded at 104 to 124 samples, plan section 15). Sign-off's VSS
-drop at the top is too low, because its analysis joins the partition's
-VSS straps without resistance. `make ir-flat` puts the top's VSS drop at
-0.94% to 1.04% on the layout of r31, still inside its 1.2% share
-(runs/r32_ir_flat.rst), but the figure is a ratio taken from the layout
-tool's network, not a solution at sign-off's settings. The partition's
-VDD_SW figure of 0.386% holds an error of the same analysis at a 5 nm
-overlap of two pin fingers. The GDS holds no fill and is below the kit's
-density minima on every metal (measured on the hand-off GDS of r31,
-doc/integration.rst section 11), and the dynamic drop is not analysed. Two control mutants of the top (lost resets in the
+of 400 decoded at 104 to 124 samples). The same patch makes the noise
+floor settle two to four times more slowly when it starts far below the
+noise (131 columns from the reset floor against 46), so the host should
+preset the floor after a reset. Sign-off's VSS drop at the top is
+too low, because its analysis joins the partition's VSS straps without
+resistance. `make ir-flat` puts the top's VSS drop at 0.86% to 1.04% on the
+layout of r35, still inside its 1.2% share, but the figure is a ratio
+taken from the layout tool's network, not a solution at sign-off's
+settings. The partition's VDD_SW figure of 0.386% holds an error of the
+same analysis at a 5 nm overlap of two pin fingers. The GDS holds no fill
+and is below the kit's density minima on every metal (measured on the
+hand-off GDS of r35, doc/integration.rst section 11), and the dynamic drop
+is not analysed. Two control mutants of the top (lost resets in the
 partition) and three of the partition survive, each argued in
 doc/verification.rst (section 6).
 
@@ -78,23 +68,24 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.342 ns setup, +0.094 ns hold | sign-off, r31 |
-| Flat timing across both levels | setup and hold in every mode and corner | setup +0.265 ns (slow), hold +0.040 ns (fast) | make check-flat, r31 |
+| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.353 ns setup, +0.096 ns hold | sign-off, r35 |
+| Flat timing across both levels | setup and hold in every mode and corner | setup +0.325 ns (slow), hold +0.040 ns (fast) | make check-flat, r35 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
-| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r31 |
-| Live FFT column | at most 640 cycles | 623 cycles | make check-column, final netlist, r31 |
+| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r35 |
+| Live FFT column | at most 640 cycles | 622 cycles | make check-column, final netlist, r35 |
 | Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed, sign-off goals |
-| Utilization (cells and macros over core) | 52% | top 52.4%, partition 52.0% (routed, decap and fill cells not counted) | make check-clock, r31 |
-| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.993%, VSS 0.680% at 114.7 mW; partition VDD_SW 0.386%, VSS 0.138% | sign-off ir, r31 |
-| IR over both levels | 2% at 1.25 x peak | VDD 0.99% (1.24% at 1.25 x peak), VSS 0.68% + 0.14% = 0.82% (1.02%), VDD_SW 0.39% (0.48%); VSS 1.07% to 1.18% (1.34% to 1.47%) by the flat analysis of r32 | r31, r32 |
-| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r31 |
-| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r31 |
-| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r31 |
-| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.111 ns slow, 0.102 ns fast | make check-clock, r31 |
-| Clock-pin slew | 150 ps at the typical corner | 110 ps | sign-off clocks, r31 |
-| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 89,045, partition 21,036 (routed, without fill and decap cells) | r31 |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 18 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, r31 |
-| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r31 |
+| Utilization (cells and macros over core) | 52% | top 52.5%, partition 52.0% (routed, decap and fill cells not counted) | make check-clock, r35 |
+| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 1.031%, VSS 0.702% at 114.7 mW; partition VDD_SW 0.386%, VSS 0.138% | sign-off ir, r35 |
+| IR over both levels | 2% at 1.25 x peak | VDD 1.03% (1.29% at 1.25 x peak), VSS 0.70% + 0.14% = 0.84% (1.05%), VDD_SW 0.39% (0.48%); VSS 1.00% to 1.18% (1.25% to 1.48%) by the flat analysis | r35, make ir-flat |
+| MBIST on the final netlist | all 15 macros pass | 15 pass after 10,249 cycles; each corrupted macro fails alone | make check-mbist, r35 |
+| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 43,635, no unknown | make check-power, r35 |
+| Scan | switched flops on their own chains | 23 chains shift, 4 of them in the partition | make check-scan, r35 |
+| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.137 ns slow, 0.074 ns fast | make check-clock, r35 |
+| Clock-pin slew | 150 ps at the typical corner | 132 ps | sign-off clocks, r35 |
+| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 89,246, partition 21,036 (routed, without fill and decap cells) | r35 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 (28 by its own bench) and 18 of 20 mutants; top 99.1% lines, 98.4% branches, 30 of 30 and 18 of 20 mutants | sign-off, r35 |
+| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r35 |
+| Frames of the start-offset sweep (no limit of the specification) | | 13,266 of 13,440 decoded (model 13,374) | make sweep-offset, r34 |
 
 runs/runs.rst has the run table and a record of each run that decided
 something.
@@ -122,7 +113,7 @@ GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF and the pin order of
 both levels into build/handoff (doc/integration.rst). `make route` builds
 both levels to GDS in about 6 minutes on 4 threads, `make picture` draws
 the layout, `make sweep-offset` measures the decode rate against the start
-offset in a column (16 minutes on five cores), `make ir-flat` solves the
+offset in a column (7 minutes with SWEEP_JOBS=6), `make ir-flat` solves the
 slice's VSS drop with the partition's own grid after a `make signoff`
 (about 2 minutes on three cores, doc/integration.rst section 10), and
 `python3 -m model.selftest` checks the reference model and the generated
