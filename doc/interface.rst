@@ -277,6 +277,7 @@ phases, the NCO increment and phase at the start, and the amplitude.
 
 A decode whose CRC, start within two columns and bin within two bins match a
 frame sent in the last 256 columns is discarded and counted as a duplicate.
+The bin distance is taken modulo 128, so bins 127 and 0 are neighbours.
 
 7.6 Cancellation
 ----------------

@@ -116,7 +116,7 @@ class SliceModel:
             return
         for sent in result.frames:
             if (sent.crc == decoded.crc and abs(sent.start_seq - decoded.start_seq) <= DUPLICATE_COLUMNS
-                    and abs(sent.bin - decoded.bin) <= DUPLICATE_BINS
+                    and min((sent.bin - decoded.bin) % 128, (decoded.bin - sent.bin) % 128) <= DUPLICATE_BINS
                     and 0 <= decoded.start_seq - sent.start_seq < COLUMNS):
                 result.duplicates += 1
                 return
