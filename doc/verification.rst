@@ -616,10 +616,32 @@ left detection into a step tied to 0        frame 1 (bin 14, CRC 8104) not decod
 eco/0006 taken off                          frame 0 (bin 111, CRC 6caa) not decoded
 ==========================================  ========================================
 
-The noise floors of all 128 bins after every live column of the late_miss,
-late and single cases were also compared with the model's, through a
-hierarchical probe outside the testbench, and were equal in all 176
-columns. With either path cut, 58 of the 60 columns of late_miss differed.
+``make check-floor`` tests the floors directly. tests/search_floor_tb.sv
+drives track_search alone with 200 columns of levels that
+tests/search_floor.py writes, near the preset floor with peaks placed
+mostly on bins 8c+6 and 8c+7 and on bins 0, 1, 126 and 127. The waterfall
+port answers after a random delay and the track port stalls at random, so
+the next step often comes one ring turn late. After every column the bench
+writes the detections and all 128 floors, and the script compares them
+with the model. The next table lists the runs.
+
+====  =========  ========  =====================  =========  ====================
+Run   Waterfall  Link      Floor preset           Restores   Result
+      ready      ready                            (late)
+====  =========  ========  =====================  =========  ====================
+1     60%        40%       80 at start            328 (177)  200 columns equal
+2     20%        5%        80 at start            324 (197)  200 columns equal
+3     90%        95%       80 at start            322 (172)  200 columns equal
+4     30%        10%       80 at start            344 (185)  200 columns equal
+5     60%        40%       80, 70 at column 100   477 (352)  199 columns equal
+====  =========  ========  =====================  =========  ====================
+
+A late restore is one whose step came more than one cycle after the step
+before. ``make check-floor-bad`` removes the write-back and runs the first
+run, which must fail (232 errors, the first in column 0). The floors of
+the late_miss, late and single cases were also compared with the model's
+once, through a hierarchical probe in the full testbench, and were equal
+in all 176 live columns.
 
 ``make sweep-offset`` writes the cases of model/sweep_offset.py (four
 frames starting at one offset of column 2, for each offset, distance from
@@ -802,6 +824,9 @@ The bench has these known weaknesses:
   sends a frame while the floor settles after a reset or a rise of the
   noise, which takes two to four times longer since eco/0006 (plan,
   section 15).
+* No case holds a burst two bins beside a carrier or an older burst, which
+  eco/0006 can lose to the older track (review case S8), or a noise rise
+  over part of the band (S9). Both are studied in the model alone.
 * A register that misses its reset is caught after a core reset only in test
   mode (3.6 and 4.4). Outside test mode the synchronizers give at least two clock
   edges inside every reset, and a register whose input other reset logic
