@@ -12,7 +12,9 @@ Design review of the plan
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
 cases S1 to S6. Case S7 came from the start-offset sweep of run r26 and
-changed the noise floor rule of the interface datasheet (7.3). Each row gives
+changed the noise floor rule of the interface datasheet (7.3). A review of
+that change, which worked cases through the model and the RTL, added S8 and
+S9. Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
 by their +test argument.
@@ -161,3 +163,25 @@ by their +test argument.
        are then decoded.
      - make check-late (late_miss case), +test=single (late_edge case),
        make sweep-offset (run r34)
+   * - S8
+     - A burst at bin +14.16 (amplitude 32.6) starting at column 23 beside a
+       carrier at bin +12.36 (amplitude 21.8): bin 13 keeps a low floor, is
+       detected where the skirts add and is linked to the carrier's older
+       candidate, so the burst's own track closes and the frame is lost. The
+       rule before S7 decoded it.
+     - minor
+     - None in the RTL. With the change 242 of 400 such bursts are decoded
+       against 194, but 14 that decoded before are lost. A tie-break of the
+       linking rule by peak level would reduce the captures and needs its
+       own review.
+     - python3 model/floor_neighbours.py (plan, section 15)
+   * - S9
+     - The floor starts far below the noise (reset floor 64 under noise of
+       sigma 20, or a preset of 0), or the noise rises by 30 dB over 60 bins:
+       bins beside detections learn slowly, the candidate table drops far
+       more detections, noise tracks of 40 columns or more reach the burst
+       engine, and a few more frames are lost than with the old rule.
+     - minor
+     - None in the RTL. The host presets the floor near the noise after
+       every core reset (integration notes, section 11).
+     - python3 model/floor_settle.py (full-band cases only)

@@ -650,6 +650,11 @@ The following points are open on the layout of run r35:
   against 46 and 47 before (doc/plan.rst, section 15). Frames can be
   missed while it settles. The host should preset the floor near the
   expected noise level with configuration opcode 2 after every core reset.
+* Since eco/0006 a steady carrier that spreads over two bins is no longer
+  learned into the floor and holds a search candidate for as long as it
+  lasts, and a burst two bins beside a carrier or an older burst can be
+  captured by the older track (14 of 400 such bursts lost that decoded
+  before, plan section 15).
 * The scan chain order is not a hand-off view, and no test patterns exist.
   Only the shift of every chain is simulated.
 * Operation after a BIST run without a core reset has not been simulated.

@@ -645,6 +645,33 @@ new detections are dropped, so a frame can be missed. A floor preset near
 the noise level (configuration opcode 2, interface datasheet section 4)
 avoids the wait at start-up.
 
+The rule also keeps a low floor in the bin between two signals two bins
+apart, because that bin lies beside a detection in nearly every column. When
+the two skirts add there, the bin is detected, and linking (interface
+datasheet, 7.4) gives the detection to the older of the two candidates one
+bin away. The burst's own candidate then misses a column and closes, and the
+older track ends on the burst's bin, two bins from where it opened, so the
+decode fails. A carrier that spreads over two bins is no longer learned
+into the floor either, and holds a candidate for as long as it lasts. The
+next table gives the outcome of a burst two bins beside a carrier or beside
+an older burst, 400 random cases of each (``python3
+model/floor_neighbours.py``, run r34). Captured means that an older track
+covers the burst's start and ends within a bin of it.
+
+=================  ===========  =======  ========  =====
+Burst beside       Rule         Decoded  Captured  Other
+=================  ===========  =======  ========  =====
+carrier            before 0006  194      59        147
+carrier            with 0006    242      80        78
+older burst        before 0006  87       85        228
+older burst        with 0006    118      150       132
+=================  ===========  =======  ========  =====
+
+More such bursts are decoded with the change, but 14 beside a carrier and
+9 beside a burst that decoded before are lost. A tie-break of the linking
+rule by peak level reduced the captures in the model and is not
+implemented.
+
 A frame that starts 104 samples or more into a column fills only the last
 few samples of its first column, whose spectrum is too wide to put the peak
 in the burst's own bin. The track then often opens one bin beside the

@@ -51,7 +51,9 @@ bin off, beyond the range of acquisition's frequency detector (338 to 375
 of 400 decoded at 104 to 124 samples). The same patch makes the noise
 floor settle two to four times more slowly when it starts far below the
 noise (131 columns from the reset floor against 46), so the host should
-preset the floor after a reset. Sign-off's VSS drop at the top is
+preset the floor after a reset, and it lets an older carrier's or burst's
+track capture a burst two bins beside it more often (review cases S8 and
+S9 in doc/design_review.rst). Sign-off's VSS drop at the top is
 too low, because its analysis joins the partition's VSS straps without
 resistance. `make ir-flat` puts the top's VSS drop at 0.86% to 1.04% on the
 layout of r35, still inside its 1.2% share, but the figure is a ratio
@@ -102,8 +104,8 @@ partition through routing, because the top is placed with its routed
 views), equivalence of the placed netlists, early sign-off of each placed
 layout, the placed-design check, and the project's own checks on the placed
 netlists (`make checks`: scan shift, reset from unknown, ring write-back
-bound, live FFT column time, hidden and late-start frames, memory BIST,
-power cycling), each with its bad input. It takes about 15 minutes.
+bound, live FFT column time, hidden and late-start frames, search floors
+against the model, memory BIST, power cycling), each with its bad input. It takes about 15 minutes.
 
 `make signoff` builds both levels to GDS with their hand-off views, runs the
 sign-off command on the partition and then on the top, and runs the
