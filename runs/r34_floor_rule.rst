@@ -143,11 +143,36 @@ candidate table fills with noise tracks, so a frame can be missed. The
 bench's cases preset the floor at the settled noise level, as the plan's
 power-cycling timeline does, and see no settling.
 
-6 Unchecked
+6 Review of the change
+======================
+
+A review of the change worked cases through the model and the RTL. A unit
+testbench of track_search compared the detections and the 128 floors after
+every column with the model under random waterfall and link stalls, and
+found them equal. It is now ``make check-floor`` (doc/verification.rst,
+section 4.3). The review found that a burst two bins beside an older
+carrier or burst is captured by the older track more often (review case
+S8). ``python3 model/floor_neighbours.py`` prints the following over 400
+random cases of each kind.
+
+::
+
+    beside   rule          decoded  captured  other
+    carrier  before 0006       194        59    147
+    carrier  with 0006         242        80     78
+    burst    before 0006        87        85    228
+    burst    with 0006         118       150    132
+    beside a carrier: 14 decoded only before 0006
+    beside a burst: 9 decoded only before 0006
+
+It also found that the model's duplicate filter took the bin distance
+without the wrap at 128, unlike burst_dedup, which is fixed in the model
+and stated in the datasheet (7.5).
+
+7 Unchecked
 ===========
 
-The floor probe is not part of the bench, which sees the floors only
-through decodes. The settling figures come from the model on noise alone,
+The settling figures come from the model on noise alone,
 not from the slice, and no bench case sends a frame while the floor
 settles. The variant that keeps floors at or above the threshold was
 rejected by reasoning, not by a run with a noise rise.
