@@ -470,6 +470,20 @@ checks:
 
 CI_STEPS += checks
 
+# ---------------------------------------------------------------- one bench run
+# One run of the top-level testbench on the ECO copy of the RTL, for
+# example make bench-run BENCH_ARGS="+test=single +case=late_miss +seed=1".
+BENCH_RUN_DIR ?= build/bench_run
+BENCH_ARGS    ?= +test=single +seed=1
+
+.PHONY: bench-run
+
+bench-run:
+	@mkdir -p $(BENCH_RUN_DIR)
+	@$(call run_sim,unbrx_tb,$(BENCH_RUN_DIR)/sim.log,$(RTL) tb/unbrx_tb.sv $(RTL_MODELS) $(BENCH_ARGS))
+	@grep -E '^BENCH' $(BENCH_RUN_DIR)/sim.log || true
+	@$(call expect_pass,$(BENCH_RUN_DIR)/sim.log,BENCH)
+
 # ---------------------------------------------------------------- further checks
 # Netlist simulations, timing reports and the flat IR-drop analysis stand
 # in make/, each in a file of its own.
