@@ -289,14 +289,14 @@ Step  Power down                                  Power up
                                                   dropped
 ====  ==========================================  ==========================================
 
-The drain of step 2 takes at most one column of cancellation. A request
-that falls before pwr_ack rises lets the slice go on without a power cycle.
-If pwr_sw_rst_n falls or pwr_iso_en rises while a column is in flight, the
-job is aborted and its summary record gives status 1, the column and the
-words already written back. No cancel job is queued while pwr_req or
-pwr_ack is high, so the slice runs single-pass while VDD_SW is off, and
-mbist_fail[14:13] read 1. The partition clock runs while pwr_sw_rst_n is
-low, so every partition output holds its reset value when the clamps open.
+The drain of step 2 takes at most one column of cancellation. The interface
+datasheet gives the slice's answer to a withdrawn request and to frames
+decoded during the sequence (section 9), and the BIST flags of the cancel
+buffers while the clamps are closed (section 10). If pwr_sw_rst_n falls or
+pwr_iso_en rises while a column is in flight, the job is aborted and its
+summary record gives status 1, the column and the words already written
+back. The partition clock runs while pwr_sw_rst_n is low, so every partition
+output holds its reset value when the clamps open.
 
 ``make check-power CHECK_STAGE=final`` runs one power cycle on the final
 netlists in four states and checks every clamp and always-on register for
@@ -336,11 +336,9 @@ hand-off view (section 11). No test patterns have been generated.
 8.2 Memory BIST
 ---------------
 
-A rising edge on mbist_run starts one March C- pass on all twelve 1024x64
-macros and, in parallel, on the three 64x64 macros. mbist_done rises when
-both passes end, and mbist_fail[k] is set when macro k read a wrong value.
-The flags hold until the next run, and a core reset clears them. The
-macros are numbered as the next table shows.
+Memory BIST, its fail flags and the length of a run are given in the
+interface datasheet, section 10. The macros are numbered as the next table
+shows.
 
 =========  ==============================  =========
 Bits       Macros                          Domain
@@ -362,11 +360,11 @@ BIST is run under the following conditions:
   failed;
 * no sample stream, because BIST switches every macro to its BIST port.
 
-A run takes 10,250 clk_core cycles (about 100 us) and destroys the contents
-of every macro. BIST is therefore run before samples are fed, and the slice
-is reset after it. ``make check-mbist`` runs BIST on the netlist, and
-``make check-mbist-bad`` gives each macro in turn a stuck bit and requires
-that macro alone to fail (both on the final netlists with CHECK_STAGE=final).
+A run takes about 100 us and destroys the contents of every macro. BIST is
+therefore run before samples are fed, and the slice is reset after it.
+``make check-mbist`` runs BIST on the netlist, and ``make check-mbist-bad``
+gives each macro in turn a stuck bit and requires that macro alone to fail
+(both on the final netlists with CHECK_STAGE=final).
 
 9 Figures of the layout
 =======================
@@ -485,7 +483,8 @@ chains 0 to 17 (clk_core, VDD)              702 to 758 flops
 chain 18 (clk_host, VDD)                    66 flops
 chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
 scan shift of every chain                   1,014 shift cycles
-memory BIST, mbist_run to mbist_done        10,249 cycles, no fail flag
+memory BIST                                 no fail flag, mbist_done as in the
+                                            interface datasheet, section 10
 power down, pwr_req to pwr_ack              618 cycles (a column drained)
 power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,635)
 ring read to write-back                     7 edges in every lease word

@@ -74,26 +74,32 @@ The minimum length of rst_core_n covers its own synchronizer, the three-stage
 synchronizer into clk_host and one host cycle of margin. The minimum length of
 rst_host_n covers the same path the other way.
 
-While a reset or its synchronized copy is asserted, s_axis_tready is low and
-m_axis_tvalid is low. s_axis_tready rises no earlier than the third clk_core
-edge after rst_core_n is released. m_axis_tvalid stays low until both halves of
-the frame FIFO are out of reset.
+While rst_core_n is asserted, s_axis_tready is low, and it rises no earlier
+than the third clk_core edge after rst_core_n is released. While rst_host_n or
+its synchronized copy is asserted, m_axis_tvalid is low. While the clk_host
+copy of rst_core_n is asserted and rst_host_n is not, a beat already offered
+stays until it is taken, and the abort beat is the only other beat offered. New
+records are offered only once both halves of the frame FIFO are out of reset.
 
 A core reset alone discards every record held in the frame FIFO. If the host
 has taken some beats of a record without its last beat, the host side ends
 that record with one abort beat (section 5.5) before it goes idle, so the host
 never joins two records. A host reset alone discards the FIFO and m_axis. The
 core side then drops the rest of any record that it was writing and starts
-again at the next record. A frame is lost only in these two cases.
+again at the next record. A frame is lost only in these two cases. A host
+reset also loses the records of column and status reads that are in the frame
+FIFO or on m_axis, or have begun to enter the FIFO, when rst_host_n is
+asserted. The records of all other reads are sent after the reset.
 
 4 Configuration beats
 =====================
 
 A beat with s_axis_tuser high is a configuration beat. It does not enter the
-ring. Bits [15:12] hold the opcode and bits [11:0] the value. A configuration
-beat takes effect in the cycle after it is taken. A column read or status
-read beat is not taken (s_axis_tready stays low) while a read of either kind
-is still waiting to start, so reads are never lost and their records leave in
+ring. Bits [15:12] hold the opcode and bits [11:0] the value. Value bits
+outside an opcode's field are ignored. A configuration beat takes effect in
+the cycle after it is taken. A column read or status read beat is not taken
+(s_axis_tready stays low) while a read of either kind is still waiting to
+start, so a read is lost only at a reset (section 3), and the records leave in
 the order of their beats. Thresholds and the floor
 apply from the next column that search reads, so a beat in the middle of a
 burst changes detection only from that column.
@@ -138,8 +144,10 @@ last   [31:16] 0, [15:0] received CRC-16
 =====  ===========================================================================
 
 A frame record has 3 + ceil(L/4) beats. Only frames whose CRC checks are sent.
-The pass is 0 for a first decode and n for a decode made on columns that n
-cancellations have rewritten.
+The start column is the column of the reference symbol's first sample, and the
+bin is the NCO increment at the start divided by 512 and rounded, modulo 128.
+The pass is 0 for a first decode, and for a decode made in a rescan one more
+than the pass of the frame whose job rewrote those columns (at most 3).
 
 5.2 Cancel summary record (type 2)
 ----------------------------------
@@ -155,7 +163,9 @@ Beat   Content
        dropped since reset
 =====  ===========================================================================
 
-Every cancel job ends with exactly one summary record.
+Every queued cancel job ends with exactly one summary record, which follows its
+frame record. A job dropped at a full queue (section 8.4) gets no job number
+and no summary record. It is counted by jq_full, not by job_drop.
 
 5.3 Trace record (type 3)
 -------------------------
@@ -174,9 +184,13 @@ including dropped records, so the host sees a drop as a gap.
 -----------------------------------------------------
 
 A column record has a header beat ``{4'h4, 20'h0, col[7:0]}`` followed by 32
-beats, in which beat 1+k holds bins 4k to 4k+3, bin 4k in bits [7:0]. A status
-record has a header ``{4'h6, 28'h0}`` and two beats: ``{ts_drop, dup, jq_full,
-trace_drop}`` (one byte each, most significant first) and ``{24'h0,
+beats, in which beat 1+k holds bins 4k to 4k+3, bin 4k in bits [7:0]. A column
+read that meets the live FFT's or the canceller's rewrite of its column returns
+each group of eight bins wholly from before or wholly from after the rewrite,
+so one record can hold groups of both, in any pattern.
+
+A status record has a header ``{4'h6, 28'h0}`` and two beats: ``{ts_drop, dup,
+jq_full, trace_drop}`` (one byte each, most significant first) and ``{24'h0,
 job_drop}``. All counters saturate at 255.
 
 5.5 Abort beat (type 5)
@@ -245,7 +259,8 @@ floor but never update it.
 
 The candidate table has 32 entries. A candidate can be extended in a column
 when its last column is the previous column and its last bin is within one
-bin of a detection. Detections are linked in order of falling log power, and
+bin of a detection. Linking does not wrap, so bins 127 and 0 are not within
+one bin of each other. Detections are linked in order of falling log power, and
 of equal powers the lower bin first. Each detection extends the candidate at
 its own bin if there is one, else the older of the candidates one bin below
 and one bin above that no stronger detection has extended. The older
@@ -270,7 +285,10 @@ first column to one column after its last, starting at the track's first bin
 over blocks of 32 samples, and symbols of 128 samples are formed at four
 timing offsets. For each offset, the differential product of successive symbols
 gives the bits; the first offset whose bits hold the sync word followed by a
-valid length and a good CRC wins. A phase-locked loop, decision-directed on
+valid length and a good CRC wins. The sync register starts at zeros, and the
+sync word begins with three zeros, so a frame whose first three sync bits
+precede these columns is still found. Its start column then lies up to three
+columns before them. A phase-locked loop, decision-directed on
 the symbols, tracks the carrier. The job descriptor holds the start column,
 the first sample of the reference symbol in it, the symbol count, the symbol
 phases, the NCO increment and phase at the start, and the amplitude.
@@ -322,7 +340,10 @@ the live FFT (the oldest column not yet loaded), by open candidates (the
 column before the oldest first column, which the burst engine reads too), by the burst engine (the track being decoded and those
 waiting), and by queued or active cancel jobs while VDD_SW is on and pwr_req is
 low. A job or saved progress whose first column is overwritten is marked
-dropped at once, and ends with a summary record of status 2.
+dropped at once, and ends with a summary record of status 2. The summary is
+sent, and job_drop counts the drop, only when the job's turn to be issued
+comes with pwr_req and pwr_ack low. Saved progress also waits until the
+partition is usable again (pwr_iso_en low, pwr_sw_rst_n high).
 
 8.4 Full queues
 ---------------
@@ -347,11 +368,16 @@ records. A full candidate table drops the new detection and counts it.
 ===  =========================================  =========================================
 
 A request that falls before pwr_ack rises lets the slice go on without a power
-cycle. If pwr_sw_rst_n falls or pwr_iso_en rises while a column is in flight,
+cycle. So does a request that falls after pwr_ack has risen, with VDD_SW left
+on, pwr_iso_en low and pwr_sw_rst_n high, and the saved job then resumes.
+If pwr_sw_rst_n falls or pwr_iso_en rises while a column is in flight,
 the job is aborted: the column keeps the words already written back, which
 pwr_ctrl counts from the bank-side write strobe, and the summary record gives
-status 1, the column and the word count. No cancel job is queued while pwr_req
-or pwr_ack is high, so the slice runs single-pass while VDD_SW is off.
+status 1, the column and the word count. A frame whose record ends while
+pwr_req or pwr_ack is high queues no job, and no counter counts it, so the
+slice runs single-pass while VDD_SW is off. The block follows pwr_req through
+a register, so a record that ends at the edge that first samples pwr_req high
+still queues its job.
 pwr_ack is a register: when pwr_req is sampled low at a clk_core edge, pwr_ack
 is low after that same edge, so it is seen low one cycle after pwr_req.
 
@@ -361,11 +387,14 @@ is low after that same edge, so it is seen low one cycle after pwr_req.
 A rising edge on mbist_run starts one March C- pass on all twelve 1024x64
 macros at once and, in parallel, on the three 64x64 macros. mbist_fail[k] is
 set when macro k reads a wrong value and stays set until the next run.
-mbist_done rises when both passes end. After a core reset, mbist_fail and
-mbist_done are 0 until a run sets them. The macros are numbered: 0 to 7 ring
-banks, 8 to 11 waterfall banks, 12 live FFT buffer, 13 and 14 cancel buffers.
-While VDD_SW is off, bits 13 and 14 read 1. A run takes 10,250 cycles. The
-contents of every macro are lost.
+mbist_done rises at the 10,247th clk_core edge after the edge that samples
+mbist_run high: one edge to start, 10,240 March operations (ten on each of
+1,024 words) and six edges for the last compares to reach the flags. After a
+core reset, mbist_fail and mbist_done are 0 until a run sets them, except bits
+13 and 14, which read 1 whenever pwr_iso_en is high. Like the other flags they
+are registered, so they follow pwr_iso_en at the next clk_core edge. The
+macros are numbered: 0 to 7 ring banks, 8 to 11 waterfall banks, 12 live FFT
+buffer, 13 and 14 cancel buffers. The contents of every macro are lost.
 
 A run never reports a macro that it did not test as passing. The domain reset
 holds the comparators of the cancel buffers clear, and a stopped partition

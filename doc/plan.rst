@@ -401,10 +401,11 @@ slice's width (section 10), so it is not sized at 4:1.
 ===============
 
 A weaker burst within a bin of a decoded one is recovered only when it lies
-wholly inside the columns of the stronger burst's cancel job. The rescan
-reads those columns alone, and the burst engine decodes a track only from
-one column before its first to one column after its last, so a frame whose
-sync word or CRC falls outside the job is lost. At 2 bins, search sees a
+inside the columns of the stronger burst's cancel job. The rescan reads those
+columns alone, and the burst engine decodes a track only from one column
+before its first to one column after its last. A frame is therefore lost when
+its CRC, or any sync bit after the first three, falls outside the job
+(interface datasheet, section 7.5). At 2 bins, search sees a
 burst 6 dB under directly (pass 0 in every seed), while at 14 and 18 dB
 under, half or more of those found need the rescan. Inside the job the
 limits are the power ratio, at which the weak burst nears the noise, and

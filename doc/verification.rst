@@ -302,10 +302,10 @@ domain reset from cycle 320 to the end      on                6000
 plain run, domain reset released            on                0000
 ==========================================  ================  ===================
 
-The 10,250 cycles of a run give 10 operations a word, so the March C- pass
-of the 64-word cancel buffers takes 640 cycles. Its second to fifth
-elements, each of which writes, span cycles 64 to 576, and a domain reset of
-16 cycles at cycle 320 makes the buffers miss some of these writes. Their
+March C- makes 10 operations a word, so its pass over the 64-word cancel
+buffers takes 640 cycles. Its second to fifth elements, each of which writes,
+span cycles 64 to 576, and a domain reset of 16 cycles at cycle 320 makes the
+buffers miss some of these writes. Their
 later reads then fail, so bits 13 and 14 must be set. A reset in the first
 element would not show, because the previous run leaves every word at 0.
 
