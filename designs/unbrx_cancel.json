@@ -104,7 +104,9 @@
       "+test=resets_min +seed=4",
       "+test=backpressure +seed=1",
       "+test=config +seed=1",
-      "+test=mbist +seed=1"
+      "+test=mbist +seed=1",
+      "+test=rescan_power +seed=1",
+      "+test=rescan_lap +seed=1"
     ],
     "instance": "dut.u_cancel"
   },

@@ -12,7 +12,7 @@
 CAPTURE_DIR  ?= build/capture
 # run:case pairs of the runs that read rewritten columns
 CAPTURE_RUNS ?= workload:workload collision:collision overlap:overlap power:power midcol:midcol \
-  backpressure:midcol
+  backpressure:midcol rescan_lap:rescan_lap
 CAPTURE_PERIOD := 9.76562
 CAPTURE_SRAMS := $(KIT)/sg13g2_sram/verilog/$(SRAM_LARGE).v $(KIT)/sg13g2_sram/verilog/$(SRAM_SMALL).v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -32,6 +32,7 @@ class Case:
     bin_slack: int = 0
     masked: list = field(default_factory=list)
     detections: dict = field(default_factory=dict)
+    off_columns: tuple = None
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
@@ -51,7 +52,7 @@ class Case:
         return beats
 
     def model(self, **options):
-        return receiver.SliceModel(truth=self.bursts, cycles=self.cycles, **options)
+        return receiver.SliceModel(truth=self.bursts, cycles=self.cycles, off_columns=self.off_columns, **options)
 
 
 # ------------------------------------------------------------------ helpers
@@ -357,14 +358,50 @@ def longoff(seed):
     return case
 
 
+def rescan_jobs(rng, lap):
+    """A 168-bit frame from column 3 and a 48-bit frame from column 264, which laps its cancel job.
+
+    The later frame's samples replace ring columns 8 to 57 of the long job. A
+    48-bit frame from column 200 is added when the ring laps with VDD_SW on,
+    so that its job runs between the two others.
+    """
+    used = []
+    bursts = [strong(rng, 3 * 128 + int(rng.integers(20, 100)), 16, pick_bin(rng, used))]
+    if lap:
+        bursts.append(strong(rng, 200 * 128 + int(rng.integers(20, 100)), 1, pick_bin(rng, used)))
+    bursts.append(strong(rng, 264 * 128 + int(rng.integers(20, 100)), 1, pick_bin(rng, used)))
+    return bursts
+
+
+def rescan_power(seed):
+    rng = np.random.default_rng(seed)
+    case = Case("rescan_power", seed, 5.0, 335, 1, rescan_jobs(rng, False), trace=True,
+                off_columns=(259, 335),
+                description="168-bit frame from column 3 and 48-bit frame from column 264, iteration limit 1, "
+                            "trace on. VDD_SW goes off after 100 columns of the long job, while columns 259 "
+                            "to 334 arrive, so the job must end dropped and the later frame be sent once.")
+    case.cycles = {0: power.PowerCycle(columns_before=101, highest_open_seq=case.columns - 1)}
+    return case
+
+
+def rescan_lap(seed):
+    rng = np.random.default_rng(seed)
+    return Case("rescan_lap", seed, 5.0, 335, 1, rescan_jobs(rng, True), trace=True,
+                description="168-bit frame from column 3 and 48-bit frames from columns 200 and 264, "
+                            "iteration limit 1, trace on, VDD_SW on throughout. No rescan may read the "
+                            "columns that the frame from column 264 replaces.")
+
+
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge,
+            "rescan_power": rescan_power, "rescan_lap": rescan_lap}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932}
+              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932,
+              "rescan_power": 2020, "rescan_lap": 2121}
 
 
 def build(name, seed=None):

@@ -225,10 +225,18 @@ level, so the burst must drop by at least that much.
 
 The power case expects its cancel job to complete after the power cycle.
 The longoff case expects the job to end dropped. Its power-down follows the
-first trace record of the job, when ingest has reached about column 261
+first trace record of the job, when ingest has reached about column 259
 against the overwrite guard, and VDD_SW must stay off for 260 further
 columns, so the case holds 540 columns. Checked columns are never rewritten
 by cancellation and are still in the ring at the end of the stimulus.
+
+The rescan_power case powers down after the 100th column of its long job,
+with ingest held back to column 258, and feeds columns 259 to 334 while
+VDD_SW is off. The column before the job's first column is then
+overwritten, so the job must end dropped, and the frame from column 264 is
+sent before the power-up, so that it queues no job. The rescan_lap case
+keeps VDD_SW on, and every frame of both cases must be sent once, at
+pass 0.
 """
 
 

@@ -44,8 +44,10 @@ def run_job(first_seq, last_seq, cycle=None):
         return JobOutcome(records.ABORTED, done, aborted, cycle.abort_word, columns[:done],
                           (aborted, cycle.abort_word))
 
+    # The rescan's tracks read the column before first_seq, so the job is
+    # dropped once ingest has opened the column that replaces it.
     saved = first_seq + done
-    if cycle.highest_open_seq - COLUMNS >= saved:
+    if cycle.highest_open_seq - (COLUMNS - 1) >= first_seq:
         return JobOutcome(records.DROPPED, done, saved - 1, 0, columns[:done])
     return JobOutcome(records.COMPLETE, len(columns), last_seq, 0, columns)
 

@@ -54,15 +54,17 @@ class SliceModel:
     descriptors is an optional list of cancel_exact.Job, the descriptors
     that the burst engine queued in a bench run, in job order. A job that
     has one is cancelled bit-exactly by cancel_exact, on the columns the
-    descriptor gives.
+    descriptor gives. off_columns is an optional range of columns while
+    VDD_SW is off: a frame whose track ends in it queues no cancel job.
     """
 
-    def __init__(self, truth=None, bridge=False, floor_lag=None, cycles=None, descriptors=None):
+    def __init__(self, truth=None, bridge=False, floor_lag=None, cycles=None, descriptors=None, off_columns=None):
         self.truth = truth or []
         self.bridge = bridge
         self.floor_lag = floor_lag
         self.cycles = cycles or {}
         self.descriptors = descriptors
+        self.off_columns = off_columns
 
     # ------------------------------------------------------------------ top level
     def run(self, beats):
@@ -121,7 +123,8 @@ class SliceModel:
                 result.duplicates += 1
                 return
         result.frames.append(decoded)
-        if decoded.pass_number < result.iteration_limit:
+        powered_off = self.off_columns is not None and self.off_columns[0] <= track.last_seq < self.off_columns[1]
+        if decoded.pass_number < result.iteration_limit and not powered_off:
             regenerator = self._regenerator(decoded)
             first = regenerator.start // 128
             last = (regenerator.end - 1) // 128

@@ -29,6 +29,8 @@ BENCH_RUNS = [
     "+test=backpressure +seed=1",
     "+test=config +seed=1",
     "+test=mbist +seed=1",
+    "+test=rescan_power +seed=1",
+    "+test=rescan_lap +seed=1",
 ]
 
 

@@ -37,6 +37,9 @@ module unbrx_tb;
   localparam int TRACK_COLUMNS  = 170;
   localparam int HOLD_STALL     = 4000;
   localparam int REWRITE_STOP   = 533;
+  localparam int LIVE_CYCLES    = 680;
+  localparam int RESCAN_TRACED  = 100;
+  localparam int RESCAN_OFF_COL = 259;
   localparam real HOST_PERIOD   = 20.0;
 
   localparam int READY_PATTERN = 0;
@@ -208,6 +211,7 @@ module unbrx_tb;
 
   bit          frame_found    [0:FRAME_MAX-1];
   int          frame_seen     [0:FRAME_MAX-1];
+  int          frame_pass     [0:FRAME_MAX-1];
   bit          frames_checked = 1'b0;
 
   function automatic bit file_exists(input string path);
@@ -270,6 +274,7 @@ module unbrx_tb;
     for (int i = 0; i < FRAME_MAX; i++) begin
       frame_found[i] = 1'b0;
       frame_seen[i]  = 0;
+      frame_pass[i]  = -1;
     end
     frames_checked = 1'b1;
     case_loaded    = name;
@@ -305,10 +310,13 @@ module unbrx_tb;
   bit          feed_on           = 1'b0;
   int          stim_index        = 0;
   longint      samples_taken     = 0;
+  longint      live_caught_up    = 0;
   longint      beats_taken       = 0;
   longint      last_take_cycle   = 0;
   longint      last_record_cycle = 0;
   longint      stall_cycles      = 0;
+  longint      stall_total       = 0;
+  int          feed_limit        = STIM_MAX;
   int          status_issued     = 0;
   int          column_issued     = 0;
 
@@ -334,6 +342,8 @@ module unbrx_tb;
     last_take_cycle = core_cycle;
     if (!value[16]) begin
       samples_taken++;
+      if (samples_taken % 128 == 0)
+        live_caught_up = ((live_caught_up > core_cycle) ? live_caught_up : core_cycle) + LIVE_CYCLES;
       return;
     end
     case (value[15:12])
@@ -369,10 +379,12 @@ module unbrx_tb;
       beat_taken(beat_value, beat_tag);
       beat_held = 1'b0;
     end
-    if (s_axis_tvalid && !s_axis_tready)
+    if (s_axis_tvalid && !s_axis_tready) begin
       stall_cycles++;
-    else
+      stall_total++;
+    end else begin
       stall_cycles = 0;
+    end
     // A candidate may hold the ring until the live FFT has closed it 172
     // columns on, so a stall only fails while no record shows progress.
     if (stall_cycles > STALL_LIMIT && core_cycle - last_record_cycle > STALL_LIMIT)
@@ -383,7 +395,7 @@ module unbrx_tb;
         beat_value = insert_q.pop_front();
         beat_tag   = insert_tag_q.pop_front();
         beat_held  = 1'b1;
-      end else if (feed_on && stim_index < stim_count) begin
+      end else if (feed_on && stim_index < stim_count && stim_index < feed_limit) begin
         beat_value = stim_mem[stim_index];
         beat_tag   = TAG_NONE;
         beat_held  = 1'b1;
@@ -446,6 +458,8 @@ module unbrx_tb;
   int     last_summary_status = -1;
   int     last_summary_column = -1;
   longint last_summary_cycle  = -100000;
+  int     job_status [0:255];
+  bit     replaced_check    = 1'b0;
 
   // trace records since the last reset
   int     trace_rx          = 0;
@@ -497,8 +511,10 @@ module unbrx_tb;
     job_trace_col.delete();
     job_trace_cnt.delete();
     tail_open = 1'b0;
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 256; i++) begin
       job_number_used[i] = 1'b0;
+      job_status[i]      = -1;
+    end
     for (int i = 0; i < 5; i++)
       status_last[i] = 0;
     cfg_iter        = 1;
@@ -703,6 +719,7 @@ module unbrx_tb;
       end else begin
         frame_seen[match]++;
         frame_found[match] = 1'b1;
+        frame_pass[match]  = pass;
         if (frame_mem[8*match+1][8] && pass < 1)
           fail($sformatf("hidden frame at column %0d decoded with pass 0", start));
         increment_error = wrap_distance(increment, int'(frame_mem[8*match+7][15:0]));
@@ -758,6 +775,7 @@ module unbrx_tb;
     if (job_number_used[job])
       fail($sformatf("second summary record for job %0d", job));
     job_number_used[job] = 1'b1;
+    job_status[job]      = status;
     if (largest > column_cycles)
       column_cycles = largest;
     if (largest > COLUMN_LIMIT)
@@ -780,6 +798,12 @@ module unbrx_tb;
             matched = 1'b1;
         if (!matched)
           fail($sformatf("complete job %0d (columns %0d to %0d) matches no decoded frame", job, first_col, last_col));
+        // The rescan reads the job's columns after this record, so none of
+        // them may have been replaced yet. Sample counts run from the case
+        // start, which must follow a core reset.
+        if (replaced_check && samples_taken >= 128 * longint'(first_col + 256))
+          fail($sformatf("complete job %0d (columns %0d to %0d) reported after ingest took %0d samples, up to column %0d, so its rescan reads replaced columns",
+                         job, first_col, last_col, samples_taken, (samples_taken - 1) / 128));
       end
       1: begin
         summaries_aborted++;
@@ -1466,6 +1490,8 @@ module unbrx_tb;
     trace_always_on  = 1'b1;
     case_start_cycle = core_cycle;
     samples_taken    = 0;
+    live_caught_up   = core_cycle;
+    stall_total      = 0;
     feed_on = 1'b1;
   endtask
 
@@ -1488,7 +1514,8 @@ module unbrx_tb;
 
   // Ingest may run up to 256 columns ahead of the live FFT, so the stimulus
   // ends long before the columns are processed. Quiet time counts from the
-  // moment the live FFT can have caught up at its budget of 640 cycles.
+  // moment the live FFT can have caught up at its budget of 640 cycles, also
+  // after ingest was held by a cancel job and took the last columns at once.
   // A frame found by the rescan after a long job can come over 60,000
   // cycles after the last trace record, so a case with missing frames
   // waits 150,000 quiet cycles with or without trace records.
@@ -1496,7 +1523,9 @@ module unbrx_tb;
     longint quiet;
     longint deadline;
     longint earliest;
-    earliest = case_start_cycle + 680 * (samples_taken / 128);
+    earliest = case_start_cycle + LIVE_CYCLES * (samples_taken / 128);
+    if (live_caught_up > earliest)
+      earliest = live_caught_up;
     phase    = {"case ", case_loaded, " drain"};
     deadline = core_cycle + 400000;
     forever begin
@@ -1564,6 +1593,7 @@ module unbrx_tb;
       end
     note($sformatf("%0d records, %0d frames, %0d summaries, %0d traces (%0d gaps, %0d pairs cross-checked, %0d back to back), largest column %0d cycles",
                    records_total, frames_total, summaries, trace_rx, trace_gaps, trace_pairs, tight_pairs, column_cycles));
+    note($sformatf("s_axis stalled %0d cycles while a beat was offered", stall_total));
   endtask
 
   task automatic run_case(input string name);
@@ -1582,6 +1612,7 @@ module unbrx_tb;
 
   task automatic test_plain(input string name, input bit expect_cancel);
     power_on_reset();
+    replaced_check = 1'b1;
     run_case(case_for(name));
     if (expect_cancel && !cancel_seen)
       fail("no cancellation in this run");
@@ -1756,6 +1787,89 @@ module unbrx_tb;
     run_case(case_for("longoff"));
     if (summaries_dropped == 0)
       fail("no dropped job reported");
+  endtask
+
+  // ==========================================================================
+  // Rescans of replaced columns
+  // ==========================================================================
+  function automatic int sample_beat_index(input longint sample);
+    longint seen;
+    seen = 0;
+    for (int i = 0; i < stim_count; i++) begin
+      if (!stim_mem[i][16]) begin
+        if (seen == sample)
+          return i;
+        seen++;
+      end
+    end
+    return stim_count;
+  endfunction
+
+  // Every frame of the case comes exactly once and at pass 0, and job 0, the
+  // long frame's, ends with the given status.
+  task automatic rescan_checks(input int status);
+    phase = {"case ", case_loaded, " rescan checks"};
+    for (int e = 0; e < frame_count; e++)
+      if (frame_seen[e] != 1 || frame_pass[e] != 0)
+        fail($sformatf("frame %0d (column %0d) sent %0d times, last at pass %0d; once at pass 0 expected",
+                       e, frame_mem[8*e][15:0], frame_seen[e], frame_pass[e]));
+    if (job_status[0] != status)
+      fail($sformatf("job 0 of the frame from column %0d ends with status %0d, %0d expected",
+                     frame_mem[0][15:0], job_status[0], status));
+  endtask
+
+  // The long job's power-down comes after its 100th traced column, with
+  // ingest held back to column 258. Columns 259 to the end of the case then
+  // arrive while VDD_SW is off, and the later frame is sent before the
+  // power-up, so that it queues no job.
+  task automatic rescan_power_sequence();
+    bit     ok;
+    longint deadline;
+    background_busy = 1'b1;
+    phase = "rescan power cycle";
+    wait_traces(RESCAN_TRACED, 400000, ok);
+    if (!ok) begin
+      fail($sformatf("fewer than %0d trace records of the long job", RESCAN_TRACED));
+      feed_limit = STIM_MAX;
+      background_busy = 1'b0;
+      return;
+    end
+    power_down();
+    wait_core(300);
+    note($sformatf("ingest at column %0d at the power-down", samples_taken / 128));
+    feed_limit = STIM_MAX;
+    deadline = core_cycle + 200000;
+    while ((stim_index < stim_count || beat_held || frames_total < frame_count) && core_cycle < deadline)
+      @(posedge clk_core);
+    if (frames_total < frame_count)
+      fail($sformatf("%0d of %0d frames sent while VDD_SW is off", frames_total, frame_count));
+    power_up();
+    deadline = core_cycle + 8000;
+    while (job_status[0] < 0 && core_cycle < deadline)
+      @(posedge clk_core);
+    note($sformatf("job 0 ends with status %0d after the power-up", job_status[0]));
+    background_busy = 1'b0;
+  endtask
+
+  task automatic test_rescan_power();
+    power_on_reset();
+    ready_mode     = READY_HIGH;
+    replaced_check = 1'b1;
+    load_case(case_for("rescan_power"));
+    feed_limit = sample_beat_index(128 * RESCAN_OFF_COL);
+    fork
+      rescan_power_sequence();
+    join_none
+    run_case(case_for("rescan_power"));
+    rescan_checks(2);
+  endtask
+
+  task automatic test_rescan_lap();
+    power_on_reset();
+    ready_mode     = READY_HIGH;
+    replaced_check = 1'b1;
+    run_case(case_for("rescan_lap"));
+    rescan_checks(0);
   endtask
 
   task automatic test_resets();
@@ -2279,6 +2393,8 @@ module unbrx_tb;
       "backpressure": test_backpressure();
       "config":       test_config();
       "mbist":        test_mbist();
+      "rescan_power": test_rescan_power();
+      "rescan_lap":   test_rescan_lap();
       default:        fail({"unknown test ", test_name});
     endcase
 
