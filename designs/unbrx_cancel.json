@@ -104,6 +104,7 @@
       "+test=resets_min +seed=4",
       "+test=backpressure +seed=1",
       "+test=config +seed=1",
+      "+test=dedup +seed=1",
       "+test=mbist +seed=1"
     ],
     "instance": "dut.u_cancel"

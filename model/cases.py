@@ -7,10 +7,14 @@ from pathlib import Path
 
 import numpy as np
 
-from . import fft, power, records, receiver, search, waveform
+from . import fft, frame, power, records, receiver, search, waveform
 
 CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 HIDDEN_RATIO = 1 / math.sqrt(10)
+DEDUP_OTHERS = 14
+DEDUP_AMPLITUDE = 16
+COPY_TRACK_END = 170
+LATE_COLUMNS = 1024
 THRESHOLD = 32
 
 
@@ -31,11 +35,12 @@ class Case:
     description: str = ""
     bin_slack: int = 0
     masked: list = field(default_factory=list)
+    copies: list = field(default_factory=list)
     detections: dict = field(default_factory=dict)
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
-        i_values, q_values = waveform.render(self.bursts + self.masked + self.tones, 128 * self.columns, self.sigma, rng)
+        i_values, q_values = waveform.render(self.bursts + self.masked + self.copies + self.tones, 128 * self.columns, self.sigma, rng)
         head = [records.config_beat(records.FLOOR, self.floor),
                 records.config_beat(records.THRESHOLD, THRESHOLD),
                 records.config_beat(records.ITERATION, self.iteration_limit)]
@@ -311,6 +316,75 @@ def workload(seed):
                 description="Five overlapping frames and one 10 dB under the longest, iteration limit 2, trace on.")
 
 
+def dedup(seed):
+    """A frame and its copy two columns and two bins later, with 14 frames decoded between them.
+
+    The copy has the same payload and CRC, so the duplicate filter must
+    discard it. Every burst starts 2 to 6 samples into its column, because
+    phase flips further inside a column spread over many bins, and with 16
+    bursts the detections beside them would fill the candidate table. The
+    frame's last column then holds too little of it to be detected, so its
+    track closes a column before the others and is decoded first (check
+    rejects a seed where the copy's skirt extends it). The other frames
+    start in column 3, in bins of a grid 8 apart. A carrier continues the
+    copy to column COPY_TRACK_END, so that its track closes after the slice
+    has taken most of the others, whatever order the candidate table gives
+    the tracks that wait.
+    """
+    rng = np.random.default_rng(seed)
+    grid = [k for k in range(4, 125, 8) if not 60 < k < 68]
+    k = int(rng.choice([g for g in grid if not 60 < g + 2 < 68]))
+    first = strong(rng, 2 * 128 + int(rng.integers(4, 7)), 1, k)
+    copy = waveform.Burst(start=4 * 128 + int(rng.integers(2, 6)), payload=first.payload,
+                          frequency=frequency(k + 2, float(rng.uniform(-0.15, 0.15))),
+                          amplitude=0.0, phase=float(rng.uniform(0, 2 * math.pi)))
+    free = [g for g in grid if g != k]
+    others = [strong(rng, 3 * 128 + int(rng.integers(2, 6)), 1, int(g))
+              for g in rng.choice(free, DEDUP_OTHERS, replace=False)]
+    # Weaker than strong() bursts, so that no skirt crosses the threshold
+    # and fills the candidate table. Payloads differ, so that only the copy
+    # repeats a CRC.
+    for burst, value in zip([first] + others, rng.choice(256, 1 + DEDUP_OTHERS, replace=False)):
+        burst.payload = bytes([int(value)])
+    copy.payload = first.payload
+    for burst in [first, copy] + others:
+        burst.amplitude = float(rng.uniform(DEDUP_AMPLITUDE - 2, DEDUP_AMPLITUDE + 2))
+    sign = math.pi * frame.symbol_states(copy.bits)[-1]
+    tail = waveform.Tone(start=copy.end, stop=COPY_TRACK_END * 128, frequency=copy.frequency,
+                         amplitude=copy.amplitude, phase=copy.carrier_phase(copy.samples / waveform.SAMPLE_RATE) + sign)
+    return Case("dedup", seed, 5.0, COPY_TRACK_END + 6, 0, [first] + others, copies=[copy], tones=[tail],
+                description=f"48-bit frame in bin {k} from column 2, the same frame in bin {k + 2} from column 4 "
+                            f"and {len(others)} other 48-bit frames from column 3, single pass. A carrier "
+                            f"continues the copy to column {COPY_TRACK_END}, so its track closes last, and the "
+                            "copy must be discarded as a duplicate.")
+
+
+def same_crc(payload):
+    """The two-byte payload whose frame has the CRC of the given one-byte payload's frame."""
+    target = frame.crc16(bytes([1]) + payload)
+    return next(bytes([a, b]) for a in range(256) for b in range(256)
+                if frame.crc16(bytes([2, a, b])) == target)
+
+
+def dedup_late(seed):
+    """A frame, and 1024 columns later a frame with the same CRC at the same bin and column offset.
+
+    The second frame carries another payload with the same CRC, which the
+    duplicate filter does not tell apart. It comes long after the 256
+    columns of the datasheet's rule, so it must be sent, also by a filter
+    that keeps only the low ten bits of a start column.
+    """
+    rng = np.random.default_rng(seed)
+    k = pick_bin(rng, [])
+    offset = int(rng.integers(4, 12))
+    first = strong(rng, 2 * 128 + offset, 1, k)
+    later = strong(rng, (2 + LATE_COLUMNS) * 128 + offset, 2, k)
+    later.payload = same_crc(first.payload)
+    return Case("dedup_late", seed, 5.0, LATE_COLUMNS + 64, 0, [first, later],
+                description=f"48-bit frame in bin {k} from column 2, and a 56-bit frame with the same CRC in the "
+                            f"same bin {LATE_COLUMNS} columns later, single pass. Both must be sent.")
+
+
 def config(seed):
     rng = np.random.default_rng(seed)
     bursts = [strong(rng, 2 * 128 + int(rng.integers(0, 16)), 4, pick_bin(rng, []))]
@@ -360,11 +434,12 @@ def longoff(seed):
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge,
+            "dedup": dedup, "dedup_late": dedup_late}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932}
+              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932, "dedup": 2329, "dedup_late": 2424}
 
 
 def build(name, seed=None):
@@ -494,6 +569,12 @@ def check(case, beats=None, variants=VARIANTS):
                 problems.append(f"{label}: unexpected frame {key}")
         if result.search_drops:
             problems.append(f"{label}: {result.search_drops} detections dropped")
+        if case.copies:
+            if result.duplicates < len(case.copies):
+                problems.append(f"{label}: {result.duplicates} duplicates for {len(case.copies)} copies")
+            ends = sorted((t.last_seq, t.first_seq) for t in result.tracks)
+            if len(ends) < 2 or ends[0][0] == ends[1][0] or ends[0][1] != case.bursts[0].first_column:
+                problems.append(f"{label}: the first frame's track does not close before the others")
     return problems
 
 

@@ -7,7 +7,6 @@ import numpy as np
 
 from . import burst, cancel, cancel_exact, fft, frame, power, records, search
 
-COLUMNS = 256
 DUPLICATE_COLUMNS = 2
 DUPLICATE_BINS = 2
 
@@ -114,10 +113,11 @@ class SliceModel:
         if decoded is None:
             result.failed_tracks.append(track)
             return
+        # Every frame sent is kept. A decode that matches one lies within 256
+        # columns of it, because both came from the ring.
         for sent in result.frames:
             if (sent.crc == decoded.crc and abs(sent.start_seq - decoded.start_seq) <= DUPLICATE_COLUMNS
-                    and min((sent.bin - decoded.bin) % 128, (decoded.bin - sent.bin) % 128) <= DUPLICATE_BINS
-                    and 0 <= decoded.start_seq - sent.start_seq < COLUMNS):
+                    and min((sent.bin - decoded.bin) % 128, (decoded.bin - sent.bin) % 128) <= DUPLICATE_BINS):
                 result.duplicates += 1
                 return
         result.frames.append(decoded)

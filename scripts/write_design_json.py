@@ -28,6 +28,7 @@ BENCH_RUNS = [
     "+test=resets_min +seed=4",
     "+test=backpressure +seed=1",
     "+test=config +seed=1",
+    "+test=dedup +seed=1",
     "+test=mbist +seed=1",
 ]
 

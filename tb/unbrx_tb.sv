@@ -37,6 +37,8 @@ module unbrx_tb;
   localparam int TRACK_COLUMNS  = 170;
   localparam int HOLD_STALL     = 4000;
   localparam int REWRITE_STOP   = 533;
+  localparam int DECODE_QUIET   = 30000;
+  localparam int DEDUP_SPACING  = 8;
   localparam real HOST_PERIOD   = 20.0;
 
   localparam int READY_PATTERN = 0;
@@ -2071,6 +2073,62 @@ module unbrx_tb;
     background_busy = 1'b0;
   endtask
 
+  // The dedup case sends a frame, then a copy of it (frame 0 of the case)
+  // that the slice must discard. The duplicate count is read after every
+  // frame record, because the order in which the waiting tracks are decoded
+  // is set by the candidate table, and the case proves the filter only if
+  // at least DEDUP_SPACING frames, more than an eight-entry filter holds,
+  // were sent between the frame and its copy.
+  // The dedup_late case follows after a core reset. Its second frame has the
+  // CRC, bin and column offset of the first, 1024 columns later, and must
+  // be sent.
+  task automatic test_dedup();
+    longint deadline;
+    int     seen;
+    int     first_rank;
+    int     copy_rank;
+    power_on_reset();
+    start_case(case_for("dedup"));
+    wait_stimulus();
+    phase      = "case dedup decodes";
+    seen       = 0;
+    first_rank = -1;
+    copy_rank  = -1;
+    deadline   = core_cycle + 400000;
+    while (!(frames_complete() && core_cycle - last_record_cycle >= DECODE_QUIET) && core_cycle < deadline) begin
+      @(posedge clk_core);
+      if (frames_total != seen) begin
+        seen = frames_total;
+        if (first_rank < 0 && frame_found[0])
+          first_rank = seen;
+        issue_status(TAG_NONE);
+        wait_requests(20000, "status read after a frame");
+        if (copy_rank < 0 && status_last[1] > 0)
+          copy_rank = seen - 1;
+      end
+    end
+    final_checks();
+    if (copy_rank < 0 && status_last[1] > 0)
+      copy_rank = seen;
+
+    phase = "case dedup duplicate count";
+    if (status_last[1] == 0) begin
+      fail("the copy of frame 0 is not counted as a duplicate");
+    end else begin
+      note($sformatf("copy of frame 0 discarded after frame %0d, %0d frames after frame 0 itself",
+                     copy_rank, copy_rank - first_rank));
+      if (copy_rank - first_rank < DEDUP_SPACING)
+        fail($sformatf("only %0d frames between frame 0 and its copy, the case needs %0d",
+                       copy_rank - first_rank, DEDUP_SPACING));
+    end
+    if (case_option != "")
+      return;
+
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("dedup_late");
+  endtask
+
   task automatic test_config();
     power_on_reset();
     ready_pct = 80;
@@ -2262,7 +2320,7 @@ module unbrx_tb;
     void'($value$plusargs("budget=%d", cycle_budget));
     void'($urandom(seed));
     if (cycle_budget == 0)
-      cycle_budget = (test_name == "longoff") ? 900000 : 700000;
+      cycle_budget = (test_name == "longoff") ? 900000 : (test_name == "dedup") ? 1200000 : 700000;
     phase = test_name;
     note($sformatf("test %s, seed %0d, clk_core %0.6f ns", test_name, seed, period_ns));
 
@@ -2278,6 +2336,7 @@ module unbrx_tb;
       "resets_min":   test_resets_min();
       "backpressure": test_backpressure();
       "config":       test_config();
+      "dedup":        test_dedup();
       "mbist":        test_mbist();
       default:        fail({"unknown test ", test_name});
     endcase
