@@ -4,3 +4,4 @@
 0005-burst-engine-acquisition-gate.patch
 0006-search-floor-beside-detection.patch
 0009-job-holds-from-first-column.patch
+0010-dedup-256-columns.patch
