@@ -32,6 +32,7 @@ class Case:
     bin_slack: int = 0
     masked: list = field(default_factory=list)
     detections: dict = field(default_factory=dict)
+    drops: int = 0
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
@@ -278,6 +279,48 @@ def masked(seed):
                             "iteration limit 1.")
 
 
+def open_order(seed, tone_columns=None):
+    """A frame that must take the last free candidate entry ahead of a weaker new detection.
+
+    Steady tones on the odd bins 1 to 61 hold 31 entries from column 2 to
+    column 37, too short a track to be passed on. In column 5 a 48-bit frame
+    at amplitude 30 in bins 96 to 120 and a weaker tone in bins 66 to 80
+    both find no candidate. Linked in order of falling level, the frame
+    opens the last entry, and the tone is dropped in each of its columns.
+    The threshold of 64 keeps the sidelobes of the frame's phase flips
+    below detection, so that no other detection is dropped.
+    """
+    rng = np.random.default_rng(seed)
+    held_level, weak_level = 175, 165
+    tones = [waveform.Tone(start=2 * 128, stop=38 * 128, frequency=frequency(k, 0.0),
+                           amplitude=level_amplitude(held_level), phase=float(rng.uniform(0, 2 * math.pi)))
+             for k in range(1, 62, 2)]
+    if tone_columns is None:
+        tone_columns = int(rng.integers(3, 5))
+    weak_bin = int(rng.integers(66, 81))
+    tones.append(waveform.Tone(start=5 * 128, stop=(5 + tone_columns) * 128, frequency=frequency(weak_bin, 0.0),
+                               amplitude=level_amplitude(weak_level), phase=float(rng.uniform(0, 2 * math.pi))))
+    burst_bin = int(rng.integers(96, 121))
+    offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+    bursts = [waveform.Burst(start=5 * 128 + int(rng.integers(0, 16)), payload=payload(rng, 1),
+                             frequency=frequency(burst_bin, offset), amplitude=30.0,
+                             phase=float(rng.uniform(0, 2 * math.pi)))]
+    times = "once" if tone_columns == 1 else f"{tone_columns} times"
+    return Case("open_order", seed, 5.0, 60, 0, bursts, tones=tones, drops=tone_columns,
+                configs=[(0, records.THRESHOLD, 64)],
+                description=f"31 steady tones on bins 1 to 61 in columns 2 to 37, then a 48-bit frame from "
+                            f"column 5 in bin {burst_bin} at amplitude 30 and a tone at level {weak_level} in bin "
+                            f"{weak_bin} for {tone_columns} columns, threshold 64, single pass. The frame takes "
+                            f"the last candidate entry and the tone is dropped {times}.")
+
+
+def open_pair(seed):
+    """The open_order case with a weak tone of one column, so exactly one detection is dropped."""
+    case = open_order(seed, tone_columns=1)
+    case.name = "open_pair"
+    return case
+
+
 def collision_residue(seed):
     """Collision seed whose host residue links into the weak burst's track in the rescan."""
     case = collision(seed)
@@ -360,11 +403,12 @@ def longoff(seed):
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge,
+            "open_order": open_order, "open_pair": open_pair}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932}
+              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932, "open_order": 1616, "open_pair": 1717}
 
 
 def build(name, seed=None):
@@ -492,8 +536,8 @@ def check(case, beats=None, variants=VARIANTS):
         for key in found:
             if key not in wanted:
                 problems.append(f"{label}: unexpected frame {key}")
-        if result.search_drops:
-            problems.append(f"{label}: {result.search_drops} detections dropped")
+        if result.search_drops != case.drops:
+            problems.append(f"{label}: {result.search_drops} detections dropped, {case.drops} planned")
     return problems
 
 

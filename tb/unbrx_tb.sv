@@ -197,6 +197,7 @@ module unbrx_tb;
   logic [31:0] frame_mem   [0:FRAME_MAX*8-1];
   logic [31:0] column_mem  [0:CHECKED_MAX*33-1];
   logic [31:0] residual_mem [0:RESIDUAL_MAX*129-1];
+  logic [31:0] drops_mem   [0:0];
   string       case_loaded = "";
   int          stim_count  = 0;
   int          frame_count = 0;
@@ -205,6 +206,7 @@ module unbrx_tb;
   int          power_col   = 0;
   int          hidden_count = 0;
   int          residual_count = 0;
+  int          drops_expected = -1;
 
   bit          frame_found    [0:FRAME_MAX-1];
   int          frame_seen     [0:FRAME_MAX-1];
@@ -266,6 +268,11 @@ module unbrx_tb;
         return;
       end
       $readmemh({dir, "residual.hex"}, residual_mem, 0, residual_count * 129 - 1);
+    end
+    drops_expected = -1;
+    if (file_exists({dir, "drops.hex"})) begin
+      $readmemh({dir, "drops.hex"}, drops_mem);
+      drops_expected = int'(drops_mem[0]);
     end
     for (int i = 0; i < FRAME_MAX; i++) begin
       frame_found[i] = 1'b0;
@@ -1550,6 +1557,8 @@ module unbrx_tb;
     end
     if (status_last[4] < summaries_dropped)
       fail($sformatf("status counts %0d dropped jobs, %0d dropped summaries seen", status_last[4], summaries_dropped));
+    if (drops_expected >= 0 && status_last[0] != drops_expected)
+      fail($sformatf("status counts %0d dropped detections, %0d expected", status_last[0], drops_expected));
 
     // waterfall columns
     if (columns_checked)
@@ -1613,6 +1622,19 @@ module unbrx_tb;
     reset_core(CORE_RESET_MIN);
     wait_core(10);
     run_case("late_edge");
+  endtask
+
+  // Both cases fill 31 candidate entries with steady tones before a frame
+  // and a weaker tone appear in the same column, the tone in a lower bin.
+  // The frame must open the last entry, and the tone is dropped in each of
+  // its columns, once in open_pair.
+  task automatic test_open_order();
+    test_plain("open_order", 1'b0);
+    if (case_option != "")
+      return;
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("open_pair");
   endtask
 
   task automatic power_sequence();
@@ -2272,6 +2294,7 @@ module unbrx_tb;
       "collision":    test_plain("collision", 1'b1);
       "overlap":      test_plain("overlap", 1'b1);
       "midcol":       test_plain("midcol", 1'b1);
+      "open_order":   test_open_order();
       "power":        test_power();
       "longoff":      test_longoff();
       "resets":       test_resets();

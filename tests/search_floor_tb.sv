@@ -1,5 +1,5 @@
 // ============================================================================
-// search_floor_tb.sv : search floors and detections against a level file
+// search_floor_tb.sv : search floors, detections and links against levels
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -133,6 +133,34 @@ module search_floor_tb;
     if (dut.final_step) begin
       floor_due = 1'b1;
       column++;
+    end
+  end
+
+  // ------------------------------------------------------------------ link dumps
+  // The open entries are written in the cycle after the last one is aged.
+  int          column_drops = 0;
+  bit          table_due = 1'b0;
+  logic [15:0] table_seq;
+
+  always @(posedge clk) if (rst_n) begin
+    if (trk_valid && trk_ready)
+      $fdisplay(fd, "T %0d %0d %0d %0d %0d %0d", trk_first_seq, trk_last_seq, trk_bin_first, trk_bin_last,
+                trk_pass, trk_peak);
+    if (dut.u_link.drop)
+      column_drops++;
+    if (table_due) begin
+      $fwrite(fd, "E %0d", table_seq);
+      for (int s = 0; s < 32; s++)
+        if (dut.u_link.stage[s].state == search_pkg::ENTRY_OPEN)
+          $fwrite(fd, " %0d:%0d:%0d", dut.u_link.stage[s].first_seq, dut.u_link.stage[s].bin_first,
+                  dut.u_link.stage[s].bin_last);
+      $fwrite(fd, "\n");
+    end
+    table_due = dut.col_done;
+    table_seq = dut.head_token_seq;
+    if (dut.col_done) begin
+      $fdisplay(fd, "K %0d %0d", dut.head_token_seq, column_drops);
+      column_drops = 0;
     end
   end
 
