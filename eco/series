@@ -5,3 +5,4 @@
 0006-search-floor-beside-detection.patch
 0009-job-holds-from-first-column.patch
 0010-dedup-256-columns.patch
+0011-search-opens-by-power.patch
