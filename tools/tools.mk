@@ -44,6 +44,10 @@ UNCONSTRAINED := ^Warning: There (is|are) [0-9]+
 # their pins, and other timers leave them without parasitics.
 SPEF_RENAMED := STA-3499
 
+# Arcs that timing leaves out, such as a flop's clear to its output, get
+# their delays in a written SDF too.
+SDF_OPTIONS := -compute_unused_arcs
+
 # ---------------------------------------------------------------- simulation
 SIM_TOOL := poppy
 
@@ -53,6 +57,10 @@ simulate = $(SIM_TOOL) sim --threads $(THREADS) --top $(1) $(3) > $(2) 2>&1
 # Netlists run on the kit's cell models with their specify blocks off, so
 # every flop starts unknown and nothing has a delay.
 sim_netlist = -nospecify
+
+# A netlist with annotated cell delays runs with its timing checks off, so
+# that a flop takes whatever its input holds at the edge.
+sim_untimed_checks = +notimingchecks
 sim_library = $(foreach file,$(1),-v $(file))
 sim_define  = $(foreach name,$(1),-D$(name))
 sim_include = $(foreach dir,$(1),+incdir+$(dir))
