@@ -84,33 +84,40 @@ reason = "the enable latch of the partition's clock gate, which holds the enable
 scheme = "other"
 modes  = ["capture"]
 from   = ["rst_core_n", "rst_host_n"]
-reason = "test-mode reset bypass: in capture the tester drives the resets as data, with the clocks stopped"
+reason = "test-mode reset bypass: in capture the tester drives the resets as data, with the clocks stopped, and the synchronizers between the FIFO halves take them as data too"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["capture"]
 from   = ["u_host.u_fifo.rd_alive", "u_host.u_fifo.wr_alive"]
-reason = "each FIFO half's alive flag, cleared by its own reset, is synchronized into the other clock"
+reason = "each FIFO half's alive flag falls when its half is cleared and rises when the half is released, and both edges pass a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_swoff"]
 from   = ["rst_host_n"]
 to     = ["u_host_reset.stages"]
-reason = "the host reset is asserted asynchronously and released through its own synchronizer"
+reason = "the host reset is asserted at once through the clears of its own synchronizer, which clear only clk_host registers, and released through its two stages"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_swoff"]
 from   = ["rst_core_n"]
 to     = ["u_core_reset.stages", "u_power.u_partition_reset.stages"]
-reason = "the core reset is released through the core and partition reset synchronizers"
+reason = "the core reset is asserted at once through the clears of the core and partition reset synchronizers, which clear only clk_core registers, and released through their two stages"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "func_swoff"]
-from   = ["u_core_reset.stages[1]", "u_host_reset.stages[1]", "u_host.u_fifo.rd_alive", "u_host.u_fifo.wr_alive"]
-reason = "each reset clears the other clock's half of the frame FIFO through a synchronizer of that clock, and each half's alive flag is synchronized into the other"
+from   = ["u_core_reset.stages[1]", "u_host_reset.stages[1]"]
+to     = ["u_host.u_core_into_host.meta", "u_host.u_host_into_core.meta"]
+reason = "each synchronized reset is taken as a level into the other clock through a two-stage synchronizer that only that clock's reset clears; its assertion and its release both clear or release the other FIFO half at an edge of the other clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "func_swoff"]
+from   = ["u_host.u_fifo.rd_alive", "u_host.u_fifo.wr_alive"]
+reason = "each FIFO half's alive flag falls when its half is cleared and rises when the half is released, and both edges pass a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -105,7 +105,9 @@ views), equivalence of the placed netlists, early sign-off of each placed
 layout, the placed-design check, and the project's own checks on the placed
 netlists (`make checks`: scan shift, reset from unknown, ring write-back
 bound, live FFT column time, hidden and late-start frames, search floors
-against the model, memory BIST, power cycling), each with its bad input. It takes about 15 minutes.
+against the model, memory BIST, power cycling, the clear pins of every
+register against its own clock's reset, records of the frame FIFO across a
+reset of one side with cell delays), each with its bad input. It takes about 15 minutes.
 
 `make signoff` builds both levels to GDS with their hand-off views, runs the
 sign-off command on the partition and then on the top, and runs the
