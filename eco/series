@@ -6,3 +6,4 @@
 0009-job-holds-from-first-column.patch
 0010-dedup-256-columns.patch
 0011-search-opens-by-power.patch
+0012-fifo-reset-in-step.patch
