@@ -104,7 +104,13 @@
       "+test=resets_min +seed=4",
       "+test=backpressure +seed=1",
       "+test=config +seed=1",
-      "+test=mbist +seed=1"
+      "+test=mbist +seed=1",
+      "+test=reset_waiting +seed=1",
+      "+test=reset_idle +seed=1",
+      "+test=reset_held +seed=1",
+      "+test=reset_test_mode +seed=1",
+      "+test=reset_between +seed=1",
+      "+test=clamp_early +seed=1"
     ],
     "instance": "dut.u_cancel"
   },

@@ -298,6 +298,16 @@ def overlap(seed):
                             "340 columns so that the ring wraps, iteration limit 1.")
 
 
+def pair(seed):
+    rng = np.random.default_rng(seed)
+    used = []
+    first = strong(rng, 2 * 128 + int(rng.integers(0, 16)), 1, pick_bin(rng, used, 20))
+    second = strong(rng, 8 * 128 + int(rng.integers(0, 16)), 1, pick_bin(rng, used, 20))
+    return Case("pair", seed, 5.0, 280, 1, [first, second], trace=True,
+                description="Two 48-bit frames in different bins from columns 2 and 8, noise to column 279, "
+                            "iteration limit 1, trace on. The second job waits in the queue while the first runs.")
+
+
 def workload(seed):
     rng = np.random.default_rng(seed)
     used = []
@@ -360,11 +370,11 @@ def longoff(seed):
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge, "pair": pair}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932}
+              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932, "pair": 1717}
 
 
 def build(name, seed=None):

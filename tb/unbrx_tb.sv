@@ -37,6 +37,10 @@ module unbrx_tb;
   localparam int TRACK_COLUMNS  = 170;
   localparam int HOLD_STALL     = 4000;
   localparam int REWRITE_STOP   = 533;
+  localparam int JOB_TIMEOUT    = 60000;
+  localparam int FIRST_JOB_WAIT = 150000;
+  localparam int INGEST_TIMEOUT = 60000;
+  localparam int CLAMP_LEAD     = 12;
   localparam real HOST_PERIOD   = 20.0;
 
   localparam int READY_PATTERN = 0;
@@ -439,6 +443,7 @@ module unbrx_tb;
   int     summaries_aborted = 0;
   int     dropped_last      = 0;
   bit     job_number_used [0:255];
+  int     job_status      [0:255];
   int     abort_expected    = 0;
   int     abort_column      = -1;
   int     abort_words       = -1;
@@ -497,8 +502,10 @@ module unbrx_tb;
     job_trace_col.delete();
     job_trace_cnt.delete();
     tail_open = 1'b0;
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 256; i++) begin
       job_number_used[i] = 1'b0;
+      job_status[i]      = -1;
+    end
     for (int i = 0; i < 5; i++)
       status_last[i] = 0;
     cfg_iter        = 1;
@@ -758,6 +765,7 @@ module unbrx_tb;
     if (job_number_used[job])
       fail($sformatf("second summary record for job %0d", job));
     job_number_used[job] = 1'b1;
+    job_status[job]      = status;
     if (largest > column_cycles)
       column_cycles = largest;
     if (largest > COLUMN_LIMIT)
@@ -1195,6 +1203,26 @@ module unbrx_tb;
   end
 
   // ==========================================================================
+  // Partition requests at the clamps
+  // ==========================================================================
+  // The bank side and the waterfall take the partition's requests at a
+  // clk_core rise, so the requests may move only there. The domain reset pin
+  // arrives part way through a cycle, and a core reset or test mode acts on
+  // every register at once, so those two are left out.
+  realtime core_rise_time = 0.0;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  always @(dut.cx_ring_rd or dut.cx_ring_wr or dut.cx_ring_word or dut.cx_ring_wdata or
+           dut.cx_wf_valid or dut.cx_wf_col or dut.cx_wf_group or dut.cx_wf_data) begin
+    if (armed_core && rst_core_n && !test_mode && $realtime != core_rise_time)
+      fail($sformatf("partition request changed %0.3f ns after a clk_core rise: rd %b wr %b word %0d, wf valid %b group %0d",
+                     $realtime - core_rise_time, dut.cx_ring_rd, dut.cx_ring_wr, dut.cx_ring_word,
+                     dut.cx_wf_valid, dut.cx_wf_group));
+  end
+
+  // ==========================================================================
   // BIST flags after a core reset
   // ==========================================================================
   bit bist_idle     = 1'b1;
@@ -1407,8 +1435,9 @@ module unbrx_tb;
       fail($sformatf("mbist_fail[14:13] = %b while VDD_SW is off", mbist_fail[14:13]));
   endtask
 
-  // Abort one column in flight, by the domain reset or by an early clamp.
-  task automatic abort_in_flight(input bit by_clamp, input int offset, output bit done);
+  // Abort one column in flight, by the domain reset or by an early clamp,
+  // which leads the domain reset by clamp_lead cycles.
+  task automatic abort_in_flight(input bit by_clamp, input int offset, output bit done, input int clamp_lead = 2);
     int     traced;
     longint deadline;
     bit     ok;
@@ -1426,7 +1455,7 @@ module unbrx_tb;
     @(posedge clk_core);
     if (by_clamp) begin
       pwr_iso_en <= 1'b1;
-      wait_core(2);
+      wait_core(clamp_lead);
       pwr_sw_rst_n <= 1'b0;
       wait_core(40);
       pwr_sw_rst_n <= 1'b1;
@@ -2212,6 +2241,240 @@ module unbrx_tb;
   endtask
 
   // ==========================================================================
+  // Domain reset without a power request
+  // ==========================================================================
+  // The pair case holds two 48-bit frames, and the second job waits in the
+  // queue while the first runs. Each run ends with the outcome that section 9
+  // of the interface datasheet gives: every job ends with exactly one summary
+  // record, a waiting job runs once the partition is out of reset, ingest
+  // takes the whole stimulus and pwr_ack answers a later pwr_req.
+
+  // The domain reset pin arrives up to half a period after a clk_core rise.
+  task automatic drive_domain_reset(input logic level);
+    @(posedge clk_core);
+    #(core_period * (0.05 + 0.4 * real'($urandom % 1000) / 1000.0));
+    pwr_sw_rst_n = level;
+  endtask
+
+  task automatic wait_frames(input int count, input longint limit, output bit ok);
+    longint deadline;
+    deadline = core_cycle + limit;
+    ok = 1'b1;
+    while (frames_total < count) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("%0d of %0d frames decoded after %0d cycles", frames_total, count, limit));
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_job(input int job, input int status, input longint limit = JOB_TIMEOUT);
+    longint deadline;
+    deadline = core_cycle + limit;
+    while (job_status[job] < 0) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("job %0d: no summary record within %0d cycles", job, limit));
+        return;
+      end
+    end
+    if (job_status[job] != status)
+      fail($sformatf("job %0d ended with status %0d, expected %0d", job, job_status[job], status));
+  endtask
+
+  task automatic expect_slice_free(input int jobs);
+    longint deadline;
+    phase = {phase, ", ingest and pwr_ack"};
+    deadline = core_cycle + INGEST_TIMEOUT;
+    while (stim_index < stim_count || beat_held) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("ingest stopped in column %0d of %0d, s_axis_tready low for %0d cycles",
+                       samples_taken / 128, stim_count / 128, stall_cycles));
+        return;
+      end
+    end
+    note($sformatf("stimulus taken, %0d columns", samples_taken / 128));
+
+    @(posedge clk_core);
+    pwr_req <= 1'b1;
+    deadline = core_cycle + 4000;
+    while (!pwr_ack) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("pwr_ack did not rise within 4000 cycles of pwr_req");
+        return;
+      end
+    end
+    note("pwr_ack answered pwr_req");
+    wait_core(4);
+    pwr_req <= 1'b0;
+    wait_core(4000);
+    if (jobs < 0)
+      return;
+    if (summaries != jobs)
+      fail($sformatf("%0d summary records for %0d jobs", summaries, jobs));
+    if (!frames_complete())
+      fail("a frame of the case was not decoded");
+  endtask
+
+  task automatic start_pair();
+    power_on_reset();
+    ready_mode = READY_HIGH;
+    start_case(case_for("pair"));
+  endtask
+
+  // A domain reset of minimum length in the write-back of a column of the
+  // first job, while the second job waits.
+  task automatic test_reset_waiting();
+    bit ok;
+    int traced;
+    start_pair();
+    phase = "domain reset while a job waits";
+    wait_frames(2, 200000, ok);
+    if (!ok)
+      return;
+    traced = trace_rx;
+    wait_traces(traced + 1, 20000, ok);
+    wait_core(10 + $urandom % 20);
+    abort_expected++;
+    abort_column = (trace_last_col + 1) & 16'hffff;
+    abort_cycle  = core_cycle;
+    drive_domain_reset(1'b0);
+    wait_core(SW_RESET_MIN);
+    drive_domain_reset(1'b1);
+    note($sformatf("domain reset in column %0d of the first job", abort_column));
+    expect_job(0, 1);
+    expect_job(1, 0);
+    expect_slice_free(2);
+  endtask
+
+  // The first frame is decoded while the domain reset is asserted and no job runs.
+  task automatic test_reset_idle();
+    bit ok;
+    start_pair();
+    phase = "frame decoded during a domain reset";
+    wait_core(2000);
+    drive_domain_reset(1'b0);
+    wait_frames(1, 200000, ok);
+    if (!ok)
+      return;
+    wait_core(200 + $urandom % 200);
+    drive_domain_reset(1'b1);
+    expect_job(0, 0);
+    expect_job(1, 0);
+    expect_slice_free(2);
+  endtask
+
+  // The domain reset aborts the first job and is held while the second
+  // frame is decoded.
+  task automatic test_reset_held();
+    bit ok;
+    int traced;
+    start_pair();
+    phase = "domain reset held over a decode";
+    wait_frames(1, 200000, ok);
+    if (!ok)
+      return;
+    traced = trace_rx;
+    wait_traces(traced + 1, 20000, ok);
+    if (frames_total != 1)
+      fail("second frame decoded before the first job ran a column");
+    wait_core(10 + $urandom % 20);
+    abort_expected++;
+    abort_column = (trace_last_col + 1) & 16'hffff;
+    abort_cycle  = core_cycle;
+    drive_domain_reset(1'b0);
+    wait_frames(2, 100000, ok);
+    wait_core(200 + $urandom % 200);
+    drive_domain_reset(1'b1);
+    expect_job(0, 1);
+    expect_job(1, 0);
+    expect_slice_free(2);
+  endtask
+
+  // In test mode with scan_en low the partition follows rst_core_n alone, so
+  // the domain reset pin, low over both jobs, changes nothing.
+  task automatic test_reset_test_mode();
+    start_pair();
+    phase = "domain reset in test mode";
+    @(posedge clk_core);
+    test_mode <= 1'b1;
+    wait_core(2000);
+    drive_domain_reset(1'b0);
+    expect_job(0, 0, FIRST_JOB_WAIT);
+    expect_job(1, 0);
+    expect_slice_free(2);
+    drive_domain_reset(1'b1);
+    wait_core(4);
+    test_mode <= 1'b0;
+    wait_core(4);
+  endtask
+
+  // A power request holds the first job between two columns. The domain
+  // reset is asserted after pwr_ack and released after pwr_req falls, with
+  // no column in flight, so the job goes on with its next column.
+  task automatic test_reset_between();
+    bit     ok;
+    int     traced;
+    longint deadline;
+    start_pair();
+    phase = "domain reset between two columns of a job";
+    wait_frames(1, 200000, ok);
+    if (!ok)
+      return;
+    traced = trace_rx;
+    wait_traces(traced + 1, 20000, ok);
+    wait_core(20);
+    @(posedge clk_core);
+    pwr_req <= 1'b1;
+    deadline = core_cycle + 4000;
+    while (!pwr_ack) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail("pwr_ack did not rise within 4000 cycles of pwr_req");
+        return;
+      end
+    end
+    drive_domain_reset(1'b0);
+    wait_core(SW_RESET_MIN / 2);
+    pwr_req <= 1'b0;
+    wait_core(SW_RESET_MIN / 2);
+    drive_domain_reset(1'b1);
+    traced = trace_rx;
+    wait_traces(traced + 2, 20000, ok);
+    if (!ok)
+      fail("no column of the first job completed after the domain reset");
+    expect_job(0, 0);
+    expect_job(1, 0);
+    expect_slice_free(2);
+  endtask
+
+  // pwr_iso_en leads the domain reset by CLAMP_LEAD cycles near the start of
+  // a column, so the partition issues reads that the clamps withhold.
+  task automatic test_clamp_early();
+    bit ok;
+    int aborts;
+    power_on_reset();
+    ready_mode      = READY_HIGH;
+    frames_required = 1'b0;
+    hidden_required = 1'b0;
+    start_case(case_for("workload"));
+    aborts = 0;
+    for (int i = 0; i < 3; i++) begin
+      abort_in_flight(1'b1, 4 * i + $urandom % 4, ok, CLAMP_LEAD);
+      if (ok)
+        aborts++;
+    end
+    if (aborts < 2)
+      fail($sformatf("only %0d columns aborted of 3", aborts));
+    phase = "early clamps";
+    expect_slice_free(-1);
+  endtask
+
+  // ==========================================================================
   // Steady carrier
   // ==========================================================================
   // An open track holds the column before its first one, so ingest stops
@@ -2267,19 +2530,25 @@ module unbrx_tb;
     note($sformatf("test %s, seed %0d, clk_core %0.6f ns", test_name, seed, period_ns));
 
     case (test_name)
-      "workload":     test_plain("workload", 1'b1);
-      "single":       test_single();
-      "collision":    test_plain("collision", 1'b1);
-      "overlap":      test_plain("overlap", 1'b1);
-      "midcol":       test_plain("midcol", 1'b1);
-      "power":        test_power();
-      "longoff":      test_longoff();
-      "resets":       test_resets();
-      "resets_min":   test_resets_min();
-      "backpressure": test_backpressure();
-      "config":       test_config();
-      "mbist":        test_mbist();
-      default:        fail({"unknown test ", test_name});
+      "workload":        test_plain("workload", 1'b1);
+      "single":          test_single();
+      "collision":       test_plain("collision", 1'b1);
+      "overlap":         test_plain("overlap", 1'b1);
+      "midcol":          test_plain("midcol", 1'b1);
+      "power":           test_power();
+      "longoff":         test_longoff();
+      "resets":          test_resets();
+      "resets_min":      test_resets_min();
+      "backpressure":    test_backpressure();
+      "config":          test_config();
+      "mbist":           test_mbist();
+      "reset_waiting":   test_reset_waiting();
+      "reset_idle":      test_reset_idle();
+      "reset_held":      test_reset_held();
+      "reset_test_mode": test_reset_test_mode();
+      "reset_between":   test_reset_between();
+      "clamp_early":     test_clamp_early();
+      default:           fail({"unknown test ", test_name});
     endcase
 
     wait_requests(20000, "end of run");

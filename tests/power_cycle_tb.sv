@@ -745,10 +745,11 @@ module power_cycle_tb;
     end
 
     // A domain reset aborts the sixth column at a fixed word, so the job
-    // ends with the summary that the model gives.
+    // ends with the summary that the model gives. The pin falls at the rise
+    // that takes that word and is sampled at the next one, so the write
+    // request that follows is not taken.
     step = "domain reset";
     wait_until("the aborted column", 3 * COLUMN_LIMIT + RESUME_TIMEOUT, abort_due);
-    @(posedge clk_core);
     pwr_sw_rst_n <= 1'b0;
     note($sformatf("domain reset after word %0d of column %0d", abort_words, first_column + columns_started - 1));
     repeat (SW_RESET_CYCLES) @(posedge clk_core);
