@@ -13,8 +13,8 @@ rescan then sends the frame from column 264 again, at pass 1 with start
 column 8. In +test=rescan_power, where columns 259 to 334 arrive while
 VDD_SW is off, the job resumes at column 103 and completes with the same
 second frame, and the overlap case's two rescans read columns that columns
-258 to 339 had replaced. A running job now holds from first_seq while it
-can issue a column, and a complete job holds from first_seq, whatever the
+258 to 339 had replaced. A running job now holds from first_seq while no
+power-down is pending, and a complete job holds from first_seq, whatever the
 power state, until track_search takes its rescan and holds the columns
 itself. The guard keeps the column before first_seq for jobs as it does for
 candidates, because the burst engine reads that column for a rescan track
@@ -23,7 +23,6 @@ no rescan, once that column is overwritten. Both new runs and the runs of
 design.json pass, and overlap counts one duplicate, because its second
 rescan now reads the true columns 60 to 83 and finds the frame under the
 first burst again.
-
 --- a/rtl/burst_job_queue.sv
 +++ b/rtl/burst_job_queue.sv
 @@ -60,15 +60,16 @@
@@ -48,17 +47,23 @@ first burst again.
  
 --- a/rtl/pwr_ctrl.sv
 +++ b/rtl/pwr_ctrl.sv
-@@ -218,11 +218,11 @@
-   );
- 
-   // ------------------------------------------------------------------ overwrite guard hold
--  // Jobs hold the ring only while VDD_SW is on and no power-down is pending, to
--  // keep a long power-off from stalling ingest. A column already in flight keeps
--  // its hold until it completes, because it is still reading and writing the ring.
-+  // Queued jobs hold the ring only while VDD_SW is on and no power-down is
-+  // pending, to keep a long power-off from stalling ingest. pwr_job gates its
-+  // own hold in the same way, except for a complete job waiting for its rescan.
-   assign hold_enable   = !pwr_req && !pwr_ack && partition_usable;
+@@ -175,6 +175,7 @@
+     .rst_n           (rst_n),
+     .pop_enable      (jobs_enable),
+     .issue_enable    (issue_enable),
++    .hold_enable     (hold_enable),
+     .abort_request   (abort_request),
+     .column_active   (column_active),
+     .hold_valid      (job_hold_valid),
+@@ -245,10 +246,10 @@
+   // Jobs hold the ring only while no power-down is pending, to keep a long
+   // power-off from stalling ingest. A domain reset or the clamps alone keep the
+   // holds, because a job waiting for the partition would otherwise lose its
+-  // columns to ingest. A column already in flight keeps its hold until it
+-  // completes, because it is still reading and writing the ring.
++  // columns to ingest. pwr_job gates its own hold in the same way, except for
++  // a column in flight and a complete job waiting for its rescan.
+   assign hold_enable   = !pwr_req && !pwr_ack;
 -  assign own_hold      = job_hold_valid && (hold_enable || column_active);
 +  assign own_hold      = job_hold_valid;
    assign queue_hold    = jq_hold_valid && hold_enable;
@@ -66,7 +71,15 @@ first burst again.
    assign queue_older   = (hold_distance >= 16'h8000);
 --- a/rtl/pwr_job.sv
 +++ b/rtl/pwr_job.sv
-@@ -124,12 +124,13 @@
+@@ -9,6 +9,7 @@
+ 
+   input  logic                   pop_enable,
+   input  logic                   issue_enable,
++  input  logic                   hold_enable,
+   input  logic                   abort_request,
+   output logic                   column_active,
+   output logic                   hold_valid,
+@@ -124,12 +125,13 @@
    assign column_done   = finish_column;
  
    // ------------------------------------------------------------------ overwrite check
@@ -85,7 +98,7 @@ first burst again.
  
    assign drop_count_next = (job_drop_count == 8'hff) ? 8'hff : job_drop_count + 8'd1;
  
-@@ -232,6 +233,10 @@
+@@ -232,6 +234,10 @@
              job_mask_first <= 7'd0;
              job_mask_last  <= (next_is_last && job_sym_split != 7'd0) ? job_sym_split - 7'd1 : 7'd127;
              state          <= (columns_left == 8'd1) ? REPORT : ISSUE;
@@ -96,14 +109,14 @@ first burst again.
            end else if (abort_column) begin
              status       <= JOB_ABORTED;
              settle_count <= SETTLE_CYCLES;
-@@ -338,7 +343,23 @@
+@@ -338,7 +344,23 @@
    end
  
    // ------------------------------------------------------------------ overwrite guard hold
 -  assign hold_valid = (state == PREPARE || state == ISSUE || state == BUSY) && !dropped;
 -  assign hold_seq   = column_seq;
-+  // A running job holds from first_seq only while it can issue, so that a
-+  // long power-off drops it instead of stalling ingest. A column in flight
++  // A running job holds from first_seq only while no power-down is pending,
++  // so that a long power-off drops it instead of stalling ingest. A column in flight
 +  // keeps the hold until it completes. A complete job can no longer be
 +  // dropped, so it holds until track_search takes its rescan, whatever the
 +  // power state, and track_search holds the columns from then on.
@@ -113,7 +126,7 @@ first burst again.
 +  logic [15:0] rescan_distance;
 +
 +  assign job_hold        = (state == PREPARE || state == ISSUE || state == BUSY) && !dropped
-+                           && (issue_enable || column_active);
++                           && (hold_enable || column_active);
 +  assign report_hold     = (state == REPORT) && (status == JOB_COMPLETE) && !rescan_sent;
 +  assign own_hold        = job_hold || report_hold;
 +  assign rescan_distance = first_seq - rs_first_seq;
@@ -124,7 +137,7 @@ first burst again.
  endmodule
 --- a/rtl/ring_ctrl.sv
 +++ b/rtl/ring_ctrl.sv
-@@ -292,10 +292,11 @@
+@@ -296,10 +296,11 @@
    end
  
    // The burst engine reads its window from one column before a track's first

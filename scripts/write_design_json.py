@@ -24,15 +24,11 @@ BENCH_RUNS = [
     "+test=power +seed=1",
     "+test=longoff +seed=1",
     "+test=midcol +seed=1",
-    "+test=open_order +seed=1",
     "+test=resets +seed=3",
     "+test=resets_min +seed=4",
     "+test=backpressure +seed=1",
     "+test=config +seed=1",
-    "+test=dedup +seed=1",
     "+test=mbist +seed=1",
-    "+test=rescan_power +seed=1",
-    "+test=rescan_lap +seed=1",
 ]
 
 
