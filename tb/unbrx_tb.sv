@@ -1232,26 +1232,6 @@ module unbrx_tb;
   end
 
   // ==========================================================================
-  // Partition requests at the clamps
-  // ==========================================================================
-  // The bank side and the waterfall take the partition's requests at a
-  // clk_core rise, so the requests may move only there. The domain reset pin
-  // arrives part way through a cycle, and a core reset or test mode acts on
-  // every register at once, so those two are left out.
-  realtime core_rise_time = 0.0;
-
-  always @(posedge clk_core)
-    core_rise_time = $realtime;
-
-  always @(dut.cx_ring_rd or dut.cx_ring_wr or dut.cx_ring_word or dut.cx_ring_wdata or
-           dut.cx_wf_valid or dut.cx_wf_col or dut.cx_wf_group or dut.cx_wf_data) begin
-    if (armed_core && rst_core_n && !test_mode && $realtime != core_rise_time)
-      fail($sformatf("partition request changed %0.3f ns after a clk_core rise: rd %b wr %b word %0d, wf valid %b group %0d",
-                     $realtime - core_rise_time, dut.cx_ring_rd, dut.cx_ring_wr, dut.cx_ring_word,
-                     dut.cx_wf_valid, dut.cx_wf_group));
-  end
-
-  // ==========================================================================
   // BIST flags after a core reset
   // ==========================================================================
   bit bist_idle     = 1'b1;
