@@ -54,10 +54,16 @@ s_axis_tvalid and s_axis_tready high, so a test may send one beat a cycle.
 3 Resets
 ========
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. With test_mode high the synchronizers are
-bypassed and the reset ports act directly. The partition then follows
-rst_core_n alone, and pwr_sw_rst_n has no effect.
+rst_core_n and rst_host_n are asserted asynchronously and released through a
+two-stage synchronizer of their own clock. Each also reaches the other clock's
+half of the frame FIFO as a level, through a two-stage synchronizer of that
+clock, so that half is cleared and released at an edge of its own clock.
+pwr_sw_rst_n is a clk_core input. The partition's reset is asserted at the
+clk_core edge that samples it low and released at the third edge after it
+rises. With test_mode high the synchronizers of rst_core_n, rst_host_n and the
+partition are bypassed and the reset ports act directly. The partition then
+follows rst_core_n alone, and pwr_sw_rst_n has no effect. The synchronizers
+between the FIFO halves are not bypassed.
 
 ==============  ============================  ===========================================
 Reset           Minimum length                Clears
@@ -70,9 +76,11 @@ rst_host_n      8 clk_host cycles (160 ns)    the host half of the frame FIFO an
 pwr_sw_rst_n    16 clk_core cycles            the partition alone
 ==============  ============================  ===========================================
 
-The minimum length of rst_core_n covers its own synchronizer, the three-stage
-synchronizer into clk_host and one host cycle of margin. The minimum length of
-rst_host_n covers the same path the other way.
+The minimum length of rst_core_n covers its own synchronizer and the clearing
+of the host half, at most four clk_host cycles (80 ns) after rst_core_n is
+asserted. The minimum length of rst_host_n covers its own synchronizer and the
+clearing of the core half, at most four clk_core cycles after rst_host_n is
+asserted.
 
 While rst_core_n is asserted, s_axis_tready is low, and it rises no earlier
 than the third clk_core edge after rst_core_n is released. While rst_host_n or
@@ -81,15 +89,16 @@ copy of rst_core_n is asserted and rst_host_n is not, a beat already offered
 stays until it is taken, and the abort beat is the only other beat offered. New
 records are offered only once both halves of the frame FIFO are out of reset.
 
-A core reset alone discards every record held in the frame FIFO. If the host
+A core reset alone discards every record that the frame FIFO holds when its
+host half is cleared. If the host
 has taken some beats of a record without its last beat, the host side ends
 that record with one abort beat (section 5.5) before it goes idle, so the host
 never joins two records. A host reset alone discards the FIFO and m_axis. The
 core side then drops the rest of any record that it was writing and starts
 again at the next record. A frame is lost only in these two cases. A host
 reset also loses the records of column and status reads that are in the frame
-FIFO or on m_axis, or have begun to enter the FIFO, when rst_host_n is
-asserted. The records of all other reads are sent after the reset.
+FIFO or on m_axis, or have begun to enter the FIFO, when the core half is
+cleared. The records of all other reads are sent after the reset.
 
 4 Configuration beats
 =====================
@@ -271,8 +280,12 @@ a new one. A candidate is extended at most once a column.
 A candidate closes at the end of the second column without a detection, so a
 candidate that misses one column is never extended again. It also closes when
 it reaches 170 columns. A closed candidate of 40 columns or more is passed to
-the burst engine, and shorter ones are discarded. When the table is full, a
-new detection is dropped and counted. Live columns and rescans have separate
+the burst engine, and shorter ones are discarded. A closed candidate keeps its
+entry until the burst engine takes it. When the table is full, the weakest new
+detections of the column are dropped, and each is counted. The order of
+falling power holds for at most five detections two bins apart that each
+share a candidate with the weaker one below. A longer such run is linked five
+at a time from the lowest bin. Live columns and rescans have separate
 sets of open candidates, marked by pass, and the last column of a rescan
 closes every candidate of its set.
 
@@ -295,7 +308,10 @@ phases, the NCO increment and phase at the start, and the amplitude.
 
 A decode whose CRC, start within two columns and bin within two bins match a
 frame sent in the last 256 columns is discarded and counted as a duplicate.
-The bin distance is taken modulo 128, so bins 127 and 0 are neighbours.
+The bin distance is taken modulo 128, so bins 127 and 0 are neighbours. The
+filter holds the last 32 frames sent, which covers the 16 frames that the
+burst engine can send in 256 columns at the live FFT's pace, and a frame
+leaves it 256 to 512 columns after it was sent.
 
 7.6 Cancellation
 ----------------
@@ -338,12 +354,16 @@ s_axis_tready is low while the next sample word would enter a ring column
 whose sequence number is 256 below a column still held. Columns are held by
 the live FFT (the oldest column not yet loaded), by open candidates (the
 column before the oldest first column, which the burst engine reads too), by the burst engine (the track being decoded and those
-waiting), and by queued or active cancel jobs while VDD_SW is on and pwr_req is
-low. A job or saved progress whose first column is overwritten is marked
-dropped at once, and ends with a summary record of status 2. The summary is
-sent, and job_drop counts the drop, only when the job's turn to be issued
-comes with pwr_req and pwr_ack low. Saved progress also waits until the
-partition is usable again (pwr_iso_en low, pwr_sw_rst_n high).
+waiting), by queued and running cancel jobs while pwr_req and pwr_ack are low,
+and by a complete job until search takes its rescan, which then holds each
+column until it has read it. A domain reset or closed clamps alone keep these
+holds. A job holds from the column before its first column c0, because the
+burst engine reads that column for a rescan track. A job, queued, running or
+saved, whose column before c0 is overwritten is marked dropped at once, gets
+no rescan, and ends with a summary record of status 2. The summary is sent,
+and job_drop counts the drop, only when the job's turn to be issued comes with
+pwr_req and pwr_ack low. Saved progress also waits until the partition is
+usable again (pwr_iso_en low and the partition out of reset).
 
 8.4 Full queues
 ---------------
@@ -370,10 +390,18 @@ records. A full candidate table drops the new detection and counts it.
 A request that falls before pwr_ack rises lets the slice go on without a power
 cycle. So does a request that falls after pwr_ack has risen, with VDD_SW left
 on, pwr_iso_en low and pwr_sw_rst_n high, and the saved job then resumes.
-If pwr_sw_rst_n falls or pwr_iso_en rises while a column is in flight,
-the job is aborted: the column keeps the words already written back, which
-pwr_ctrl counts from the bank-side write strobe, and the summary record gives
-status 1, the column and the word count. A frame whose record ends while
+If pwr_sw_rst_n is sampled low or pwr_iso_en rises while a column is in
+flight, the job is aborted: the column keeps the words already written back,
+which pwr_ctrl counts from the bank-side write strobe, and the summary record
+gives status 1, the column and the word count. From the edge that samples
+pwr_sw_rst_n low until the partition is out of reset, the slice takes no ring
+or waterfall request from the partition, and a write that reached the
+bank-side registers before that edge is still written and counted. A domain
+reset or closed clamps while no column is in flight abort nothing, and a
+waiting or running job issues its next column once the partition is out of
+reset and the clamps are open. pwr_iso_en must fall only after a domain reset,
+as in power-up, because a partition whose clamps open without one goes on
+with the column it held. A frame whose record ends while
 pwr_req or pwr_ack is high queues no job, and no counter counts it, so the
 slice runs single-pass while VDD_SW is off. The block follows pwr_req through
 a register, so a record that ends at the edge that first samples pwr_req high
