@@ -108,6 +108,7 @@
       "+test=power +seed=1",
       "+test=longoff +seed=1",
       "+test=midcol +seed=1",
+      "+test=start +seed=1",
       "+test=resets +seed=3",
       "+test=resets_min +seed=4",
       "+test=backpressure +seed=1",

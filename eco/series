@@ -3,3 +3,4 @@
 0004-bist-stopped-partition-clock.patch
 0005-burst-engine-acquisition-gate.patch
 0006-search-floor-beside-detection.patch
+0008-burst-timing-frame-windows.patch

@@ -12,7 +12,7 @@
 CAPTURE_DIR  ?= build/capture
 # run:case pairs of the runs that read rewritten columns
 CAPTURE_RUNS ?= workload:workload collision:collision overlap:overlap power:power midcol:midcol \
-  backpressure:midcol
+  backpressure:midcol start:start_boundary
 CAPTURE_PERIOD := 9.76562
 CAPTURE_SRAMS := $(KIT)/sg13g2_sram/verilog/$(SRAM_LARGE).v $(KIT)/sg13g2_sram/verilog/$(SRAM_SMALL).v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -30,8 +30,8 @@ $(CAPTURE_DIR)/obj/bench: $(RTL) tb/unbrx_tb.sv tests/cancel_capture.sv
 
 # capture-check runs and replays without writing the cases.
 capture-check: $(CAPTURE_DIR)/obj/bench
-	@status=0; for pair in $(CAPTURE_RUNS); do run=$${pair%%:*}; \
-	  $(CAPTURE_DIR)/obj/bench +verilator+seed+1 +test=$$run +seed=1 +period_ns=$(CAPTURE_PERIOD) \
+	@status=0; for pair in $(CAPTURE_RUNS); do run=$${pair%%:*}; name=$${pair##*:}; \
+	  $(CAPTURE_DIR)/obj/bench +verilator+seed+1 +test=$$run +case=$$name +seed=1 +period_ns=$(CAPTURE_PERIOD) \
 	    +capture=$(CAPTURE_DIR)/$$run > $(CAPTURE_DIR)/$$run.log 2>&1 & \
 	done; wait; \
 	for pair in $(CAPTURE_RUNS); do run=$${pair%%:*}; \
@@ -46,7 +46,7 @@ capture-check: $(CAPTURE_DIR)/obj/bench
 
 capture-jobs: capture-check
 	@for pair in $(CAPTURE_RUNS); do run=$${pair%%:*}; name=$${pair##*:}; \
-	  { echo "# cancel jobs queued in bench run +test=$$run +seed=1, recorded by make capture-jobs;"; \
+	  { echo "# cancel jobs queued in bench run +test=$$run +case=$$name +seed=1, recorded by make capture-jobs;"; \
 	    echo "# Q id first_seq first_sample nsym syms inc phase amp pass dropped (hex); do not edit"; \
 	    cat $(CAPTURE_DIR)/$$run.jobs; } > tests/cases/$$name/jobs.txt; \
 	done

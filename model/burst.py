@@ -58,6 +58,68 @@ def differential_bits(symbols, polarity):
     return (np.real(products * np.exp(-1j * rotation)) < 0).astype(int)
 
 
+def carrier_step(blocks):
+    """Carrier rotation from one block to the next, in radians.
+
+    Most neighbouring blocks lie in the same symbol, so the sum of their
+    products points along the rotation without squaring. A track opened a
+    bin beside its burst is then corrected as well.
+    """
+    return float(np.angle(np.sum(blocks[1:] * np.conj(blocks[:-1]))))
+
+
+def retune(mixed, step):
+    """Block sums of the mixed samples, with the carrier rotation removed."""
+    tuned = mixed * np.exp(-1j * step * np.arange(len(mixed)) / BLOCK)
+    return tuned[:(len(tuned) // BLOCK) * BLOCK].reshape(-1, BLOCK).sum(axis=1)
+
+
+def refine(blocks, offset, position, span):
+    """Reference symbol's start in samples from its block, by the burst engine's rule.
+
+    The magnitudes of the 128-sample windows at the four block phases are
+    summed from the start of the grid to the last symbol. When the grid
+    starts before the reference symbol, the three windows after the last
+    symbol are summed as well, to match the three that end inside the
+    reference symbol. The strongest phase is interpolated with its two
+    neighbours and rounded, and a position past 64 is an early one.
+    """
+    last = offset + 4 * (position + span - 1)
+    end = min(last + (3 if position > 0 else 0), len(blocks) - 4)
+    energy = np.zeros(4)
+    for block in range(offset, end + 1):
+        energy[(block - offset) % 4] += abs(blocks[block:block + 4].sum())
+    low = 1 if energy[1] > energy[0] else 0
+    high = 3 if energy[3] > energy[2] else 2
+    best = high if energy[high] > energy[low] else low
+    after, before = energy[(best + 1) % 4], energy[(best - 1) % 4]
+    difference = after - before
+    divisor = 2 * energy[best] - after - before + abs(difference)
+    quotient = int(64 * abs(difference) / divisor) if divisor > 0 else 0
+    shift = min(16, (quotient >> 1) + (quotient & 1))
+    place = (32 * best + (shift if difference >= 0 else -shift)) % 128
+    return place - 128 if place >= 64 else place
+
+
+def locate(tuned, strength, estimate, span):
+    """Reference symbol's start from the first block, by the burst engine's rule.
+
+    The grid is the strongest window phase, as acquisition places it, and
+    the reference symbol is the one within a symbol of the decode's estimate
+    whose bits start with the sync word.
+    """
+    grid = int(np.argmax(strength))
+    count = (len(tuned) - grid) // OFFSETS
+    symbols = tuned[grid:grid + OFFSETS * count].reshape(count, OFFSETS).sum(axis=1)
+    nearest = round((estimate - BLOCK * grid) / 128)
+    for polarity in (0, 1):
+        bits = "".join(str(bit) for bit in differential_bits(symbols, polarity).tolist())
+        for position in sorted(range(nearest - 1, nearest + 2), key=lambda k: abs(k - nearest)):
+            if 0 <= position and bits[position:position + len(SYNC_TEXT)] == SYNC_TEXT:
+                return BLOCK * grid + 128 * position + refine(tuned, grid, position, span)
+    return estimate
+
+
 def decode(samples, track):
     """Decode the frame under a track, or return None.
 
@@ -67,7 +129,12 @@ def decode(samples, track):
     mixed = mix(samples, first, last, track.first_bin)
     blocks = mixed[:(len(mixed) // BLOCK) * BLOCK].reshape(-1, BLOCK).sum(axis=1)
 
-    for offset in range(OFFSETS):
+    # Offsets are tried from the strongest window phase down, as acquisition
+    # places the decode grid on it.
+    tuned = retune(mixed, carrier_step(blocks))
+    strength = [sum(abs(tuned[block:block + 4].sum()) for block in range(offset, len(tuned) - 3, 4))
+                for offset in range(OFFSETS)]
+    for offset in sorted(range(OFFSETS), key=lambda offset: -strength[offset]):
         count = (len(blocks) - offset) // OFFSETS
         if count < 2:
             continue
@@ -82,7 +149,8 @@ def decode(samples, track):
                     length, payload, crc = parsed
                     span = frame.bit_count(length) + 1
                     amplitude = float(np.mean(np.abs(symbols[position:position + span]))) / 128.0
-                    return Decoded(length, payload, crc, first + BLOCK * offset + 128 * position,
-                                   track.first_bin, track.pass_number, span, amplitude)
+                    start = first + locate(tuned, strength, BLOCK * offset + 128 * position, span)
+                    return Decoded(length, payload, crc, start, track.first_bin, track.pass_number, span,
+                                   amplitude)
                 position = text.find(SYNC_TEXT, position + 1)
     return None

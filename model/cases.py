@@ -357,14 +357,46 @@ def longoff(seed):
     return case
 
 
+def start_inside(seed):
+    """A frame that starts inside a column, so that its cancel job starts there too."""
+    rng = np.random.default_rng(seed)
+    k = pick_bin(rng, [])
+    offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+    bursts = [waveform.Burst(start=3 * 128 + 85, payload=payload(rng, 1), frequency=frequency(k, offset),
+                             amplitude=float(rng.uniform(30, 45)), phase=float(rng.uniform(0, 2 * math.pi)))]
+    return Case("start_inside", seed, 3.0, 60, 1, bursts,
+                description="One 48-bit frame starting 85 samples into column 3, noise of sigma 3, "
+                            "iteration limit 1. Its cancel job must start at sample 85 of column 3.")
+
+
+def start_boundary(seed):
+    """Two frames that start on a column boundary, ten bins apart."""
+    rng = np.random.default_rng(seed)
+    while True:
+        k = pick_bin(rng, [])
+        if 4 <= k + 10 <= 124 and not 60 < k + 10 < 68:
+            break
+    bursts = []
+    for bin_number in (k, k + 10):
+        offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+        bursts.append(waveform.Burst(start=3 * 128, payload=payload(rng, 1), frequency=frequency(bin_number, offset),
+                                     amplitude=10.0, phase=float(rng.uniform(0, 2 * math.pi))))
+    return Case("start_boundary", seed, 1.0, 60, 1, bursts,
+                description="Two 48-bit frames starting on the boundary of column 3, ten bins apart, amplitude 10, "
+                            "noise of sigma 1, iteration limit 1. Both cancel jobs must start at sample 0 of "
+                            "column 3.")
+
+
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
-            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge}
+            "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge,
+            "start_inside": start_inside, "start_boundary": start_boundary}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
-              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932}
+              "late_miss": 1111, "link_pair": 1515, "late_edge": 1932,
+              "start_inside": 2085, "start_boundary": 2103}
 
 
 def build(name, seed=None):

@@ -37,7 +37,9 @@ def write_hex(path, values, digits):
 def frame_words(burst_truth):
     flags = (1 if burst_truth.hidden else 0) | (2 if burst_truth.optional else 0)
     length = len(burst_truth.payload)
-    words = [(length << 16) | (burst_truth.first_column & 0xFFFF), (flags << 8) | burst_truth.bin]
+    first_sample = burst_truth.start % 128
+    words = [(length << 16) | (burst_truth.first_column & 0xFFFF),
+             (first_sample << 16) | (flags << 8) | burst_truth.bin]
     padded = burst_truth.payload + bytes(16 - length)
     words += [int.from_bytes(padded[k:k + 4], "little") for k in range(0, 16, 4)]
     increment = round(512 * burst_truth.frequency / cases.waveform.BIN_HZ) & 0xFFFF
@@ -176,18 +178,19 @@ The eight words of a frame are listed below.
 Word  Content
 ====  ==========================================================
 0     [23:16] length, [15:0] start_seq
-1     [9:8] flags, [7:0] bin
+1     [22:16] first sample, [9:8] flags, [7:0] bin
 2-5   payload bytes, byte 4k+i in bits [8i+7:8i] of word 2+k
 6     CRC-16
 7     NCO increment of the true start frequency, 512 a bin
 ====  ==========================================================
 
-start_seq and bin are those of the burst as sent. The burst engine finds
-the reference symbol to 32 samples and takes the first offset that
-decodes, so a reported start column may be one column later than
-start_seq. Flag bit 0 marks a hidden frame and bit 1 a frame that may be
-missed. The increment is rounded and taken modulo 2^16, so a burst below
-0 Hz gives a value above 32768.
+start_seq, the first sample and bin are those of the burst as sent, the
+first sample being that of the reference symbol in column start_seq. A
+reported start column may lie two columns from start_seq, while every
+cancel job must start exactly at the first sample. Flag bit 0 marks a
+hidden frame and bit 1 a frame that may be missed. The increment is
+rounded and taken modulo 2^16, so a burst below 0 Hz gives a value above
+32768.
 
 3 Residual columns
 ------------------

@@ -726,6 +726,72 @@ module unbrx_tb;
   endfunction
 
   // ==========================================================================
+  // Cancel job starts
+  // ==========================================================================
+  // The descriptor is read where pwr_ctrl hands a column to the partition. A
+  // column opens a new job when its mask starts past sample 0 or when it does
+  // not follow the column before, and the job must then start at the first
+  // sample of the expected frame nearest to it within one bin. Frame word 1
+  // holds that sample in bits [22:16].
+  localparam int JOB_MATCH_SAMPLES = 256;
+
+  logic [15:0] job_seq_last;
+  bit          job_seq_valid = 1'b0;
+
+  function automatic int bin_distance(input int a, input int b);
+    int d;
+    d = (a - b) & 127;
+    return (d > 64) ? 128 - d : d;
+  endfunction
+
+  function automatic void check_job_start(input int seq, input int sample, input int increment);
+    int job_bin;
+    int start;
+    int truth;
+    int best;
+    int best_error;
+    int error;
+
+    job_bin    = ((increment + 256) >> 9) & 127;
+    start      = 128 * seq + sample;
+    best       = -1;
+    best_error = 0;
+    for (int e = 0; e < frame_count; e++) begin
+      if (bin_distance(int'(frame_mem[8*e+1][7:0]), job_bin) > 1)
+        continue;
+      truth = 128 * int'(frame_mem[8*e][15:0]) + int'(frame_mem[8*e+1][22:16]);
+      error = start - truth;
+      if (error < -JOB_MATCH_SAMPLES || error > JOB_MATCH_SAMPLES)
+        continue;
+      if (best < 0 || (error < 0 ? -error : error) < (best_error < 0 ? -best_error : best_error)) begin
+        best       = e;
+        best_error = error;
+      end
+    end
+    if (best < 0) begin
+      fail($sformatf("cancel job from column %0d sample %0d, bin %0d, matches no expected frame",
+                     seq, sample, job_bin));
+    end else if (best_error != 0) begin
+      fail($sformatf("cancel job from column %0d sample %0d, but its burst (expected frame %0d) starts at column %0d sample %0d",
+                     seq, sample, best, frame_mem[8*best][15:0], frame_mem[8*best+1][22:16]));
+    end else begin
+      note($sformatf("cancel job from column %0d sample %0d = start of expected frame %0d", seq, sample, best));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      job_seq_valid <= 1'b0;
+    end else if (dut.u_cancel.job_start) begin
+      if (frames_checked && (!job_seq_valid || dut.u_cancel.job_mask_first != 7'd0 ||
+                             dut.u_cancel.job_seq != job_seq_last + 16'd1))
+        check_job_start(int'(dut.u_cancel.job_seq), int'(dut.u_cancel.job_sym_split), int'(dut.u_cancel.job_inc));
+      job_seq_last  <= dut.u_cancel.job_seq;
+      job_seq_valid <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Cancel summary records
   // ==========================================================================
   function automatic void check_summary();
@@ -1615,6 +1681,31 @@ module unbrx_tb;
     run_case("late_edge");
   endtask
 
+  // Two cases whose cancel jobs must start exactly where their bursts do,
+  // one inside a column and one on a column boundary. A job that starts a
+  // sample early leaves a pulse at every phase flip, which the rescan
+  // detects, so ts_drop must also stay near the single-pass figure. That is
+  // 0 for every generated case.
+  localparam int START_TS_DROP_MAX = 4;
+
+  task automatic start_case_drops(input string name);
+    run_case(name);
+    if (status_last[0] > START_TS_DROP_MAX)
+      fail($sformatf("case %s: ts_drop %0d, at most %0d allowed", name, status_last[0], START_TS_DROP_MAX));
+  endtask
+
+  task automatic test_start();
+    power_on_reset();
+    start_case_drops(case_for("start_inside"));
+    if (case_option == "") begin
+      reset_core(CORE_RESET_MIN);
+      wait_core(10);
+      start_case_drops("start_boundary");
+    end
+    if (!cancel_seen)
+      fail("no cancellation in this run");
+  endtask
+
   task automatic power_sequence();
     bit     ok;
     int     traced;
@@ -2272,6 +2363,7 @@ module unbrx_tb;
       "collision":    test_plain("collision", 1'b1);
       "overlap":      test_plain("overlap", 1'b1);
       "midcol":       test_plain("midcol", 1'b1);
+      "start":        test_start();
       "power":        test_power();
       "longoff":      test_longoff();
       "resets":       test_resets();
