@@ -4,6 +4,7 @@
 0005-burst-engine-acquisition-gate.patch
 0006-search-floor-beside-detection.patch
 0007-partition-reset-from-synchronizer.patch
+0008-burst-timing-frame-windows.patch
 0009-job-holds-from-first-column.patch
 0010-dedup-256-columns.patch
 0011-search-opens-by-power.patch

@@ -1152,11 +1152,36 @@ module unbrx_tb;
   int     ready_mode  = READY_PATTERN;
   int     stall_phase = 0;
 
+  // A reset that the bench asserts at a clock edge reaches the flops in the
+  // same time step, after the monitor may already have run, so an output
+  // seen high then is judged 1 ps later.
+  task automatic confirm_host_reset();
+    fork
+      begin
+        #0.001;
+        if (!rst_host_n && m_axis_tvalid)
+          fail("m_axis_tvalid high while rst_host_n is asserted");
+      end
+    join_none
+  endtask
+
+  task automatic confirm_core_reset();
+    fork
+      begin
+        #0.001;
+        if (!rst_core_n && s_axis_tready)
+          fail("s_axis_tready high while rst_core_n is asserted");
+        if (!rst_core_n && pwr_ack)
+          fail("pwr_ack high while rst_core_n is asserted");
+      end
+    join_none
+  endtask
+
   always @(posedge clk_host) begin
     if (!rst_host_n) begin
       host_release_edges = 0;
       if (armed_host && m_axis_tvalid)
-        fail("m_axis_tvalid high while rst_host_n is asserted");
+        confirm_host_reset();
       in_record = 1'b0;
     end else begin
       if (host_release_edges < 100)
@@ -1216,10 +1241,8 @@ module unbrx_tb;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_release_edges = 0;
-      if (armed_core && s_axis_tready)
-        fail("s_axis_tready high while rst_core_n is asserted");
-      if (armed_core && pwr_ack)
-        fail("pwr_ack high while rst_core_n is asserted");
+      if (armed_core && (s_axis_tready || pwr_ack))
+        confirm_core_reset();
     end else begin
       if (core_release_edges < 100)
         core_release_edges++;
@@ -1679,6 +1702,31 @@ module unbrx_tb;
     reset_core(CORE_RESET_MIN);
     wait_core(10);
     run_case("open_pair");
+  endtask
+
+  // Two cases whose cancel jobs must start exactly where their bursts do,
+  // one inside a column and one on a column boundary. A job that starts a
+  // sample early leaves a pulse at every phase flip, which the rescan
+  // detects, so ts_drop must also stay near the single-pass figure. That is
+  // 0 for every generated case.
+  localparam int START_TS_DROP_MAX = 4;
+
+  task automatic start_case_drops(input string name);
+    run_case(name);
+    if (status_last[0] > START_TS_DROP_MAX)
+      fail($sformatf("case %s: ts_drop %0d, at most %0d allowed", name, status_last[0], START_TS_DROP_MAX));
+  endtask
+
+  task automatic test_start();
+    power_on_reset();
+    start_case_drops(case_for("start_inside"));
+    if (case_option == "") begin
+      reset_core(CORE_RESET_MIN);
+      wait_core(10);
+      start_case_drops("start_boundary");
+    end
+    if (!cancel_seen)
+      fail("no cancellation in this run");
   endtask
 
   task automatic power_sequence();
@@ -2769,7 +2817,12 @@ module unbrx_tb;
                       end
       "resets_min":   test_resets_min();
       "backpressure": test_backpressure();
-      "config":       test_config();
+      "config":       begin
+                        test_config();
+                        if (case_option == "")
+                          test_start();
+                      end
+      "start":        test_start();
       "mbist":        begin
                         test_mbist();
                         if (case_option == "")
