@@ -22,23 +22,35 @@ ts_drop 4 and 1, and make check-link finds the open candidates, drops and
 tracks of the model after every column under a full table. The other runs
 of design.json pass unchanged, cycle for cycle, except resets_min, whose
 random traffic drops detections and now ends with ts_drop 41, not 39.
+The defer stack, four deep, also linked a run of more than five detections
+two bins apart, each stronger than the one below and sharing a candidate
+with it, five at a time from its lowest bin, so the rising runs of make
+check-link held other candidates than the model and the bench case link_run
+(midcol run) ended with ts_drop 2, not 1. Every deferred detection has a
+candidate of its own one bin above it, so a run defers at most 32
+detections, and the stack is now as deep as the table.
 
 --- a/rtl/search_link.sv
 +++ b/rtl/search_link.sv
-@@ -46,6 +46,12 @@
+@@ -46,7 +46,16 @@
      return $signed(a - b) < 16'sd0;
    endfunction
  
+-  localparam int DEPTH = 4;
 +  // link order of two detections of a column, the lower bin first at equal level
 +  function automatic logic outranks(input logic [7:0] level, input logic [6:0] bin,
 +                                    input logic [7:0] other_level, input logic [6:0] other_bin);
 +    return level > other_level || (level == other_level && bin < other_bin);
 +  endfunction
 +
-   localparam int DEPTH = 4;
++  // Every deferred detection has a candidate of its own set one bin above
++  // it, so a run defers at most as many detections as the table holds.
++  localparam int DEPTH      = N;
++  localparam int COUNT_BITS = $clog2(DEPTH + 1);
  
    // ------------------------------------------------------------------ detection registers
-@@ -120,6 +126,16 @@
+   logic       next_valid;
+@@ -120,20 +129,30 @@
    logic           want_open;
    logic           any_free;
    logic           alloc;
@@ -55,16 +67,24 @@ random traffic drops detections and now ends with ts_drop 41, not 39.
    logic           drop;
    logic           pend_finish;
    logic           push;
-@@ -133,7 +149,7 @@
+   logic           pop;
+   logic           next_consume;
+   logic [7:0]     stack [DEPTH];
+-  logic [2:0]     stack_count;
++  logic [COUNT_BITS-1:0] stack_count;
+ 
+   assign at_any       = |hit_at;
+   assign below_any    = |hit_below;
    assign above_any    = |hit_above;
    assign both         = below_any & above_any;
-   assign stack_full   = stack_count == 3'(DEPTH);
+-  assign stack_full   = stack_count == 3'(DEPTH);
 -  assign link_step    = ~aging & pend_valid & next_valid;
++  assign stack_full   = stack_count == COUNT_BITS'(DEPTH);
 +  assign link_step    = ~aging & ~turning & pend_valid & next_valid;
    assign defer        = ~pend_popped & ~stack_full & above_any & ~next_end
                          && {1'b0, next_bin} == {1'b0, pend_bin} + 8'd2 && next_level > pend_level;
    assign act          = link_step & ~defer & (at_any | ~both | pref_done);
-@@ -143,9 +159,11 @@
+@@ -143,11 +162,13 @@
    assign want_open    = act & ~at_any & ~below_any & ~above_any;
    assign any_free     = |free;
    assign alloc        = want_open & any_free & free[0];
@@ -76,9 +96,12 @@ random traffic drops detections and now ends with ts_drop 41, not 39.
 -  assign pend_finish  = (want_open & ~(any_free & ~free[0])) | extend;
 +  assign pend_finish  = alloc | (full_open & ~start_turn) | extend | turn_end;
    assign push         = link_step & defer;
-   assign pop          = pend_finish & (stack_count != 3'd0);
+-  assign pop          = pend_finish & (stack_count != 3'd0);
++  assign pop          = pend_finish & (stack_count != '0);
    assign next_consume = push | (pend_finish & ~pop & ~next_end) | (~aging & ~pend_valid & next_valid);
-@@ -166,6 +184,9 @@
+   assign in_ready     = ~next_valid | next_consume;
+ 
+@@ -166,6 +187,9 @@
    end
  
    // A popped detection sits two bins below the one that has just linked.
@@ -88,7 +111,7 @@ random traffic drops detections and now ends with ts_drop 41, not 39.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        pend_valid    <= 1'b0;
-@@ -195,6 +216,9 @@
+@@ -195,22 +219,25 @@
        pend_level    <= next_level;
      end else if (pend_finish) begin
        pend_valid    <= 1'b0;
@@ -98,7 +121,26 @@ random traffic drops detections and now ends with ts_drop 41, not 39.
      end
    end
  
-@@ -268,6 +292,64 @@
+   // ------------------------------------------------------------------ deferred detections
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      stack_count <= 3'd0;
++      stack_count <= '0;
+       for (int i = 0; i < DEPTH; i++)
+         stack[i] <= 8'd0;
+     end else if (push) begin
+-      stack_count <= stack_count + 3'd1;
++      stack_count <= stack_count + 1'b1;
+       stack[0]    <= pend_level;
+       for (int i = 1; i < DEPTH; i++)
+         stack[i] <= stack[i - 1];
+     end else if (pop) begin
+-      stack_count <= stack_count - 3'd1;
++      stack_count <= stack_count - 1'b1;
+       for (int i = 0; i < DEPTH - 1; i++)
+         stack[i] <= stack[i + 1];
+     end
+@@ -268,6 +295,64 @@
      end
    end
  
@@ -139,7 +181,7 @@ random traffic drops detections and now ends with ts_drop 41, not 39.
 +    end
 +  end
 +
-+  turn_pop : assert property (@(posedge clk) disable iff (!rst_n) !(turn_end && stack_count != 3'd0));
++  turn_pop : assert property (@(posedge clk) disable iff (!rst_n) !(turn_end && stack_count != '0));
 +
 +  // weakest entry opened in this column, found again over each turn
 +  assign note       = alloc | (turning & (swap | place | head_fresh));
@@ -163,7 +205,7 @@ random traffic drops detections and now ends with ts_drop 41, not 39.
    // ------------------------------------------------------------------ column end
    logic start_aging;
  
-@@ -344,7 +426,7 @@
+@@ -344,7 +429,7 @@
    end
  
    always_comb begin

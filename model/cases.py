@@ -327,6 +327,40 @@ def open_pair(seed):
     return case
 
 
+def link_run(seed):
+    """A rising run of six detections two bins apart that must be linked from its strongest.
+
+    Steady tones on the odd bins 1 to 53 hold 27 candidate entries from
+    column 2 to column 37. Tones on the five odd bins inside the run hold
+    the other five entries in columns 2 to 4, the fourth of them from column
+    3 only, so that it is the youngest. In column 5 tones on the six even
+    bins around them rise by 6 levels a bin. Linked strongest first, every
+    detection of the run extends the candidate below it and the weakest is
+    dropped. Linked with the fifth ahead of the sixth, the fifth takes the
+    older candidate above it and the strongest is dropped too.
+    """
+    rng = np.random.default_rng(seed)
+    held_level, first_level, rise = 175, 150, 6
+    tones = [waveform.Tone(start=2 * 128, stop=38 * 128, frequency=frequency(k, 0.0),
+                           amplitude=level_amplitude(held_level), phase=float(rng.uniform(0, 2 * math.pi)))
+             for k in range(1, 54, 2)]
+    base = 2 * int(rng.integers(30, 59))
+    for index in range(5):
+        tones.append(waveform.Tone(start=(3 if index == 3 else 2) * 128, stop=5 * 128,
+                                   frequency=frequency(base + 1 + 2 * index, 0.0),
+                                   amplitude=level_amplitude(held_level), phase=float(rng.uniform(0, 2 * math.pi))))
+    for index in range(6):
+        tones.append(waveform.Tone(start=5 * 128, stop=6 * 128, frequency=frequency(base + 2 * index, 0.0),
+                                   amplitude=level_amplitude(first_level + rise * index),
+                                   phase=float(rng.uniform(0, 2 * math.pi))))
+    return Case("link_run", seed, 5.0, 60, 0, [], tones=tones, drops=1,
+                description=f"27 steady tones on bins 1 to 53 in columns 2 to 37, tones on the odd bins "
+                            f"{base + 1} to {base + 9} in columns 2 to 4 (bin {base + 7} from column 3), and in "
+                            f"column 5 a run of six tones on the even bins {base} to {base + 10}, rising from "
+                            f"level {first_level} by {rise} a bin, single pass. The weakest of the run is the "
+                            f"one detection dropped.")
+
+
 def collision_residue(seed):
     """Collision seed whose host residue links into the weak burst's track in the rescan."""
     case = collision(seed)
@@ -524,13 +558,13 @@ BUILDERS = {"single": single, "workload": workload, "collision": collision, "ove
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
             "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge,
             "rescan_power": rescan_power, "rescan_lap": rescan_lap, "dedup": dedup, "dedup_late": dedup_late,
-            "open_order": open_order, "open_pair": open_pair, "pair": pair}
+            "open_order": open_order, "open_pair": open_pair, "link_run": link_run, "pair": pair}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
               "late_miss": 1111, "link_pair": 1515, "late_edge": 1932,
               "rescan_power": 2020, "rescan_lap": 2121, "dedup": 2329, "dedup_late": 2424,
-              "open_order": 1616, "open_pair": 1717, "pair": 1717}
+              "open_order": 1616, "open_pair": 1717, "link_run": 1818, "pair": 1717}
 
 
 def build(name, seed=None):

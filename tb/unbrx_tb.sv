@@ -1668,10 +1668,12 @@ module unbrx_tb;
     run_case("late_edge");
   endtask
 
-  // Both cases fill 31 candidate entries with steady tones before a frame
-  // and a weaker tone appear in the same column, the tone in a lower bin.
-  // The frame must open the last entry, and the tone is dropped in each of
-  // its columns, once in open_pair.
+  // The first two cases fill 31 candidate entries with steady tones before
+  // a frame and a weaker tone appear in the same column, the tone in a lower
+  // bin. The frame must open the last entry, and the tone is dropped in each
+  // of its columns, once in open_pair. In link_run a full table meets a run
+  // of six rising detections two bins apart, and only the weakest of them
+  // may be dropped.
   task automatic test_open_order();
     test_plain("open_order", 1'b0);
     if (case_option != "")
@@ -1679,6 +1681,9 @@ module unbrx_tb;
     reset_core(CORE_RESET_MIN);
     wait_core(10);
     run_case("open_pair");
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    run_case("link_run");
   endtask
 
   task automatic power_sequence();

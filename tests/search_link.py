@@ -43,6 +43,37 @@ def make_levels(seed):
     return levels
 
 
+def make_rising(seed):
+    """Rising runs of detections two bins apart, each sharing a candidate with the one below.
+
+    Every block of five columns opens candidates on alternate bins over two
+    columns, some in the first and the rest in the second, so that their
+    first columns and opening levels differ. The third column holds a run
+    of 6 to 33 detections on the bins between them, each stronger than the
+    one below, and the last two columns are quiet, so the candidates close
+    before the next block. One block in four takes the longest run that 32
+    candidates allow.
+    """
+    rng = np.random.default_rng(seed)
+    levels = np.clip(rng.normal(90, 6, (COLUMNS, 128)), 0, 255).astype(np.int64)
+    for block, seq in enumerate(range(0, COLUMNS - QUIET - 5, 5)):
+        run = 33 if block % 4 == 3 else int(rng.integers(6, 34))
+        base = int(rng.integers(0, 128 - 2 * run))
+        for index in range(run - 1):
+            bin_number = base + 1 + 2 * index
+            if rng.random() < 0.4:
+                levels[seq, bin_number] = int(rng.integers(150, 200))
+            levels[seq + 1, bin_number] = int(rng.integers(150, 200))
+        step = 130 // run
+        for index in range(run):
+            levels[seq + 2, base + 2 * index] = 120 + step * index + int(rng.integers(0, step))
+    levels[COLUMNS - QUIET:] = 0
+    return levels
+
+
+PATTERNS = {"mixed": make_levels, "rising": make_rising}
+
+
 def compare(levels, dump_path):
     drops = {}
     tracks = []
@@ -95,8 +126,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--levels", default="levels.hex")
     parser.add_argument("--dump", default="link_dump.txt")
+    parser.add_argument("--pattern", choices=sorted(PATTERNS), default="mixed")
     arguments = parser.parse_args()
-    levels = make_levels(arguments.seed)
+    levels = PATTERNS[arguments.pattern](arguments.seed)
     if arguments.action == "write":
         search_floor.write_hex(levels, arguments.levels)
         return 0
