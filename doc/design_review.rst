@@ -14,7 +14,9 @@ and who worked concrete cases through it. A second review of the plan added
 cases S1 to S6. Case S7 came from the start-offset sweep of run r26 and
 changed the noise floor rule of the interface datasheet (7.3). A review of
 that change, which worked cases through the model and the RTL, added S8 and
-S9. Each row gives
+S9. Cases S10 to S16 came from legal inputs worked through the signed-off
+RTL, and each was repaired by an ECO patch (specification, section 12).
+Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
 by their +test argument.
@@ -129,9 +131,15 @@ by their +test argument.
    * - S3
      - Search on the residual finds a burst already sent and sends it again.
      - serious
-     - A duplicate filter keeps the last eight frames sent and discards a
-       matching decode.
-     - +test=workload, +test=overlap (every frame exactly once)
+     - A duplicate filter keeps the last 32 frames sent, each for 256 to 512
+       columns, and discards a decode whose CRC, start within two columns and
+       bin within two bins (modulo 128) match one of them. 32 covers the 16
+       frames that the burst engine can send in 256 columns at the live FFT's
+       pace (eco/0010-dedup-256-columns.patch).
+     - +test=workload, +test=overlap (every frame exactly once),
+       +test=collision (dedup case: a copy decoded 14 frames after its frame
+       is discarded; dedup_late case: the same CRC 1,024 columns later is
+       sent)
    * - S4
      - A core reset alone leaves the host with a record without its last beat.
      - serious
@@ -185,3 +193,67 @@ by their +test argument.
      - None in the RTL. The host presets the floor near the noise after
        every core reset (integration notes, section 11).
      - python3 model/floor_settle.py (full-band cases only)
+   * - S10
+     - pwr_sw_rst_n pulsed without a power request while a second job waits:
+       the job is issued while the partition is still in reset, never starts,
+       and ingest and pwr_ack wait for it for good. The same in test mode.
+     - serious
+     - Jobs are issued and aborted on the partition's synchronized reset, and
+       test mode ignores the pin (eco/0007-partition-reset-from-synchronizer.patch).
+     - +test=power and +test=resets (pair case: reset during write-back, while
+       idle, held over a decode, in test mode, between two columns)
+   * - S11
+     - A lone 48-bit burst starting at sample 85 of column 3: the job
+       descriptor starts at sample 84, because the decode pass sums the
+       windows before the reference symbol and not their counterparts after
+       the last symbol, so the residue holds a pulse at every phase flip and
+       the rescans detect it.
+     - serious
+     - A pass that starts before the reference symbol also sums the three
+       windows that start inside the last symbol
+       (eco/0008-burst-timing-frame-windows.patch). 256 of 256 lone bursts
+       then start exactly, against 41 before. Bursts that start at the same
+       sample a few bins apart can still be one sample off.
+     - +test=config (start_inside and start_boundary cases), +test=workload
+       and +test=overlap (exact rewritten columns)
+   * - S12
+     - A long job runs 255 columns behind ingest, and its rescan reads columns
+       that newer samples have replaced, so a later frame is sent twice.
+     - serious
+     - A job holds from the column before its first column until search takes
+       its rescan, and is dropped once that column is overwritten
+       (eco/0009-job-holds-from-first-column.patch).
+     - +test=overlap (rescan_lap case), +test=longoff (rescan_power case)
+   * - S13
+     - 31 entries held, a weak new detection at a low bin and a frame at a
+       higher bin in one column: the weak one takes the last entry and the
+       frame is lost.
+     - serious
+     - A new detection that finds the table full displaces the weakest entry
+       opened in the same column when it is stronger
+       (eco/0011-search-opens-by-power.patch).
+     - +test=midcol (open_order and open_pair cases), make check-link
+   * - S14
+     - pwr_iso_en raised 12 cycles before the domain reset near the start of a
+       column: the partition's read latency assertion fails although the
+       datasheet allows the input.
+     - minor
+     - The assertion allows a read that the clamps withheld, and an exact
+       check at the top sees the clamps (eco/0007).
+     - +test=mbist (clamp_early case)
+   * - S15
+     - A reset of one side cleared the other side's FIFO half part way
+       through a cycle, so a frame could reach the host without its header or
+       a beat partly cleared.
+     - serious
+     - Each half is cleared at an edge of its own clock from a synchronizer
+       of the other side's reset (eco/0012-fifo-reset-in-step.patch).
+     - make check-resets, make check-fifo-reset
+   * - S16
+     - pwr_sw_rst_n, a clk_core input with half a period outside, cleared the
+       partition's ring and waterfall requests part way through a cycle, so
+       a bank could write a torn word.
+     - serious
+     - The pin is sampled by a clk_core register, and the requests are not
+       taken until the partition is out of reset (eco/0007).
+     - make check-resets

@@ -282,10 +282,7 @@ candidate that misses one column is never extended again. It also closes when
 it reaches 170 columns. A closed candidate of 40 columns or more is passed to
 the burst engine, and shorter ones are discarded. A closed candidate keeps its
 entry until the burst engine takes it. When the table is full, the weakest new
-detections of the column are dropped, and each is counted. The order of
-falling power holds for at most five detections two bins apart that each
-share a candidate with the weaker one below. A longer such run is linked five
-at a time from the lowest bin. Live columns and rescans have separate
+detections of the column are dropped, and each is counted. Live columns and rescans have separate
 sets of open candidates, marked by pass, and the last column of a rescan
 closes every candidate of its set.
 
@@ -304,14 +301,17 @@ precede these columns is still found. Its start column then lies up to three
 columns before them. A phase-locked loop, decision-directed on
 the symbols, tracks the carrier. The job descriptor holds the start column,
 the first sample of the reference symbol in it, the symbol count, the symbol
-phases, the NCO increment and phase at the start, and the amplitude.
+phases, the NCO increment and phase at the start, and the amplitude. The first
+sample is interpolated from the window magnitudes at the four offsets, summed
+alike at both ends of the frame. It is exact for a lone burst and can be one
+sample off when another burst starts at the same sample a few bins away.
 
-A decode whose CRC, start within two columns and bin within two bins match a
-frame sent in the last 256 columns is discarded and counted as a duplicate.
-The bin distance is taken modulo 128, so bins 127 and 0 are neighbours. The
-filter holds the last 32 frames sent, which covers the 16 frames that the
-burst engine can send in 256 columns at the live FFT's pace, and a frame
-leaves it 256 to 512 columns after it was sent.
+A decode whose CRC, start within two columns and bin within two bins match
+one of the last 32 frames sent is discarded and counted as a duplicate. The
+bin distance is taken modulo 128, so bins 127 and 0 are neighbours. A frame
+stays in the filter for 256 to 512 columns after it was sent. The burst
+engine sends at most 16 frames in 256 columns at the live FFT's pace, so at
+the fastest feed every frame sent in the last 256 columns is held.
 
 7.6 Cancellation
 ----------------

@@ -97,8 +97,11 @@ shift       both           40 ns        scan shift of every chain
 
 The partition clock is clk_core behind a clock gate in pwr_ctrl. Crossings
 between the clocks pass two-stage synchronizers or the Gray-coded FIFO
-pointers, and are bounded by one clk_core period with no hold check. The
-reset rules and minimum lengths are given in the interface datasheet.
+pointers, and are bounded by one clk_core period with no hold check. A reset
+reaches the other clock only as data through such a synchronizer, so every
+clear pin is driven by its own clock's reset port or registers of its own
+clock (make check-resets). The reset rules and minimum lengths are given in
+the interface datasheet.
 
 Sign-off uses four modes, named alike in every SDC and limits file.
 
@@ -114,7 +117,10 @@ capture     102.4 and 50 MHz   test_mode 1, scan_en 0
 pwr_iso_en is given its port budget in func instead of a constant, so that the
 paths from the port through every clamp to the always-on registers are timed.
 A clamp that switched after part of a write request would otherwise write a
-residual word to a wrong address.
+residual word to a wrong address. For the same reason pwr_sw_rst_n, a clk_core
+input, is sampled by a register before it reaches the partition's reset, and
+the partition's ring and waterfall requests are not taken from that edge until
+the partition is out of reset.
 
 5 Port budgets
 ==============
@@ -365,6 +371,28 @@ Patch                                       Level        Reason
                                                          samples into a column was never tracked,
                                                          because the floor beside it learned its
                                                          skirt (section 15)
+0007-partition-reset-from-synchronizer      top          bench runs power and resets: a job issued
+                                                         after a domain reset reached a partition
+                                                         still in reset and hung; make
+                                                         check-resets: pwr_sw_rst_n cleared the
+                                                         partition's requests part way through a
+                                                         cycle; bench run mbist: an assertion of
+                                                         the partition failed under early clamps
+0008-burst-timing-frame-windows             top          bench runs workload and config: a cancel
+                                                         job started one sample before its burst,
+                                                         so its rewritten columns held a pulse at
+                                                         every phase flip
+0009-job-holds-from-first-column            top          bench runs overlap and longoff: a rescan
+                                                         read ring columns that newer samples had
+                                                         replaced and sent a frame again
+0010-dedup-256-columns                      top          bench run collision: a copy decoded after
+                                                         eight other frames was sent again
+0011-search-opens-by-power                  top          bench run midcol: with 31 entries held, a
+                                                         weak detection in a lower bin took the
+                                                         last entry and a frame was lost
+0012-fifo-reset-in-step                     top          make check-resets, make check-fifo-reset:
+                                                         a reset of one side cleared the other
+                                                         side's FIFO half part way through a cycle
 ==========================================  ===========  ===========================================
 
 

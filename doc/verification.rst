@@ -63,8 +63,9 @@ Word   Content
 =====  ======================================================================
 
 stim.hex holds one s_axis beat a line, tuser in bit 16 and tdata in bits 15
-to 0. frames.hex holds eight words a frame: start column and length, bin and
-flags (bit 0 hidden, bit 1 optional), four payload words, the CRC and the NCO
+to 0. frames.hex holds eight words a frame: start column and length, bin,
+flags (bit 0 hidden, bit 1 optional) and the first sample of the reference
+symbol (bits 22 to 16), four payload words, the CRC and the NCO
 increment of the burst's true start frequency (512 a bin, modulo 2^16).
 columns.hex holds 33 words a column: the sequence number and the 32 beats of
 its column record. Columns are read after all records have stopped, so they
@@ -403,21 +404,36 @@ Plusargs                       Case        Covers                               
                                            the stronger of two candidates (4.1), and
                                            frames whose neighbour bin lies across a
                                            search step boundary (4.3)
-+test=collision +seed=1        collision   drifting burst over a weaker one, hidden        R3
-                                           frame decoded after cancellation
-+test=overlap +seed=1          overlap     two overlapping 168-bit frames and a hidden     R1
-                                           third, each decoded exactly once
-+test=power +seed=1            power       withdrawn request, power cycle during a         R4, R10
-                                           subtract, resume at the saved column
-+test=longoff +seed=1          longoff     VDD_SW off for 260 columns, job reported        R2
-                                           dropped, no resume
-+test=midcol +seed=1           midcol      burst at a mid-column offset, last column       R8
-                                           and its rewrite
++test=collision +seed=1        collision,  drifting burst over a weaker one, hidden        R3, S3
+                               dedup,      frame decoded after cancellation, then a
+                               dedup_late  copy decoded 14 frames after its frame
+                                           (discarded and counted) and a frame with
+                                           the same CRC 1,024 columns later (sent)
++test=overlap +seed=1          overlap,    two overlapping 168-bit frames and a hidden     R1, S12
+                               rescan_lap  third, each decoded exactly once, then a
+                                           168-bit job that the ring laps with VDD_SW
+                                           on, every frame sent once at pass 0
++test=power +seed=1            power,      withdrawn request, power cycle during a         R4, R10,
+                               pair        subtract, resume at the saved column, then      S10
+                                           a domain reset in the write-back of a
+                                           column while a second job waits, and one
+                                           between two columns of a job
++test=longoff +seed=1          longoff,    VDD_SW off for 260 columns, job reported        R2, S12
+                               rescan\_    dropped, no resume, then a long job whose
+                               power       columns are replaced while VDD_SW is off,
+                                           dropped, and the later frame sent once
++test=midcol +seed=1           midcol,     burst at a mid-column offset, last column       R8, S13
+                               open\_      and its rewrite, then a frame and a weaker
+                               order,      tone opening in one column with one entry
+                               open_pair,
+                               link_run    free, and a rising run of six detections
 +test=resets +seed=3           workload,   host reset just after a frame, domain reset     R5, R9
                                single      and early clamp at three word positions,
                                            core reset in test mode with clk_core stopped
                                            in a rewrite (4.4), core reset in mid-record,
-                                           first-cycle access, clean restart
+                                           first-cycle access, clean restart, then a
+                               pair        domain reset while idle, held over a decode     S10
+                                           and in test mode (4.5)
 +test=resets_min +seed=4       none        both resets at minimum length from a random     R5
                                            start, each reset in every cycle of a status
                                            record transfer, one in every cycle of a
@@ -425,20 +441,26 @@ Plusargs                       Case        Covers                               
 +test=backpressure +seed=1     midcol      host stalls of 9,000 clk_host cycles, full      R4
                                            FIFO, trace drops as sequence gaps, reads
                                            during stalls
-+test=config +seed=1           config      configuration beats mid-burst, reserved and
-                                           no-operation beats, status and column reads
++test=config +seed=1           config,     configuration beats mid-burst, reserved and     S11
+                               start\_     no-operation beats, status and column reads,
+                               inside,     then bursts whose jobs must start at their
+                               start\_     first sample, inside a column and on a
+                               boundary    column boundary
 +test=mbist +seed=1            carrier     memory BIST with VDD_SW on, with the            S1
                                            partition clock gated and a domain
                                            reset in mid-run, off and on again, two
                                            runs cut by a core reset in test mode with
                                            clk_core stopped (3.6), a core reset and a
                                            steady carrier over 434 columns (3.7), then
-                                           BIST with the domain reset held (3.6)
+                                           BIST with the domain reset held (3.6), then
+                               workload    pwr_iso_en 12 cycles ahead of the domain        S14
+                                           reset near the start of a column
 =============================  ==========  ==============================================  ===========
 
 The sign-off design check allows twelve runs, and all twelve are taken, so
-the carrier case is run inside the mbist run instead of the noise case that
-ended it before. It takes about 300,000 of the run's 385,000 clk_core cycles
+later cases run inside an existing run, each after a power-on of the slice,
+and the carrier case is run inside the mbist run instead of the noise case
+that ended it before. It takes about 300,000 of the run's 385,000 clk_core cycles
 and 1.1 s of its 1.7 s. The late, masked, link_pair and late_edge cases are
 run inside the single run for the same reason, and take about 453,000 of its
 498,000 cycles.
@@ -678,6 +700,66 @@ the core reset: 00000000, before it 51594c35``, and stops 529 to 532, 534 to
 536 and 545 pass. The stale flag moves group 0 with the reset data into
 column 0, so bins 0 to 7 read level 0.
 
+4.5 Domain resets between and during jobs
+-----------------------------------------
+
+The pair case holds two 48-bit frames in different bins at iteration limit 1,
+so the second frame is decoded while the first job runs and its job waits
+in the queue. Five sequences run on it, each from a power-on, with
+pwr_sw_rst_n driven 0.05 to 0.45 of a period after a clk_core edge: a domain
+reset of 16 cycles during the write-back of a column of the first job, one
+while no job runs and the first frame is decoded, one that aborts the first
+job and is held while the second frame is decoded, one held in test mode
+with scan_en low, and one between two columns of a job. The last parks the
+job with pwr_req and pauses the feed meanwhile, because the holds fall while
+pwr_req is high and the job's first column would be overwritten at one
+sample a cycle. Each sequence requires one summary record a job, the abort
+(status 1) only where a column was in flight, status 0 for every other job,
+all 280 columns taken by ingest, and pwr_ack to answer a later pwr_req.
+Before eco/0007-partition-reset-from-synchronizer.patch the waiting job
+never started, or a job was dropped although VDD_SW was never off. The
+early clamp sequence runs inside the mbist run on the workload case and
+raises pwr_iso_en 12 cycles before the domain reset near the start of a
+column. It needs the simulator's exit status as well as the verdict, since
+an assertion of the partition that fails stops the run.
+
+4.6 Rescans of replaced columns
+-------------------------------
+
+Both cases hold a 168-bit frame from column 3 and a 48-bit frame from
+column 264, whose samples replace ring columns 8 to 57 of the long job. In
+rescan_lap, with VDD_SW on throughout, a 48-bit frame from column 200 runs
+its job between the two. In rescan_power, VDD_SW goes off after the long
+job's 100th traced column while ingest is held at column 258, columns 259 to
+334 arrive while it is off, and the later frame is sent before the
+power-up. Every frame must be sent once, at pass 0, the long job must end
+with status 0 in rescan_lap and 2 in rescan_power, and, in every run of
+test_plain and both cases, ingest must not have taken a sample of column
+c0 + 256 when a complete job's summary arrives.
+
+4.7 Duplicates, linking order and job starts
+--------------------------------------------
+
+The dedup case holds a 48-bit frame in bin 28 from column 2, a copy of it
+(same payload) in bin 30 from column 4 continued by a carrier, and 14 other
+bursts from column 3. The bench reads the status after every frame and
+requires the copy to be counted as a duplicate and at least eight frames
+between the two. dedup_late repeats a frame 1,024 columns later, which must
+be sent. open_order and open_pair hold 31 entries with steady tones before
+a frame and a weaker tone in a lower bin open in one column, and need the
+frame decoded and ts_drop 4 and 1. link_run holds a rising run of six
+detections two bins apart with one candidate free, and needs ts_drop 1.
+``make check-link`` feeds the search testbench 200 columns of wandering
+tones and fresh peaks, and rising runs of 6 to 33 detections, and compares
+the open candidates, the drops and the tracks with the model after every
+column. ``make check-link-bad`` takes the displacement and then the deeper
+defer stack out of eco/0011-search-opens-by-power.patch, and both must
+fail. start_inside holds one burst from sample 85 of column 3 and
+start_boundary two bursts on the boundary of column 3, ten bins apart. The
+rewritten columns of start_inside are held to the residual bounds, which a
+start one sample early breaks at every phase flip, and ts_drop must stay at
+4 or below.
+
 5 Options
 =========
 
@@ -864,6 +946,27 @@ The bench has these known weaknesses:
   case with frames missing, trace records on or not. Two more seeds
   fail because a rewritten bin reads level 0 where the low bound is 18 or
   60. The collision run passes for seed 304 alone of the 20.
+
+* The duplicate filter holds 32 frames. At the fastest feed the burst
+  engine sends at most 16 in 256 columns, but at slower feeds more can be
+  sent, and a copy decoded after 32 other frames would be sent again. No
+  case decodes a copy more than 14 frames after its frame.
+* A job's first sample is exact for a lone burst (256 of 256 over the
+  starts 0 to 127 of a column). Of 1,024 bursts starting at the same sample
+  four at a time, at least 12 bins apart, 37 start one sample late, and 7 of
+  32 jobs of two bursts on a column boundary ten bins apart are one sample
+  off, as before eco/0008-burst-timing-frame-windows.patch. start_boundary
+  passes on the design before that patch as well.
+* A column whose detections hold a long rising run needs up to about 1,030
+  cycles of linking (2,176 by analysis for a run of 33), more than the 622
+  cycles of a column at the fastest feed. This was so before
+  eco/0011-search-opens-by-power.patch as well. A closed track keeps its
+  entry until the burst engine takes it, while the model frees it at once,
+  so make check-link runs with the hand-over always ready.
+* The bench cannot see the partition's requests, so the timing of the domain
+  reset against them is covered by make check-resets alone (section 10). A
+  clamp that opens without a domain reset lets the partition go on with the
+  column it held. The datasheet forbids that order, and no run makes it.
 
 7 Memory BIST of the netlist
 ============================
@@ -1161,3 +1264,33 @@ The check has these known weaknesses:
   cancellation is seen on the netlist.
 * The models have no delays, so a glitch of a clamp while pwr_iso_en
   switches is not seen.
+
+10 Reset crossings
+==================
+
+``make check-resets`` reads each level's netlist with the kit's Liberty
+files and traces every clear and preset pin of a register back through
+combinational logic. A pin of a register of clock X may depend only on the
+reset port of X (rst_core_n or rst_host_n), test_mode and registers of X
+whose own clears pass, and pwr_sw_rst_n counts as data. At the top the
+partition's rst_n counts as a clear of clk_core registers. A latch other
+than the partition clock gate's fails, and so does a netlist that cannot be
+read. On the synthesized netlist of the design before
+eco/0007-partition-reset-from-synchronizer.patch and
+eco/0012-fifo-reset-in-step.patch the check listed six violations: both
+synchronizers between the FIFO halves and the 552 clk_core and 24 clk_host
+registers that they cleared, the partition reset synchronizer driven from
+pwr_sw_rst_n and the partition's rst_n behind it. ``make check-resets-bad``
+writes a nine-register netlist in which one register is cleared from
+rst_host_n, one from pwr_sw_rst_n and one is a latch, and needs exactly those
+three listed.
+
+``make check-fifo-reset`` synthesizes host_if alone, annotates its cells
+with slow-corner delays from an SDF, and steps each side's reset through the
+last 3 ns before an edge of the other clock while a record is in flight. No
+record may reach m_axis malformed, and each record cut by a core reset must
+end with one abort beat. Before eco/0012 it failed with 39 errors (a frame
+without its header, partly cleared beats). ``make check-fifo-reset-bad``
+takes eco/0012 out again and needs the run to fail. The simulation has no
+wires and no metastability, and it models the burst engine behind fr_ready
+as a fixed 0.3 ns.
