@@ -292,10 +292,10 @@ Step  Power down                                  Power up
 The drain of step 2 takes at most one column of cancellation. The interface
 datasheet gives the slice's answer to a withdrawn request and to frames
 decoded during the sequence (section 9), and the BIST flags of the cancel
-buffers while the clamps are closed (section 10). If pwr_sw_rst_n falls or
-pwr_iso_en rises while a column is in flight, the job is aborted and its
-summary record gives status 1, the column and the words already written
-back. The partition clock runs while pwr_sw_rst_n is low, so every partition
+buffers while the clamps are closed (section 10), and also the outcome of a
+domain reset or of clamps while a column is in flight (section 9). The
+controller must lower pwr_iso_en only after a domain reset, as in power-up.
+The partition clock runs while pwr_sw_rst_n is low, so every partition
 output holds its reset value when the clamps open.
 
 ``make check-power CHECK_STAGE=final`` runs one power cycle on the final
@@ -317,10 +317,10 @@ mixes clocks or domains. The lengths are in section 9.4.
 Scan test needs the following conditions for its whole length:
 
 * VDD and VDD_SW on, because chains 19 to 22 lie in the partition;
-* test_mode 1, which bypasses the reset synchronizers, so rst_core_n and
-  rst_host_n act directly and must be held high except where a pattern
-  drives them (the partition then follows rst_core_n, and pwr_sw_rst_n has
-  no effect);
+* test_mode 1, which bypasses the reset synchronizers of both clocks and of
+  the partition, so rst_core_n and rst_host_n act directly and must be held
+  high except where a pattern drives them (the partition then follows
+  rst_core_n, and pwr_sw_rst_n has no effect);
 * pwr_iso_en 0, so the partition's chain outputs pass their clamps.
 
 Patterns are shifted with scan_en 1 and both clocks at 25 MHz, and the
