@@ -335,7 +335,7 @@ RTL_MODELS  := $(call sim_library,$(SRAM_MODELS)) $(call sim_define,FUNCTIONAL)
 
 # The partition's chains reach the top at scan_in[22:19].
 SCAN_PORTS_unbrx_cancel := 4
-SCAN_PORTS_unbrx_slice  := 23
+SCAN_PORTS_unbrx_slice  := 24
 SCAN_LISTS_unbrx_cancel = --chains $(CANCEL)/scan_chains.txt
 SCAN_LISTS_unbrx_slice  = --chains $(SLICE)/scan_chains.txt --chains $(CANCEL)/scan_chains.txt:19
 

@@ -165,8 +165,8 @@ m_axis_tlast, m_axis_tready                               (40%)
 pwr_req, pwr_ack, pwr_iso_en,           east    clk_core  4.88 ns      20 ns
 pwr_sw_rst_n, test_mode, scan_en,                         (50%)
 mbist_run, mbist_done, mbist_fail,
-scan_in and scan_out except bit 18
-scan_in[18], scan_out[18]               east    clk_host  10.0 ns      20 ns
+scan_in and scan_out except bit 23
+scan_in[23], scan_out[23]               east    clk_host  10.0 ns      20 ns
                                                           (50%)
 rst_core_n, rst_host_n                  west,   async     9.765625 ns  same
                                         east              bound
@@ -218,7 +218,7 @@ Edge   Order from south to north
 west   s_axis_tvalid, s_axis_tdata[7:0] (bit 7 first), clk_core, rst_core_n,
        s_axis_tuser, s_axis_tready, s_axis_tdata[8:15] (bit 8 first)
 east   mbist_fail[14:0] (bit 14 first), mbist_done, mbist_run, then scan_out[k]
-       and scan_in[k] in pairs for k from 22 down to 0, scan_en, test_mode,
+       and scan_in[k] in pairs for k from 23 down to 0, scan_en, test_mode,
        pwr_sw_rst_n, pwr_iso_en, pwr_ack, pwr_req, clk_host, rst_host_n,
        m_axis_tdata[0:31] (bit 0 first), m_axis_tready, m_axis_tvalid,
        m_axis_tlast
@@ -309,9 +309,9 @@ cycles are in section 9.4.
 8.1 Scan
 --------
 
-The slice has 23 scan chains. Chain k runs from scan_in[k] to scan_out[k].
-Chains 0 to 17 are always-on flops on clk_core, chain 18 always-on flops on
-clk_host and chains 19 to 22 the partition's flops on clk_core. No chain
+The slice has 24 scan chains. Chain k runs from scan_in[k] to scan_out[k].
+Chains 0 to 18 are always-on flops on clk_core, chains 19 to 22 the
+partition's flops on clk_core and chain 23 always-on flops on clk_host. No chain
 mixes clocks or domains. The lengths are in section 9.4.
 
 Scan test needs the following conditions for its whole length:

@@ -41,8 +41,8 @@ pwr_iso_en           in     1       clk_core    clamps enabled
 pwr_sw_rst_n         in     1       clk_core    partition reset, low active
 test_mode            in     1       clk_core    scan test mode
 scan_en              in     1       clk_core    scan shift enable
-scan_in              in     23      clk_core    chain inputs (chain 18 on clk_host)
-scan_out             out    23      clk_core    chain outputs (chain 18 on clk_host)
+scan_in              in     24      clk_core    chain inputs (chain 23 on clk_host)
+scan_out             out    24      clk_core    chain outputs (chain 23 on clk_host)
 mbist_run            in     1       clk_core    rising edge starts memory BIST
 mbist_done           out    1       clk_core    BIST finished, held until next run
 mbist_fail           out    15      clk_core    sticky fail flag for each macro

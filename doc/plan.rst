@@ -227,13 +227,13 @@ placement. Chains never mix clocks or power domains, and none is longer than
 =========  ===========  ==========  ==============================
 Chains     Clock        Domain      Ports
 =========  ===========  ==========  ==============================
-0 to 17    clk_core     VDD         scan_in[17:0], scan_out[17:0]
-18         clk_host     VDD         scan_in[18], scan_out[18]
+0 to 18    clk_core     VDD         scan_in[18:0], scan_out[18:0]
 19 to 22   clk_core     VDD_SW      scan_in[22:19], scan_out[22:19]
+23         clk_host     VDD         scan_in[23], scan_out[23]
 =========  ===========  ==========  ==============================
 
-The always-on logic holds about 13,300 flops after synthesis, so 18 chains of
-at most 800 are needed on clk_core, with room for about 1,100 more flops.
+The always-on logic holds about 14,500 flops after synthesis, so 19 chains of
+at most 800 are needed on clk_core, with room for about 700 more flops.
 
 Clock gates take scan_en or test_mode on their test pin, and resets are taken
 from the port when test_mode is 1. Memory BIST broadcasts one March C- to all
@@ -393,6 +393,9 @@ Patch                                       Level        Reason
 0012-fifo-reset-in-step                     top          make check-resets, make check-fifo-reset:
                                                          a reset of one side cleared the other
                                                          side's FIFO half part way through a cycle
+0013-scan-port-for-nineteenth-chain         top          make check-placed: with the flops of
+                                                         eco/0007 to eco/0012, 18 clk_core chains
+                                                         held up to 833 flops, over 800
 ==========================================  ===========  ===========================================
 
 

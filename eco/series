@@ -9,3 +9,4 @@
 0010-dedup-256-columns.patch
 0011-search-opens-by-power.patch
 0012-fifo-reset-in-step.patch
+0013-scan-port-for-nineteenth-chain.patch

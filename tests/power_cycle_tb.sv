@@ -44,7 +44,7 @@ module power_cycle_tb;
   logic        pwr_ack;
   logic        pwr_iso_en    = 1'b0;
   logic        pwr_sw_rst_n  = 1'b0;
-  logic [22:0] scan_out;
+  logic [23:0] scan_out;
   logic        mbist_done;
   logic [14:0] mbist_fail;
 
@@ -74,7 +74,7 @@ module power_cycle_tb;
     .pwr_sw_rst_n  (pwr_sw_rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (23'h0),
+    .scan_in       (24'h0),
     .scan_out      (scan_out),
     .mbist_run     (1'b0),
     .mbist_done    (mbist_done),
