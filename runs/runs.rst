@@ -487,3 +487,14 @@ are not yet measured (n/m).
      - 0
      - 89,246
      - 1,601,420
+   * - r37
+     - 6f9b35e
+     - top
+     - eco/0007 to eco/0013 (resets, holds, duplicates, linking, job starts, a 24th scan port), top rebuilt to GDS (flow figures)
+     - +0.055
+     - 0
+     - +0.085
+     - n/m
+     - n/m
+     - 93,965
+     - 1,719,638
