@@ -358,9 +358,10 @@ waiting), by queued and running cancel jobs while pwr_req and pwr_ack are low,
 and by a complete job until search takes its rescan, which then holds each
 column until it has read it. A domain reset or closed clamps alone keep these
 holds. A job holds from the column before its first column c0, because the
-burst engine reads that column for a rescan track. A job, queued, running or
-saved, whose column before c0 is overwritten is marked dropped at once, gets
-no rescan, and ends with a summary record of status 2. The summary is sent,
+burst engine reads that column for a rescan track. A job whose column before
+c0 is overwritten, before it is queued or while it is queued, running or
+saved, is marked dropped at once, gets no rescan, and ends with a summary
+record of status 2. The summary is sent,
 and job_drop counts the drop, only when the job's turn to be issued comes with
 pwr_req and pwr_ack low. Saved progress also waits until the partition is
 usable again (pwr_iso_en low and the partition out of reset).

@@ -396,6 +396,10 @@ Patch                                       Level        Reason
 0013-scan-port-for-nineteenth-chain         top          make check-placed: with the flops of
                                                          eco/0007 to eco/0012, 18 clk_core chains
                                                          held up to 833 flops, over 800
+0014-job-queue-late-push                    top          a case of twelve bursts at one start: a
+                                                         job whose start lay before its track was
+                                                         queued after its column had been replaced
+                                                         and completed
 ==========================================  ===========  ===========================================
 
 

@@ -10,3 +10,4 @@
 0011-search-opens-by-power.patch
 0012-fifo-reset-in-step.patch
 0013-scan-port-for-nineteenth-chain.patch
+0014-job-queue-late-push.patch

@@ -833,8 +833,12 @@ module unbrx_tb;
       end
       2: begin
         summaries_dropped++;
-        if (!power_off_seen)
-          fail($sformatf("job %0d dropped although VDD_SW was never off", job));
+        // With VDD_SW on, a job is dropped only when ingest had replaced the
+        // column before its first column, the one named in the record, before
+        // the job was queued.
+        if (!power_off_seen && samples_taken <= 128 * longint'(last_col + 255))
+          fail($sformatf("job %0d dropped although VDD_SW was never off and ingest took only %0d samples, up to column %0d",
+                         job, samples_taken, (samples_taken - 1) / 128));
         if (dropped < summaries_dropped)
           fail($sformatf("summary counts %0d jobs dropped, %0d dropped summaries seen", dropped, summaries_dropped));
       end
