@@ -14,6 +14,9 @@ HIDDEN_RATIO = 1 / math.sqrt(10)
 DEDUP_OTHERS = 14
 DEDUP_AMPLITUDE = 16
 COPY_TRACK_END = 170
+CROWD_FRAMES = 12
+CROWD_LATER = 4
+CROWD_COLUMNS = 250
 LATE_COLUMNS = 1024
 THRESHOLD = 32
 
@@ -583,6 +586,42 @@ def start_boundary(seed):
                             "column 3.")
 
 
+def start_crowd(seed, name="start_crowd", inside=False, count=CROWD_FRAMES, columns=CROWD_COLUMNS):
+    """Frames that start together at one sample, then four later frames outside their jobs' columns.
+
+    The crowd starts in column 3, on its boundary or at one sample inside it,
+    in bins of a grid six apart. Its jobs run one after another, so the
+    rescan of each job's columns finds the bursts whose jobs have not yet
+    run, or were dropped at a full queue, and a job that starts a sample off
+    adds a pulse at every phase flip. The later frames start in columns 70
+    to 190, where no job of the crowd reaches, while these rescans go on.
+    A case of up to 250 columns stays within the ring, so ingest is never
+    held. A longer one runs ingest into the overwrite guard while the crowd
+    is decoded.
+    """
+    rng = np.random.default_rng(seed)
+    sigma = float(rng.uniform(1, 3))
+    sample = int(rng.integers(20, 101))
+    start = 3 * 128 + (sample if inside else 0)
+    first = int(rng.integers(4, 10))
+    grid = [k for k in range(first, 125, 6) if not 60 < k < 68]
+    values = rng.choice(256, count + CROWD_LATER, replace=False)
+    starts = [start] * count + [(70 + 40 * n) * 128 + int(rng.integers(0, 101)) for n in range(CROWD_LATER)]
+    bins = [int(k) for k in rng.choice(grid, count, replace=False)]
+    bins += [int(k) for k in rng.choice(grid, CROWD_LATER, replace=False)]
+    bursts = []
+    for burst_start, k, value in zip(starts, bins, values):
+        offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+        bursts.append(waveform.Burst(start=burst_start, payload=bytes([int(value)]), frequency=frequency(k, offset),
+                                     amplitude=float(rng.uniform(10, 45)), phase=float(rng.uniform(0, 2 * math.pi))))
+    where = f"sample {sample} of column 3" if inside else "the boundary of column 3"
+    return Case(name, seed, sigma, columns, 1, bursts,
+                description=f"{count} 48-bit frames starting at {where}, in bins at least six apart, amplitude "
+                            f"10 to 45, noise of sigma {sigma:.2f}, then four 48-bit frames from columns 70, 110, "
+                            f"150 and 190, iteration limit 1. Every frame that single pass decodes must be "
+                            f"decoded at pass 0 with cancellation on.")
+
+
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
@@ -596,11 +635,22 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "late_miss": 1111, "link_pair": 1515, "late_edge": 1932,
               "rescan_power": 2020, "rescan_lap": 2121, "dedup": 2329, "dedup_late": 2424,
               "open_order": 1616, "open_pair": 1717, "link_run": 1818, "pair": 1717,
-              "start_inside": 2085, "start_boundary": 2103}
+              "start_inside": 2085, "start_boundary": 2103, "start_crowd": 3000, "start_crowd_inside": 3000,
+              "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000}
+
+# Written only for a given seed. The crowd fills the candidate table, so the
+# model's check rejects every seed, and a case is judged by its bench runs at
+# iteration limits 0 and 1 (model/sweep_crowd.py).
+ON_REQUEST = {"start_crowd": start_crowd,
+              "start_crowd_inside": lambda seed: start_crowd(seed, "start_crowd_inside", inside=True),
+              "start_four": lambda seed: start_crowd(seed, "start_four", count=4),
+              "start_four_inside": lambda seed: start_crowd(seed, "start_four_inside", inside=True, count=4),
+              "start_crowd_long": lambda seed: start_crowd(seed, "start_crowd_long", columns=640)}
 
 
 def build(name, seed=None):
-    case = BUILDERS[name](BASE_SEEDS[name] if seed is None else seed)
+    builder = BUILDERS[name] if name in BUILDERS else ON_REQUEST[name]
+    case = builder(BASE_SEEDS[name] if seed is None else seed)
     case.floor = noise_floor(case.sigma, case.seed)
     return case
 

@@ -89,19 +89,24 @@ def read_descriptors(folder):
     return capture.read_jobs(path)
 
 
-def generate(name, root):
-    base = cases.BASE_SEEDS[name]
-    for seed in range(base, base + SEED_TRIES):
+def generate(name, root, seed=None, iteration_limit=None, folder_name=None):
+    """Write one case. A given seed is written whatever the model's check finds, as a sweep needs."""
+    tries = range(cases.BASE_SEEDS[name], cases.BASE_SEEDS[name] + SEED_TRIES) if seed is None else [seed]
+    for seed in tries:
         case = cases.build(name, seed)
+        if iteration_limit is not None:
+            case.iteration_limit = iteration_limit
         beats = case.beats()
         problems = cases.check(case, beats)
-        if not problems:
+        if not problems or len(tries) == 1:
             break
         print(f"{name}: seed {seed} rejected, {problems[0]}")
     else:
         raise SystemExit(f"{name}: no sound seed in {SEED_TRIES} tries")
+    for problem in problems if len(tries) == 1 else []:
+        print(f"{name}: seed {seed}, {problem}")
 
-    folder = Path(root) / name
+    folder = Path(root) / (folder_name or name)
     folder.mkdir(parents=True, exist_ok=True)
     descriptors = read_descriptors(folder)
     result = case.model(descriptors=descriptors).run(beats)
