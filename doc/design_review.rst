@@ -15,7 +15,8 @@ cases S1 to S6. Case S7 came from the start-offset sweep of run r26 and
 changed the noise floor rule of the interface datasheet (7.3). A review of
 that change, which worked cases through the model and the RTL, added S8 and
 S9. Cases S10 to S16 came from legal inputs worked through the signed-off
-RTL, and each was repaired by an ECO patch (specification, section 12).
+RTL, and each was repaired by an ECO patch (specification, section 12). A
+measurement of crowds of bursts after those repairs added S17.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
@@ -212,8 +213,8 @@ by their +test argument.
      - A pass that starts before the reference symbol also sums the three
        windows that start inside the last symbol
        (eco/0008-burst-timing-frame-windows.patch). 256 of 256 lone bursts
-       then start exactly, against 41 before. Bursts that start at the same
-       sample a few bins apart can still be one sample off.
+       then start exactly, against 41 before. Bursts that start together a
+       few bins apart can still start 1 to 7 samples off.
      - +test=config (start_inside and start_boundary cases), +test=workload
        and +test=overlap (exact rewritten columns)
    * - S12
@@ -257,3 +258,13 @@ by their +test argument.
      - The pin is sampled by a clk_core register, and the requests are not
        taken until the partition is out of reset (eco/0007).
      - make check-resets
+   * - S17
+     - Twelve 48-bit bursts starting together, iteration limit 1: rescans of
+       the columns of bursts not yet cancelled fill the candidate table with
+       closed pass-1 tracks, which are handed to the burst engine in entry
+       order, so some pass-0 tracks wait to the end of the case. 14 of 128
+       frames that single pass decodes are lost and 12 come at pass 1.
+     - serious
+     - None in the RTL yet. The hand-over order is not specified (interface
+       datasheet, 7.4), and a change needs its own review.
+     - make sweep-crowd (measurement, not in CI)

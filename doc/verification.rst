@@ -952,11 +952,30 @@ The bench has these known weaknesses:
   sent, and a copy decoded after 32 other frames would be sent again. No
   case decodes a copy more than 14 frames after its frame.
 * A job's first sample is exact for a lone burst (256 of 256 over the
-  starts 0 to 127 of a column). Of 1,024 bursts starting at the same sample
-  four at a time, at least 12 bins apart, 37 start one sample late, and 7 of
-  32 jobs of two bursts on a column boundary ten bins apart are one sample
-  off, as before eco/0008-burst-timing-frame-windows.patch. start_boundary
-  passes on the design before that patch as well.
+  starts 0 to 127 of a column). Bursts that start together leak into each
+  other's windows: of 1,024 bursts starting four at a time at least 12 bins
+  apart, 37 start one sample late, 7 of 32 jobs of two bursts on a column
+  boundary ten bins apart are one sample off, and of twelve bursts six bins
+  apart, 33 of 83 jobs start exactly and 19 are 2 to 7 samples off
+  (``make sweep-crowd``, eight seeds), about as before
+  eco/0008-burst-timing-frame-windows.patch. start_boundary passes on the
+  design before that patch as well.
+* Cancellation loses frames that single pass decodes when many bursts start
+  together. With twelve 48-bit bursts at one start and four later bursts,
+  single pass decodes all 128 frames of eight seeds, and iteration limit 1
+  loses 14 by the end of the case and delays 12 to pass 1, so their bursts
+  are never cancelled (18 and 11 without eco/0008). With four bursts at
+  once nothing is lost. Every loss traced was a closed pass-0 track still
+  waiting in the candidate table: the table hands closed tracks to the
+  burst engine in entry order, rescans of the columns of the bursts not yet
+  cancelled fill it with pass-1 tracks, and each decode takes 11,000 to
+  19,000 cycles. Ingest can then wait for the backlog for over 500,000
+  cycles at one sample a cycle. The datasheet gives no order for the
+  hand-over (7.4), and no case of the bench holds such a crowd.
+* eco/0014-job-queue-late-push.patch has no case in the bench. The
+  640-column crowd case of ``make sweep-crowd`` (seed 3000) showed the fault
+  and shows the jobs dropped after the patch, but it fails on the backlog
+  above.
 * A column whose detections hold a long rising run needs up to about 1,030
   cycles of linking (2,176 by analysis for a run of 33), more than the 622
   cycles of a column at the fastest feed. This was so before
