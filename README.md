@@ -105,9 +105,10 @@ views), equivalence of the placed netlists, early sign-off of each placed
 layout, the placed-design check, and the project's own checks on the placed
 netlists (`make checks`: scan shift, reset from unknown, ring write-back
 bound, live FFT column time, hidden and late-start frames, search floors
-against the model, memory BIST, power cycling, the clear pins of every
-register against its own clock's reset, records of the frame FIFO across a
-reset of one side with cell delays), each with its bad input. It takes about 15 minutes.
+and linking under a full table against the model, memory BIST, power
+cycling, the clear pins of every register against its own clock's reset,
+records of the frame FIFO across a reset of one side with cell delays),
+each with its bad input. It takes about 12 minutes on an idle machine.
 
 `make signoff` builds both levels to GDS with their hand-off views, runs the
 sign-off command on the partition and then on the top, and runs the
@@ -117,7 +118,9 @@ GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF and the pin order of
 both levels into build/handoff (doc/integration.rst). `make route` builds
 both levels to GDS in about 6 minutes on 4 threads, `make picture` draws
 the layout, `make sweep-offset` measures the decode rate against the start
-offset in a column (7 minutes with SWEEP_JOBS=6), `make ir-flat` solves the
+offset in a column (7 minutes with SWEEP_JOBS=6), `make sweep-crowd`
+compares single pass with cancellation on twelve bursts that start
+together (about 2 minutes), `make ir-flat` solves the
 slice's VSS drop with the partition's own grid after a `make signoff`
 (about 2 minutes on three cores, doc/integration.rst section 10), and
 `python3 -m model.selftest` checks the reference model and the generated
