@@ -76,8 +76,10 @@ module unbrx_tb;
   // ==========================================================================
   logic        clk_core      = 1'b0;
   logic        clk_host      = 1'b0;
-  logic        rst_core_n    = 1'b0;
-  logic        rst_host_n    = 1'b0;
+  // The resets start high, so that the power-on reset at time 0 is an edge
+  // and clears the synchronizers before the first clock edge.
+  logic        rst_core_n    = 1'b1;
+  logic        rst_host_n    = 1'b1;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tready;
   logic [15:0] s_axis_tdata  = 16'h0;
@@ -89,7 +91,7 @@ module unbrx_tb;
   logic        pwr_req       = 1'b0;
   logic        pwr_ack;
   logic        pwr_iso_en    = 1'b0;
-  logic        pwr_sw_rst_n  = 1'b0;
+  logic        pwr_sw_rst_n  = 1'b1;
   logic        test_mode     = 1'b0;
   logic        scan_en       = 1'b0;
   logic [23:0] scan_in       = 24'h0;
