@@ -369,16 +369,16 @@ gives each macro in turn a stuck bit and requires that macro alone to fail
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r35 (the layout of commit
-c2ea40b), its hand-off views and its sign-off reports. The outline and the
-pin positions are the same as in run r15. The partition's cells and routes
-are those of run r20 with the decap cells of run r23, and the top was
-rebuilt from synthesis with eco/0006 in run r34.
+Every figure in this section comes from run r38 (the layout of commit
+5ec5510), its hand-off views and its sign-off reports. The outline is the
+same as in run r15. The partition's cells and routes are those of run r20
+with the decap cells of run r23, and the top was rebuilt from synthesis
+with eco/0007 to eco/0014 in runs r37 and r38.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r35 in um. Positions count from
+The next table gives the outlines of run r38 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -387,23 +387,23 @@ Figure                unbrx_slice             unbrx_cancel
 die                   6,603.36 x 1,648.08     2,607.36 x 317.52
 core rows             432 of 13,725 sites     80 of 5,400 sites
 origin in the slice   0, 0                    1,998.24, 665.28 (R0)
-signal pins           127                     390
+signal pins           129                     390
 ====================  ======================  =============================
 
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r35, in
+The next table gives the span and pitch of the slice's pins in run r38, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
 Edge   Pins    First and last       Pitch               Layer
 =====  ======  ===================  ==================  ===============
 west   21      672.42, 1,005.90     16.38 to 18.48      Metal3
-east   106     47.46, 1,600.62      14.70 and 15.12     Metal3
+east   108     47.46, 1,600.62      14.28 and 14.70     Metal3
 =====  ======  ===================  ==================  ===============
 
-clk_core lies at 824.04 on the west edge and clk_host at 1,068.06 on the
+clk_core lies at 824.04 on the west edge and clk_host at 1,078.14 on the
 east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 17.76 um, its south pins 25.92 to 2,581.44 and its east pins 21.00 to
 296.52 at 1.26 to 1.68 um.
@@ -412,7 +412,7 @@ east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 -------------------------------
 
 The currents below are the static currents of sign-off's IR-drop analysis
-at the workload's power of run r35 (95.90 mW on VDD in the slice, 18.81 mW
+at the workload's power of run r38 (108.00 mW on VDD in the slice, 18.81 mW
 in the partition), with ideal supplies at every landing point. The top's
 run (build/signoff/unbrx_slice/ir) gives the VDD and VSS points. The top's
 analysis treats the partition as an abstract and draws no current from its
@@ -434,20 +434,20 @@ with the current at its three landing points (mA) and in all.
 ======  ========  ===========  ===========  ===========  ========
 Pin     x (um)    y 415.8      y 824.04     y 1,232.28   Strap
 ======  ========  ===========  ===========  ===========  ========
-VDD     556.68    6.965        11.628       5.096        23.689
-VSS     1,654.68  8.542        11.879       8.385        28.806
-VDD     2,752.68  9.550        3.165        10.027       22.742
-VSS     3,850.68  3.442        43.654       2.834        49.930
-VDD     4,948.68  9.796        13.831       9.863        33.490
-VSS     6,046.68  5.631        5.898        5.331        16.859
+VDD     556.68    7.374        12.441       6.169        25.985
+VSS     1,654.68  9.413        12.393       9.046        30.851
+VDD     2,752.68  10.387       3.548        10.976       24.911
+VSS     3,850.68  3.669        46.645       3.799        54.114
+VDD     4,948.68  10.650       15.680       12.490       38.820
+VSS     6,046.68  6.189        7.345        6.900        20.434
 ======  ========  ===========  ===========  ===========  ========
 
-The VDD points carry 79.92 mA, which matches the 95.90 mW that the analysis
-puts on VDD at 1.2 V, and the VSS points 95.59 mA against the 95.83 mA of
-its 115.0 mW. The middle VSS point's 43.65 mA is an artefact of the ideal
-joint. The flat analysis of this layout with the partition's own grid in
-place of it (``make ir-flat`` on the build of run r35) spreads the VSS
-current over the three straps as 41.4, 32.8 and 21.4 mA, and the VSS
+The VDD points carry 89.72 mA, which matches the 108.00 mW that the
+analysis puts on VDD at 1.2 V, and the VSS points 105.40 mA against the
+105.00 mA of its 126.0 mW. The middle VSS point's 46.65 mA is an artefact of
+the ideal joint. The flat analysis of this layout with the partition's own
+grid in place of it (``make ir-flat`` on the build of run r38) spreads the
+VSS current over the three straps as 44.2, 36.0 and 25.2 mA, and the VSS
 straps should be sized from that analysis.
 
 The next table lists the four VDD_SW straps, each landing at y 824.04.
@@ -455,40 +455,40 @@ The next table lists the four VDD_SW straps, each landing at y 824.04.
 ========  ===========
 x (um)    Current (mA)
 ========  ===========
-2,066.43  2.107
+2,066.43  2.106
 2,889.93  7.125
 3,713.43  4.420
-4,536.93  2.026
+4,536.93  2.025
 ========  ===========
 
 They carry 15.68 mA in all, which matches the partition's 18.81 mW at
-1.2 V. With the Metal5 mesh the slice drops 1.03% on VDD and 0.70% on VSS,
+1.2 V. With the Metal5 mesh the slice drops 1.00% on VDD and 0.83% on VSS,
 and the partition 0.39% on VDD_SW and 0.14% on VSS. Over both levels that
-is 1.03% on VDD, 0.84% on VSS and 0.39% on VDD_SW at peak, and 1.29%,
-1.05% and 0.48% at 1.25 times peak, against 2%. The VSS figure is low by
-the ideal joint: the flat analysis puts the slice's VSS drop at 0.86% to
-1.04%, and over both levels at 1.00% to 1.18% at peak and 1.25% to 1.48%
+is 1.00% on VDD, 0.96% on VSS and 0.39% on VDD_SW at peak, and 1.25%,
+1.20% and 0.48% at 1.25 times peak, against 2%. The VSS figure is low by
+the ideal joint: the flat analysis puts the slice's VSS drop at 1.11% to
+1.16%, and over both levels at 1.25% to 1.30% at peak and 1.56% to 1.63%
 at 1.25 times peak (section 11).
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r35 measured on its final netlists (build/checks_final) and in its bench.
+r38 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r35
+Figure                                      Run r38
 ==========================================  ===================================
-chains 0 to 17 (clk_core, VDD)              702 to 758 flops
-chain 18 (clk_host, VDD)                    66 flops
+chains 0 to 18 (clk_core, VDD)              720 to 770 flops
 chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
-scan shift of every chain                   1,014 shift cycles
+chain 23 (clk_host, VDD)                    66 flops
+scan shift of every chain                   1,026 shift cycles
 memory BIST                                 no fail flag, mbist_done as in the
                                             interface datasheet, section 10
-power down, pwr_req to pwr_ack              618 cycles (a column drained)
-power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,635)
+power down, pwr_req to pwr_ack              617 cycles (a column drained)
+power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,659)
 ring read to write-back                     7 edges in every lease word
-live FFT column                             622 cycles at most (limit 640)
+live FFT column                             560 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
 ==========================================  ===================================
 
@@ -497,21 +497,22 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r35 with both levels flat. The SRAMs are clocked
+the final netlists of run r38 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
-clk_core, top registers            3.356 to 3.493      1.338 to 1.412
-clk_core, partition registers      3.362 to 3.451      1.369 to 1.402
-clk_core, partition clock pin      2.466               0.970
-clk_core, top SRAMs                2.884 to 3.078      1.153 to 1.226
-clk_host, registers                0.613 to 0.621      0.246 to 0.252
+clk_core, top registers            3.015 to 3.155      1.268 to 1.344
+clk_core, partition registers      2.983 to 3.072      1.316 to 1.348
+clk_core, partition clock pin      2.105               0.921
+clk_core, top SRAMs                2.327 to 2.750      1.000 to 1.168
+clk_host, registers                0.599 to 0.604      0.240 to 0.245
 =================================  ==================  ==================
 
-The clk_core skew over the registers of both levels is 0.137 ns at the slow
-corner and 0.074 ns at the fast corner.
+The clk_core skew over the registers of both levels is 0.172 ns at the slow
+corner, above the tree's target of 0.15 ns (section 11), and 0.080 ns at the
+fast corner.
 
 10 Checks of the build
 ======================
@@ -602,23 +603,23 @@ default) and IR_FLAT_DIR the output folder (build/flow/ir_flat).
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r35:
+The following points are open on the layout of run r38:
 
 * The slice's IR-drop analysis takes the partition's abstract as one VSS
   terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
   without resistance. One of those nodes lies in the VSS entry at
   (3,850.68, 824.04), so the joint acts as an ideal bus across the
   partition. No current file lists the joint, which is why the VSS entries
-  of run r35 add up to 52.88 mA. Counted with the joint
+  of run r38 add up to 59.94 mA. Counted with the joint
   (``python3 scripts/source_current.py build/signoff/unbrx_slice/ir VSS
   --joint 822.34 15.68``, the second value being the partition's own
-  current), they carry 95.59 mA against the 95.83 mA of 115.0 mW. The ideal
-  bus also shortens the paths to that entry, so sign-off's VSS drop (0.702%
-  in run r35) is too low. With the partition's own grid in place of the
-  joint, the layout tool's network of both levels drops 1.224 times as much
-  on VSS (``make ir-flat`` on the build of run r35). This puts the slice's
-  VSS drop at 0.86% to 1.04% at peak against its 1.2% share, and at 1.25%
-  to 1.48% over both levels at 1.25 times peak against 2%. The estimate is a ratio taken
+  current), they carry 105.40 mA against the 105.00 mA of 126.0 mW. The
+  ideal bus also shortens the paths to that entry, so sign-off's VSS drop
+  (0.825% in run r38) is too low. With the partition's own grid in place of
+  the joint, the layout tool's network of both levels drops 1.346 times as
+  much on VSS (``make ir-flat`` on the build of run r38). This puts the
+  slice's VSS drop at 1.11% to 1.16% at peak against its 1.2% share, and at
+  1.56% to 1.63% over both levels at 1.25 times peak against 2%. The estimate is a ratio taken
   from the layout tool's network, not a solution at sign-off's settings.
   The VSS straps must be sized from the flat currents of that analysis, not
   from sign-off's VSS figures.
@@ -632,16 +633,25 @@ The following points are open on the layout of run r35:
   east of it inherits the loss. The metal is a continuous 0.44 um rail, so
   the drop there is that of run r20 (3.37 mV). Overlaps of 10 nm between
   ordinary cells cause the same error, estimated at up to 0.9 mV in run r20.
+* The clk_core skew over the registers of both levels is 0.172 ns at the
+  slow corner of run r38, above the 0.15 ns that the tree is built to (0.137
+  ns in run r35), and stands in signoff/pending. Setup and hold close at
+  both levels and in the flat timing check, so the excess costs margin
+  only.
+* When many bursts start together, cancellation can lose frames that
+  single pass decodes, because closed tracks reach the burst engine in
+  table order while rescans fill the table (verification document, section 6,
+  review case S17). A site with such traffic may prefer iteration limit 0.
 * The currents are static averages at the workload's power. Peak current,
   the dynamic drop that the decap cells are meant to hold, the inrush of
   VDD_SW at power-up and the ramp of the board's switch have not been
   analysed.
 * The GDS holds no fill. The kit's density deck (run_drc.py
-  --density_only, 36 minutes) on the slice's hand-off GDS of run r35 gives
-  Activ 29.9% against a minimum of 35%, Metal1 to Metal5 15.2% to 25.2%
-  against 35%, TopMetal1 5.4% against 25% and TopMetal2 0% against 25%,
-  with 240 local windows of Metal1 to Metal5 under their minimum (239 on
-  the GDS of run r31). GatPoly (23.6%) meets its 15%. The chip's fill must
+  --density_only, 50 minutes with four threads) on the slice's hand-off GDS
+  of run r38 gives Activ 30.0% against a minimum of 35%, Metal1 to Metal5
+  15.4% to 25.5% against 35%, TopMetal1 5.4% against 25% and TopMetal2 0%
+  against 25%, with 236 local windows of Metal1 to Metal5 under their
+  minimum (240 on the GDS of run r35). GatPoly (23.4%) meets its 15%. The chip's fill must
   bring every layer of the slice's area to its minimum.
 * Since eco/0006 the noise floor settles two to four times more slowly when
   it starts far below the noise: 131 columns (1.3 s) from the reset floor
