@@ -126,7 +126,7 @@ on each of the 18 clk_core chains, over the limit of 800, so
 eco/0013-scan-port-for-nineteenth-chain.patch adds scan_in[23] and
 scan_out[23]: chains 0 to 18 now hold 705 to 788 flops, and the clk_host
 chain moved to port 23. The table gives the build with that patch (commit
-6f9b35e). Sign-off of this layout is run r38.
+6f9b35e). Run r38 signs off the layout with eco/0014 added.
 
 4 Not covered
 =============

@@ -498,3 +498,14 @@ are not yet measured (n/m).
      - n/m
      - 93,965
      - 1,719,638
+   * - r38
+     - 5ec5510
+     - both
+     - make signoff from a clean clone with eco/0007 to eco/0014 (PASS at both levels, own checks pass but the clock report's skew, 0.172 ns against 0.15 ns); make ir-flat on its build
+     - +0.222
+     - 0
+     - +0.101
+     - n/m
+     - 0
+     - 94,897
+     - 1,709,439
