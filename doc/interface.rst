@@ -371,7 +371,7 @@ usable again (pwr_iso_en low and the partition out of reset).
 
 A frame is sent even when the cancel job queue (4 jobs) is full; its job is
 dropped and counted. A full frame FIFO stalls the burst engine, never the
-records. A full candidate table drops the new detection and counts it.
+records. A full candidate table drops detections as 7.4 gives.
 
 9 Power handshake
 =================
@@ -431,5 +431,6 @@ clock leaves them idle. Bits 13 and 14 are therefore set at the end of a run
 when the partition's reset (pwr_sw_rst_n, synchronized) was asserted, or
 pwr_ack was high, at its start or at any time during it, even with
 pwr_iso_en low. The other thirteen bits are not affected. To test the cancel
-buffers, pwr_sw_rst_n must be high and pwr_iso_en and pwr_ack low from at
-least three clk_core cycles before mbist_run rises until mbist_done rises.
+buffers, rst_core_n must have been released at least four clk_core cycles,
+and pwr_sw_rst_n high and pwr_iso_en and pwr_ack low at least three, before
+mbist_run rises, and all must stay so until mbist_done rises.
