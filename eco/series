@@ -12,3 +12,4 @@
 0013-scan-port-for-nineteenth-chain.patch
 0014-job-queue-late-push.patch
 0016-link-hands-live-tracks-first.patch
+0017-dedup-holds-more-frames.patch
