@@ -17,6 +17,9 @@ COPY_TRACK_END = 170
 CROWD_FRAMES = 12
 CROWD_LATER = 4
 CROWD_COLUMNS = 250
+SPAN_GROUPS = 5
+SPAN_GROUP_COLUMNS = 26
+SPAN_PAUSE_COLUMN = 168
 LATE_COLUMNS = 1024
 THRESHOLD = 32
 
@@ -42,6 +45,10 @@ class Case:
     detections: dict = field(default_factory=dict)
     off_columns: tuple = None
     drops: int = 0
+    count_drops: bool = False
+    residual_checked: bool = True
+    rewritten: tuple = ()
+    flip_columns: bool = False
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
@@ -622,13 +629,149 @@ def start_crowd(seed, name="start_crowd", inside=False, count=CROWD_FRAMES, colu
                             f"decoded at pass 0 with cancellation on.")
 
 
+def start_pair(seed):
+    """start_boundary at another noise draw, with the single-pass drop count checked."""
+    case = start_boundary(seed)
+    case.name = "start_pair"
+    case.count_drops = True
+    case.description = ("Two 48-bit frames starting on the boundary of column 3, ten bins apart, amplitude 10, "
+                        "noise of sigma 1, iteration limit 1. Both cancel jobs must start at sample 0 of column 3, "
+                        "and the rescans may drop no more detections than single pass.")
+    return case
+
+
+def start_six(seed):
+    """Six frames on the boundary of column 3, 20 bins apart."""
+    rng = np.random.default_rng(seed)
+    first = int(rng.integers(4, 9))
+    bursts = []
+    for k in range(first, first + 120, 20):
+        offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+        bursts.append(waveform.Burst(start=3 * 128, payload=b"", frequency=frequency(k, offset),
+                                     amplitude=14.0, phase=float(rng.uniform(0, 2 * math.pi))))
+    for burst, value in zip(bursts, rng.choice(256, len(bursts), replace=False)):
+        burst.payload = bytes([int(value)])
+    return Case("start_six", seed, 1.0, 60, 1, bursts, count_drops=True,
+                description=f"Six 48-bit frames starting on the boundary of column 3 in bins {first} to "
+                            f"{first + 100}, 20 apart, amplitude 14, noise of sigma 1, iteration limit 1. Every "
+                            f"frame must start in column 3 and every cancel job must complete.")
+
+
+@dataclass
+class Chatter:
+    """DBPSK carrier of random symbols without a sync word, from sample start to sample stop."""
+    start: int
+    stop: int
+    frequency: float
+    amplitude: float
+    states: np.ndarray
+    phase: float = 0.0
+
+    def render(self, first, count):
+        index = np.arange(first, first + count)
+        out = np.zeros(count, dtype=complex)
+        inside = (index >= self.start) & (index < self.stop)
+        offset = index[inside] - self.start
+        signs = 1 - 2 * self.states[offset // frame.SAMPLES_PER_SYMBOL]
+        times = offset / waveform.SAMPLE_RATE
+        out[inside] = self.amplitude * signs * np.exp(1j * (self.phase + 2 * math.pi * self.frequency * times))
+        return out
+
+
+def chatter_states(rng, symbols):
+    """Random symbol states whose differential bits never hold the sync word."""
+    sync = frame.to_bits(frame.SYNC_WORD, 16)
+    while True:
+        states = rng.integers(0, 2, symbols)
+        bits = [int(b) for b in np.bitwise_xor(states[1:], states[:-1])]
+        if not any(bits[n:n + 16] == sync for n in range(len(bits) - 15)):
+            return states
+
+
+def start_beside(seed):
+    """A frame inside column 6 with random DBPSK symbols ten bins below it, started 362 samples before."""
+    rng = np.random.default_rng(seed)
+    start = 6 * 128 + 91
+    burst = waveform.Burst(start=start, payload=payload(rng, 1), frequency=17.9 * waveform.BIN_HZ,
+                           amplitude=31.0, phase=float(rng.uniform(0, 2 * math.pi)))
+    lead = start - 362
+    stop = burst.end + 6 * 128
+    symbols = (stop - lead + frame.SAMPLES_PER_SYMBOL - 1) // frame.SAMPLES_PER_SYMBOL
+    beside = Chatter(start=lead, stop=stop, frequency=7.9 * waveform.BIN_HZ, amplitude=27.0,
+                     states=chatter_states(rng, symbols), phase=float(rng.uniform(0, 2 * math.pi)))
+    return Case("start_beside", seed, 3.0, 66, 1, [burst], tones=[beside], count_drops=True, flip_columns=True,
+                description="One 48-bit frame at bin 17.9 from sample 91 of column 6, amplitude 31, noise of sigma "
+                            "3, and ten bins below it random DBPSK symbols at amplitude 27 without a sync word, "
+                            "from 362 samples earlier to six columns after the frame, iteration limit 1. The "
+                            "cancel job must start at sample 91 of column 6.")
+
+
+def handover(seed):
+    """Twelve frames on the boundary of column 3, ten bins apart, then four later frames in other bins."""
+    rng = np.random.default_rng(seed)
+    grid = list(range(8, 128, 10))[:CROWD_FRAMES]
+    later_bins = [int(k) + 5 for k in rng.choice([k for k in grid if not 60 < k + 5 < 68 and k + 5 <= 124],
+                                                CROWD_LATER, replace=False)]
+    starts = [3 * 128] * CROWD_FRAMES + [(70 + 40 * n) * 128 + int(rng.integers(2, 101)) for n in range(CROWD_LATER)]
+    values = rng.choice(256, CROWD_FRAMES + CROWD_LATER, replace=False)
+    bursts = []
+    for burst_start, k, value in zip(starts, grid + later_bins, values):
+        offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+        bursts.append(waveform.Burst(start=burst_start, payload=bytes([int(value)]), frequency=frequency(k, offset),
+                                     amplitude=10.0, phase=float(rng.uniform(0, 2 * math.pi))))
+    return Case("handover", seed, 1.0, CROWD_COLUMNS, 1, bursts, residual_checked=False,
+                description=f"{CROWD_FRAMES} 48-bit frames starting on the boundary of column 3 in bins 8 to 118, "
+                            f"ten apart, amplitude 10, noise of sigma 1, then 48-bit frames in bins "
+                            f"{', '.join(map(str, later_bins))} from columns 70, 110, 150 and 190, iteration limit 1. "
+                            f"Every frame must be sent once, at pass 0.")
+
+
+def dedup_span(seed):
+    """A 168-bit frame over five groups of 48-bit frames, whose rescan finds them all again.
+
+    The case is single pass. The testbench raises the iteration limit to 1
+    after column SPAN_PAUSE_COLUMN - 1, once the short frames are sent, so
+    only the long frame gets a cancel job, and its rescan decodes every short
+    frame a second time, more than 32 frames after the first of them.
+    Every burst starts on a column boundary, so that its phase flips add no
+    sidelobes that fill the candidate table at this low noise.
+    """
+    rng = np.random.default_rng(seed)
+    long_bin = int(rng.integers(60, 68)) - 20
+    long_frame = strong(rng, 3 * 128, 16, long_bin)
+    long_frame.amplitude = 30.0
+    grids = [[k for k in range(first, 125, 12) if not 60 < k < 68 and bin_distance(k, long_bin) > 3]
+             for first in (4, 8, 12)]
+    bursts = [long_frame]
+    for group in range(SPAN_GROUPS):
+        column = 6 + SPAN_GROUP_COLUMNS * group
+        for k in grids[group % 3]:
+            offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+            bursts.append(waveform.Burst(start=column * 128, payload=b"",
+                                         frequency=frequency(k, offset), amplitude=12.0,
+                                         phase=float(rng.uniform(0, 2 * math.pi))))
+    values = rng.choice(256, len(bursts) - 1, replace=False)
+    for burst, value in zip(bursts[1:], values):
+        burst.payload = bytes([int(value)])
+    short = len(bursts) - 1
+    return Case("dedup_span", seed, 1.0, 176, 0, bursts,
+                rewritten=tuple(range(long_frame.first_column - 1, long_frame.last_column + 2)),
+                description=f"168-bit frame at amplitude 30 from column 3 in bin {long_bin}, and {short} 48-bit "
+                            f"frames at amplitude 12 in {SPAN_GROUPS} groups from columns 6 to "
+                            f"{6 + SPAN_GROUP_COLUMNS * (SPAN_GROUPS - 1)}, {SPAN_GROUP_COLUMNS} columns apart, "
+                            f"noise of sigma 1, single pass. The testbench sets the iteration limit to 1 before "
+                            f"column {SPAN_PAUSE_COLUMN}, so only the long frame is cancelled, and every short "
+                            f"frame that its rescan decodes again must be discarded as a duplicate.")
+
+
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
             "masked": masked, "late_miss": late_miss, "link_pair": link_pair, "late_edge": late_edge,
             "rescan_power": rescan_power, "rescan_lap": rescan_lap, "dedup": dedup, "dedup_late": dedup_late,
             "open_order": open_order, "open_pair": open_pair, "link_run": link_run, "pair": pair,
-            "start_inside": start_inside, "start_boundary": start_boundary}
+            "start_inside": start_inside, "start_boundary": start_boundary, "start_pair": start_pair,
+            "start_six": start_six, "start_beside": start_beside, "handover": handover, "dedup_span": dedup_span}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
@@ -636,7 +779,8 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "rescan_power": 2020, "rescan_lap": 2121, "dedup": 2329, "dedup_late": 2424,
               "open_order": 1616, "open_pair": 1717, "link_run": 1818, "pair": 1717,
               "start_inside": 2085, "start_boundary": 2103, "start_crowd": 3000, "start_crowd_inside": 3000,
-              "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000}
+              "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000,
+              "start_pair": 2201, "start_six": 2300, "start_beside": 2409, "handover": 2500, "dedup_span": 2600}
 
 # Written only for a given seed. The crowd fills the candidate table, so the
 # model's check rejects every seed, and a case is judged by its bench runs at
@@ -794,7 +938,7 @@ def rewritten_columns(result):
 
 def checked_columns(case, result, count=6):
     span = range(max(0, case.columns - 200), case.columns)
-    free = [seq for seq in span if seq not in rewritten_columns(result)]
+    free = [seq for seq in span if seq not in rewritten_columns(result) and seq not in case.rewritten]
     busy = [seq for seq in free if result.live[seq].max() >= 150]
     quiet = [seq for seq in free if result.live[seq].max() < 150]
 

@@ -42,7 +42,15 @@ module unbrx_tb;
   localparam int RESCAN_OFF_COL = 259;
   localparam int DECODE_QUIET   = 30000;
   localparam int DEDUP_SPACING  = 8;
+  localparam int SPAN_GAP       = 64;
+  localparam int SPAN_PAUSE_COL = 168;
+  localparam int SPAN_PAUSE     = 200000;
+  localparam int SPAN_SPACING   = 32;
+  localparam int SPAN_RESCAN    = 900000;
+  localparam int SPAN_POLL      = 20000;
+  localparam int SPAN_QUIETS    = 3;
   localparam int JOB_TIMEOUT    = 60000;
+  localparam int JOB_QUIET      = 40000;
   localparam int FIRST_JOB_WAIT = 150000;
   localparam int INGEST_TIMEOUT = 60000;
   localparam int CLAMP_LEAD     = 12;
@@ -222,6 +230,8 @@ module unbrx_tb;
   bit          frame_found    [0:FRAME_MAX-1];
   int          frame_seen     [0:FRAME_MAX-1];
   int          frame_pass     [0:FRAME_MAX-1];
+  int          frame_start    [0:FRAME_MAX-1];
+  int          frame_rank     [0:FRAME_MAX-1];
   bit          frames_checked = 1'b0;
 
   function automatic bit file_exists(input string path);
@@ -290,6 +300,8 @@ module unbrx_tb;
       frame_found[i] = 1'b0;
       frame_seen[i]  = 0;
       frame_pass[i]  = -1;
+      frame_start[i] = -1;
+      frame_rank[i]  = -1;
     end
     frames_checked = 1'b1;
     case_loaded    = name;
@@ -332,6 +344,8 @@ module unbrx_tb;
   longint      stall_cycles      = 0;
   longint      stall_total       = 0;
   int          feed_limit        = STIM_MAX;
+  int          feed_gap          = 0;
+  longint      feed_next         = 0;
   int          status_issued     = 0;
   int          column_issued     = 0;
 
@@ -410,11 +424,13 @@ module unbrx_tb;
         beat_value = insert_q.pop_front();
         beat_tag   = insert_tag_q.pop_front();
         beat_held  = 1'b1;
-      end else if (feed_on && stim_index < stim_count && stim_index < feed_limit) begin
+      end else if (feed_on && stim_index < stim_count && stim_index < feed_limit && core_cycle >= feed_next) begin
         beat_value = stim_mem[stim_index];
         beat_tag   = TAG_NONE;
         beat_held  = 1'b1;
         stim_index++;
+        if (!beat_value[16])
+          feed_next = core_cycle + feed_gap;
       end
     end
     s_axis_tvalid <= beat_held;
@@ -467,11 +483,14 @@ module unbrx_tb;
   int     dropped_last      = 0;
   bit     job_number_used [0:255];
   int     job_status      [0:255];
+  int     job_first       [0:255];
+  int     job_columns     [0:255];
   int     abort_expected    = 0;
   int     abort_column      = -1;
   int     abort_words       = -1;
   longint abort_cycle       = -100000;
   int     last_summary_status = -1;
+  int     frames_first_summary = -1;
   int     last_summary_column = -1;
   longint last_summary_cycle  = -100000;
   bit     replaced_check    = 1'b0;
@@ -526,6 +545,7 @@ module unbrx_tb;
     job_trace_col.delete();
     job_trace_cnt.delete();
     tail_open = 1'b0;
+    frames_first_summary = -1;
     for (int i = 0; i < 256; i++) begin
       job_number_used[i] = 1'b0;
       job_status[i]      = -1;
@@ -696,8 +716,8 @@ module unbrx_tb;
     for (int i = 0; i < seen_count && i < SEEN_MAX; i++)
       if (seen_crc[i] == int'(crc_rx) && seen_length[i] == length &&
           wrap_distance(seen_start[i], start) <= 2 && seen_bin[i] - bin <= 2 && bin - seen_bin[i] <= 2)
-        fail($sformatf("duplicate frame: column %0d bin %0d CRC %04h pass %0d, first seen pass %0d",
-                       start, bin, crc_rx, pass, seen_pass[i]));
+        fail($sformatf("duplicate frame: column %0d bin %0d CRC %04h pass %0d, first seen pass %0d, %0d frames earlier",
+                       start, bin, crc_rx, pass, seen_pass[i], seen_count - i));
     if (seen_count < SEEN_MAX) begin
       seen_start[seen_count]  = start;
       seen_length[seen_count] = length;
@@ -735,6 +755,9 @@ module unbrx_tb;
         frame_seen[match]++;
         frame_found[match] = 1'b1;
         frame_pass[match]  = pass;
+        frame_start[match] = start;
+        if (frame_rank[match] < 0)
+          frame_rank[match] = frames_total;
         if (frame_mem[8*match+1][8] && pass < 1)
           fail($sformatf("hidden frame at column %0d decoded with pass 0", start));
         increment_error = wrap_distance(increment, int'(frame_mem[8*match+7][15:0]));
@@ -782,6 +805,8 @@ module unbrx_tb;
     dropped  = int'(record_beat[2][15:0]);
     cancel_seen = 1'b1;
     summaries++;
+    if (summaries == 1)
+      frames_first_summary = frames_total;
     note($sformatf("summary: job %0d status %0d columns %0d largest %0d last column %0d words %0d dropped %0d",
                    job, status, done, largest, last_col, words, dropped));
 
@@ -791,6 +816,8 @@ module unbrx_tb;
       fail($sformatf("second summary record for job %0d", job));
     job_number_used[job] = 1'b1;
     job_status[job]      = status;
+    job_first[job]       = (last_col - done + 1) & 16'hffff;
+    job_columns[job]     = done;
     if (largest > column_cycles)
       column_cycles = largest;
     if (largest > COLUMN_LIMIT)
@@ -1041,7 +1068,9 @@ module unbrx_tb;
   // A bin word with bit 24 set holds the exact level of the bin, which the
   // model computes from the cancel job that the case's jobs.txt records
   // (3.5). Every such bin must match. Other bins hold bounds: a few may
-  // leave them, and a burst bin above its ceiling always fails.
+  // leave them, and a burst bin above its ceiling always fails. When bit 24
+  // of the sequence word is set, the mean level of the bins flagged by bit
+  // 25, those away from every signal, must not exceed bits [23:16] of it.
   function automatic void check_residual(input int col, input int index);
     int base;
     int level;
@@ -1053,6 +1082,8 @@ module unbrx_tb;
     int exact;
     int differ;
     int differ_bin;
+    int away;
+    int away_sum;
     logic [31:0] bound;
     base = 129 * index;
     if (int'(residual_mem[base][7:0]) != col)
@@ -1064,6 +1095,8 @@ module unbrx_tb;
     exact      = 0;
     differ     = 0;
     differ_bin = -1;
+    away       = 0;
+    away_sum   = 0;
     for (int k = 0; k < 128; k++) begin
       level = int'(record_beat[1 + k / 4][8 * (k % 4) +: 8]);
       bound = residual_mem[base + 1 + k];
@@ -1074,6 +1107,10 @@ module unbrx_tb;
       if (verbose)
         note($sformatf("residual column %0d bin %0d level %0d bounds %0d %0d ceiling %0d%s", col, k, level,
                        bound[7:0], bound[15:8], bound[23:16], bound[24] ? " exact" : ""));
+      if (bound[25]) begin
+        away++;
+        away_sum += level;
+      end
       if (bound[24]) begin
         exact++;
         if (level != int'(bound[7:0])) begin
@@ -1083,10 +1120,16 @@ module unbrx_tb;
         end
         continue;
       end
-      // Level 0 means a power of exactly zero, which no noise bin gives.
-      if (level == 0 && bound[7:0] != 8'h0)
-        fail($sformatf("rewritten column %0d (sequence %0d) bin %0d at level 0, low bound %0d",
-                       col, residual_mem[base][15:0], k, bound[7:0]));
+      // A bin at level 0 (a power of exactly zero) only counts as outside
+      // its bounds, because the partition's rounding gives one now and then
+      // (the exact columns 3 and 51 of start_boundary each hold one). A
+      // column zeroed by a faulty rewrite still fails on the count.
+      if (level == 0 && bound[7:0] != 8'h0) begin
+        outside++;
+        if (first_bin < 0)
+          first_bin = k;
+        continue;
+      end
       if (level > int'(bound[23:16]))
         fail($sformatf("rewritten column %0d (sequence %0d) bin %0d at %0d, above its burst ceiling %0d",
                        col, residual_mem[base][15:0], k, level, bound[23:16]));
@@ -1101,6 +1144,9 @@ module unbrx_tb;
         worst_bin = k;
       end
     end
+    if (residual_mem[base][24] && away > 0 && away_sum > away * int'(residual_mem[base][23:16]))
+      fail($sformatf("rewritten column %0d (sequence %0d): mean level %0.1f over %0d bins away from every signal, above %0d",
+                     col, residual_mem[base][15:0], real'(away_sum) / away, away, residual_mem[base][23:16]));
     if (differ > 0)
       fail($sformatf("rewritten column %0d (sequence %0d): %0d of %0d exact bins differ, first bin %0d at %0d, expected %0d",
                      col, residual_mem[base][15:0], differ, exact, differ_bin,
@@ -1380,6 +1426,7 @@ module unbrx_tb;
     wait_core(16);
     clear_core_state();
     ready_mode = READY_PATTERN;
+    feed_gap   = 0;
   endtask
 
   // ==========================================================================
@@ -1527,6 +1574,10 @@ module unbrx_tb;
   // Case replay
   // ==========================================================================
   bit     frames_required  = 1'b1;
+  // A job dropped at a full queue sends no summary, and only the final
+  // status read counts it, so such a case waits for a quiet spell longer
+  // than one job instead.
+  bit     queue_may_fill   = 1'b0;
   longint case_start_cycle = 0;
   bit hidden_required = 1'b1;
   bit columns_checked = 1'b1;
@@ -1581,7 +1632,7 @@ module unbrx_tb;
       @(posedge clk_core);
       quiet = core_cycle - ((last_record_cycle > earliest) ? last_record_cycle : earliest);
       if (quiet > 4000 && !background_busy && (!frames_required || frames_complete()) &&
-          summaries >= jobs_owed_min && in_record == 1'b0)
+          (summaries >= jobs_owed_min || (queue_may_fill && quiet > JOB_QUIET)) && in_record == 1'b0)
         break;
       if (quiet > 150000 && !background_busy)
         break;
@@ -1715,29 +1766,88 @@ module unbrx_tb;
     run_case("link_run");
   endtask
 
-  // Two cases whose cancel jobs must start exactly where their bursts do,
-  // one inside a column and one on a column boundary. A job that starts a
-  // sample early leaves a pulse at every phase flip, which the rescan
-  // detects, so ts_drop must also stay near the single-pass figure. That is
-  // 0 for every generated case.
+  // Cases whose cancel jobs must start exactly where their bursts do, inside
+  // a column or on its boundary. A job that starts a sample early leaves a
+  // pulse at every phase flip, which the rescan detects, so ts_drop must
+  // also stay near the single-pass figure. That is 0 for every generated
+  // case, and the later cases hold it in drops.hex. A job that starts a
+  // column early can lose the column before it to ingest and end dropped,
+  // so every frame must report its burst's own start column, and every job
+  // must complete on the columns that its burst's first sample gives.
   localparam int START_TS_DROP_MAX = 4;
 
-  task automatic start_case_drops(input string name);
+  task automatic start_case_checks(input string name);
     run_case(name);
+    phase = {"case ", name, " job starts"};
     if (status_last[0] > START_TS_DROP_MAX)
       fail($sformatf("case %s: ts_drop %0d, at most %0d allowed", name, status_last[0], START_TS_DROP_MAX));
+    for (int e = 0; e < frame_count; e++)
+      if (frame_found[e] && frame_start[e] != int'(frame_mem[8*e][15:0]))
+        fail($sformatf("frame %0d (bin %0d) sent with start column %0d, its burst starts at sample %0d of column %0d",
+                       e, frame_mem[8*e+1][7:0], frame_start[e], frame_mem[8*e+1][22:16], frame_mem[8*e][15:0]));
+    for (int j = 0; j < 256; j++)
+      if (job_number_used[j] && job_status[j] != 0)
+        fail($sformatf("job %0d ends with status %0d, every job of the case must complete", j, job_status[j]));
+      else if (job_number_used[j] && !job_spans_burst(j))
+        fail($sformatf("job %0d rewrote columns %0d to %0d, which no burst of the case spans from its first sample",
+                       j, job_first[j], job_first[j] + job_columns[j] - 1));
+  endtask
+
+  // A job has 8L + 41 symbols and one more column when its first sample
+  // lies inside its first column (plan, section 14.1).
+  function automatic bit job_spans_burst(input int job);
+    int columns;
+    for (int e = 0; e < frame_count; e++) begin
+      columns = 8 * int'(frame_mem[8*e][23:16]) + 41 + ((frame_mem[8*e+1][22:16] != 0) ? 1 : 0);
+      if (job_first[job] == int'(frame_mem[8*e][15:0]) && job_columns[job] == columns)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic next_start_case(input string name);
+    reset_core(CORE_RESET_MIN);
+    wait_core(10);
+    start_case_checks(name);
   endtask
 
   task automatic test_start();
     power_on_reset();
-    start_case_drops(case_for("start_inside"));
+    start_case_checks(case_for("start_inside"));
     if (case_option == "") begin
-      reset_core(CORE_RESET_MIN);
-      wait_core(10);
-      start_case_drops("start_boundary");
+      next_start_case("start_boundary");
+      next_start_case("start_pair");
+      next_start_case("start_six");
+      next_start_case("start_beside");
     end
     if (!cancel_seen)
       fail("no cancellation in this run");
+  endtask
+
+  // Twelve frames start together and four more follow outside their jobs'
+  // columns. Every frame must be sent once and at pass 0, because the
+  // rescan of one job must not take over a track that single pass decodes.
+  // The job queue holds four, so some jobs are dropped at a full queue and
+  // counted in jq_full. Every job that is queued must complete.
+  task automatic test_handover();
+    power_on_reset();
+    replaced_check = 1'b1;
+    queue_may_fill = 1'b1;
+    run_case(case_for("handover"));
+    queue_may_fill = 1'b0;
+    phase = {"case ", case_loaded, " hand-over"};
+    for (int e = 0; e < frame_count; e++)
+      if (frame_seen[e] != 1 || frame_pass[e] != 0)
+        fail($sformatf("frame %0d (column %0d, bin %0d) sent %0d times, last at pass %0d; once at pass 0 expected",
+                       e, frame_mem[8*e][15:0], frame_mem[8*e+1][7:0], frame_seen[e], frame_pass[e]));
+    for (int j = 0; j < 256; j++)
+      if (job_number_used[j] && job_status[j] != 0)
+        fail($sformatf("job %0d ends with status %0d, 0 expected", j, job_status[j]));
+    if (summaries + status_last[2] != jobs_owed_min)
+      fail($sformatf("%0d summaries and %0d full-queue drops for %0d frames at pass 0",
+                     summaries, status_last[2], jobs_owed_min));
+    note($sformatf("%0d jobs complete, %0d dropped at a full queue, ts_drop %0d, dup %0d",
+                   summaries, status_last[2], status_last[0], status_last[1]));
   endtask
 
   task automatic power_sequence();
@@ -2337,6 +2447,71 @@ module unbrx_tb;
     run_case("dedup_late");
   endtask
 
+  // The dedup_span case is fed at one sample every SPAN_GAP cycles, so the
+  // burst engine sends each short frame soon after its track closes. Once
+  // they are all sent, the feed pauses and the iteration limit rises to 1,
+  // so only the long frame gets a job. Its rescan decodes the short frames
+  // again, and every copy must be counted in dup and never sent. The case
+  // proves a filter of the last 256 columns only if more than SPAN_SPACING
+  // frames were sent between the earliest frame and the first copy.
+  task automatic test_dedup_span();
+    longint deadline;
+    int     earliest;
+    int     quiet;
+    int     seen;
+    power_on_reset();
+    ready_mode     = READY_HIGH;
+    replaced_check = 1'b1;
+    load_case(case_for("dedup_span"));
+    feed_limit = sample_beat_index(128 * SPAN_PAUSE_COL);
+    feed_gap   = SPAN_GAP;
+    start_case(case_for("dedup_span"));
+    while (stim_index < feed_limit || beat_held)
+      @(posedge clk_core);
+    deadline = core_cycle + SPAN_PAUSE;
+    while (frames_total < frame_count - 1 && core_cycle < deadline)
+      @(posedge clk_core);
+    note($sformatf("%0d frames sent before the iteration limit rises", frames_total));
+    push_beat(config_beat(3, 1), TAG_NONE);
+    feed_limit = STIM_MAX;
+    wait_stimulus();
+    drain();
+
+    // Discarded copies leave no record, so the rescan is followed through
+    // the dup counter until neither it nor the frame count moves.
+    quiet = 0;
+    deadline = core_cycle + SPAN_RESCAN;
+    while (quiet < SPAN_QUIETS && core_cycle < deadline) begin
+      seen = frames_total + status_last[1];
+      wait_core(SPAN_POLL);
+      issue_status(TAG_NONE);
+      wait_requests(20000, "status read during the rescan");
+      quiet = (frames_total + status_last[1] == seen) ? quiet + 1 : 0;
+    end
+    final_checks();
+    feed_gap = 0;
+
+    phase = {"case ", case_loaded, " duplicates"};
+    earliest = frames_total;
+    for (int e = 0; e < frame_count; e++) begin
+      if (frame_seen[e] != 1 || frame_pass[e] != 0)
+        fail($sformatf("frame %0d (column %0d, bin %0d) sent %0d times, last at pass %0d; once at pass 0 expected",
+                       e, frame_mem[8*e][15:0], frame_mem[8*e+1][7:0], frame_seen[e], frame_pass[e]));
+      if (frame_rank[e] > 0 && frame_rank[e] < earliest)
+        earliest = frame_rank[e];
+    end
+    if (status_last[1] == 0)
+      fail("no decode of the rescan counted as a duplicate");
+    if (frames_first_summary < 0)
+      fail("the long frame's job never ended");
+    else if (frames_first_summary - earliest < SPAN_SPACING)
+      fail($sformatf("only %0d frames sent after the earliest one before the rescan, the case needs %0d",
+                     frames_first_summary - earliest, SPAN_SPACING));
+    else
+      note($sformatf("%0d frames sent after the earliest one before the rescan, dup %0d",
+                     frames_first_summary - earliest, status_last[1]));
+  endtask
+
   task automatic test_config();
     power_on_reset();
     ready_pct = 80;
@@ -2757,15 +2932,18 @@ module unbrx_tb;
     if (case_option != "")
       return (name == "longoff") ? 900000 : (name == "dedup" || name == "collision") ? 1200000 : 700000;
     case (name)
-      "collision": return 1900000;
-      "overlap":   return 1400000;
-      "midcol":    return 1400000;
-      "power":     return 2100000;
-      "longoff":   return 1600000;
-      "resets":    return 2800000;
-      "mbist":     return 1400000;
-      "dedup":     return 1200000;
-      default:     return 700000;
+      "collision":  return 4500000;
+      "overlap":    return 1400000;
+      "midcol":     return 1400000;
+      "power":      return 2100000;
+      "longoff":    return 1600000;
+      "resets":     return 2800000;
+      "mbist":      return 1400000;
+      "config":     return 1100000;
+      "start":      return 1100000;
+      "dedup":      return 1200000;
+      "dedup_span": return 3000000;
+      default:      return 700000;
     endcase
   endfunction
 
@@ -2793,8 +2971,10 @@ module unbrx_tb;
       "single":       test_single();
       "collision":    begin
                         test_plain("collision", 1'b1);
-                        if (case_option == "")
+                        if (case_option == "") begin
                           test_dedup();
+                          test_dedup_span();
+                        end
                       end
       "overlap":      begin
                         test_plain("overlap", 1'b1);
@@ -2803,8 +2983,10 @@ module unbrx_tb;
                       end
       "midcol":       begin
                         test_plain("midcol", 1'b1);
-                        if (case_option == "")
+                        if (case_option == "") begin
                           test_open_order();
+                          test_handover();
+                        end
                       end
       "power":        begin
                         test_power();
@@ -2840,6 +3022,8 @@ module unbrx_tb;
                           test_clamp_early();
                       end
       "dedup":        test_dedup();
+      "dedup_span":   test_dedup_span();
+      "handover":     test_handover();
       "open_order":   test_open_order();
       "rescan_power": test_rescan_power();
       "rescan_lap":   test_rescan_lap();
