@@ -11,5 +11,6 @@
 0012-fifo-reset-in-step.patch
 0013-scan-port-for-nineteenth-chain.patch
 0014-job-queue-late-push.patch
+0015-burst-start-from-symbol-edges.patch
 0016-link-hands-live-tracks-first.patch
 0017-dedup-holds-more-frames.patch

@@ -10,6 +10,10 @@ from . import frame
 BLOCK = 32
 OFFSETS = 4
 SMOOTHING = 9
+EDGE_SIDE = 8
+EDGE_SPAN = 48
+EDGE_REFERENCE = 32
+EDGE_LEAD = EDGE_REFERENCE + 2 + EDGE_SIDE
 SYNC_TEXT = "".join(str(bit) for bit in frame.SYNC_WORD_BITS)
 
 
@@ -120,6 +124,32 @@ def locate(tuned, strength, estimate, span):
     return estimate
 
 
+def edge_shift(samples, start, states, bin_number, step):
+    """Correction of the reference symbol's start from the symbol flips, by the burst engine's rule.
+
+    Around each flip among the first EDGE_SPAN boundaries, the samples are
+    mixed to the burst's own frequency and projected onto a reference summed
+    over the 32 samples that end EDGE_SIDE + 2 before the nominal boundary.
+    The projections are summed over the flips, and the edge lies where the
+    running sum of the profile peaks, the earliest of equal sums.
+    """
+    profile = np.zeros(2 * EDGE_SIDE)
+    for k in range(1, EDGE_SPAN + 1):
+        if states[k] == states[k - 1]:
+            continue
+        first = start + 128 * k - EDGE_LEAD
+        last = first + EDGE_LEAD + EDGE_SIDE
+        if first < 0 or last > len(samples):
+            continue
+        n = np.arange(last - first)
+        phase = (512 * bin_number * n) & 0xFFFF
+        window = samples[first:last] * np.exp(-2j * np.pi * phase / 65536.0 - 1j * step * n / BLOCK)
+        reference = window[:EDGE_REFERENCE].sum()
+        profile += np.real(window[EDGE_LEAD - EDGE_SIDE:] * np.conj(reference))
+    running = np.concatenate(([0.0], np.cumsum(profile)))
+    return int(np.argmax(running)) - EDGE_SIDE
+
+
 def decode(samples, track):
     """Decode the frame under a track, or return None.
 
@@ -150,6 +180,8 @@ def decode(samples, track):
                     span = frame.bit_count(length) + 1
                     amplitude = float(np.mean(np.abs(symbols[position:position + span]))) / 128.0
                     start = first + locate(tuned, strength, BLOCK * offset + 128 * position, span)
+                    states = frame.symbol_states(frame.frame_bits(payload))
+                    start += edge_shift(samples, start, states, track.first_bin, carrier_step(blocks))
                     return Decoded(length, payload, crc, start, track.first_bin, track.pass_number, span,
                                    amplitude)
                 position = text.find(SYNC_TEXT, position + 1)

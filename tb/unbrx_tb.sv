@@ -1645,6 +1645,7 @@ module unbrx_tb;
 
   task automatic final_checks();
     int base;
+    int trailing;
     phase = {"case ", case_loaded, " final checks"};
 
     // frames
@@ -1671,11 +1672,18 @@ module unbrx_tb;
         fail($sformatf("%0d summary records and %0d full-queue drops for %0d jobs",
                        summaries, status_last[2], jobs_owed_min));
     end
+    // Trace records dropped after the last one received leave no gap. When
+    // that record names a column of the last complete job, the job's later
+    // columns are counted as drops too.
+    trailing = 0;
+    if (summaries > 0 && tail_status == 0 &&
+        ((trace_last_col - (tail_column - tail_done + 1)) & 16'hffff) < tail_done)
+      trailing = (tail_column - trace_last_col) & 16'hffff;
     if (trace_drop_valid && trace_always_on && trace_have_last) begin
-      if (status_last[3] != ((trace_gaps > 255) ? 255 : trace_gaps) &&
-          status_last[3] != ((trace_gaps + trace_first_seq > 255) ? 255 : trace_gaps + trace_first_seq))
-        fail($sformatf("status counts %0d trace drops, the bench sees %0d gaps (first sequence %0d)",
-                       status_last[3], trace_gaps, trace_first_seq));
+      if (status_last[3] != ((trace_gaps + trailing > 255) ? 255 : trace_gaps + trailing) &&
+          status_last[3] != ((trace_gaps + trailing + trace_first_seq > 255) ? 255 : trace_gaps + trailing + trace_first_seq))
+        fail($sformatf("status counts %0d trace drops, the bench sees %0d gaps and %0d after the last record (first sequence %0d)",
+                       status_last[3], trace_gaps, trailing, trace_first_seq));
     end
     if (status_last[4] < summaries_dropped)
       fail($sformatf("status counts %0d dropped jobs, %0d dropped summaries seen", status_last[4], summaries_dropped));
