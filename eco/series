@@ -14,3 +14,4 @@
 0015-burst-start-from-symbol-edges.patch
 0016-link-hands-live-tracks-first.patch
 0017-dedup-holds-more-frames.patch
+0018-job-queue-wait.patch
