@@ -333,11 +333,11 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 GATE_MODELS := $(call sim_library,$(CELL_MODELS) $(SRAM_MODELS)) $(call sim_define,FUNCTIONAL) $(sim_netlist)
 RTL_MODELS  := $(call sim_library,$(SRAM_MODELS)) $(call sim_define,FUNCTIONAL)
 
-# The partition's chains reach the top at scan_in[22:19].
+# The partition's chains reach the top at scan_in[24:21].
 SCAN_PORTS_unbrx_cancel := 4
-SCAN_PORTS_unbrx_slice  := 24
+SCAN_PORTS_unbrx_slice  := 26
 SCAN_LISTS_unbrx_cancel = --chains $(CANCEL)/scan_chains.txt
-SCAN_LISTS_unbrx_slice  = --chains $(SLICE)/scan_chains.txt --chains $(CANCEL)/scan_chains.txt:19
+SCAN_LISTS_unbrx_slice  = --chains $(SLICE)/scan_chains.txt --chains $(CANCEL)/scan_chains.txt:21
 
 # run_sim TOP,LOG,ARGUMENTS keeps the simulator's exit status beside its log.
 # expect_pass LOG,WORD and expect_fail LOG,WORD then need the status and

@@ -44,7 +44,7 @@ switch $mode {
     set_false_path -from [get_ports test_mode]
     # Either test_mode or pwr_iso_en holds the partition's scan-output clamps
     # in every sign-off mode, so pwr_iso_en never reaches a scan output there.
-    set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
+    set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[21] scan_out[22] scan_out[25] scan_out[24]}]
     # Edges slower than this grew by more than a tenth at sign-off, whose
     # extraction reads more wire capacitance than the flow's.
     set_max_transition 0.75 [current_design]
@@ -99,10 +99,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
 if {$mode eq "shift"} {
 
   # -------------------------------------------------------------- shift: every port at 50% of 40 ns
-  # Chains 0 to 18 and the partition's 19 to 22 shift on clk_core, chain 23 on clk_host.
+  # Chains 0 to 20 and the partition's 21 to 24 shift on clk_core, chain 25 on clk_host.
   set core_scan_in  {}
   set core_scan_out {}
-  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22} {
+  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
@@ -113,10 +113,10 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core_outside -min 0.0  $core_inputs
   set_output_delay {*}$core_outside -max 20.0 $core_outputs
   set_output_delay {*}$core_outside -min 0.0  $core_outputs
-  set_input_delay  {*}$host_outside -max 20.0 [get_ports {m_axis_tready scan_in[23]}]
-  set_input_delay  {*}$host_outside -min 0.0  [get_ports {m_axis_tready scan_in[23]}]
-  set_output_delay {*}$host_outside -max 20.0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[23]}]
-  set_output_delay {*}$host_outside -min 0.0  [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[23]}]
+  set_input_delay  {*}$host_outside -max 20.0 [get_ports {m_axis_tready scan_in[25]}]
+  set_input_delay  {*}$host_outside -min 0.0  [get_ports {m_axis_tready scan_in[25]}]
+  set_output_delay {*}$host_outside -max 20.0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[25]}]
+  set_output_delay {*}$host_outside -min 0.0  [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out[25]}]
 
 } else {
 
@@ -135,10 +135,10 @@ if {$mode eq "shift"} {
   # -------------------------------------------------------------- power handshake and test pins, east, 50%
   # pwr_iso_en is timed in func, so every clamp path to the always-on
   # registers is checked while the clamps switch.
-  # Chain 23 shifts on clk_host, so its ports count from clk_host.
+  # Chain 25 shifts on clk_host, so its ports count from clk_host.
   set core_scan_in  {}
   set core_scan_out {}
-  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22} {
+  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
@@ -165,8 +165,8 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_outside -max [expr {0.50 * $core_period + 0.6}] $control_outputs
   }
 
-  set_input_delay  {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_in[23]}]
-  set_input_delay  {*}$host_outside -min 0.0                          [get_ports {scan_in[23]}]
-  set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_out[23]}]
-  set_output_delay {*}$host_outside -min 0.0                          [get_ports {scan_out[23]}]
+  set_input_delay  {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_in[25]}]
+  set_input_delay  {*}$host_outside -min 0.0                          [get_ports {scan_in[25]}]
+  set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_out[25]}]
+  set_output_delay {*}$host_outside -min 0.0                          [get_ports {scan_out[25]}]
 }

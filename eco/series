@@ -11,3 +11,4 @@
 0012-fifo-reset-in-step.patch
 0013-scan-port-for-nineteenth-chain.patch
 0014-job-queue-late-push.patch
+0019-scan-ports-for-more-chains.patch

@@ -65,9 +65,9 @@ set region_density    0.55
 # Each BIST fail flag is fenced with its macro's capture flops, because its
 # 64-bit compare missed the clock when placed toward the BIST controller.
 set fence_fail_flags  1
-set scan_groups       {{clk_core 0 19} {clk_host 23 1}}
+set scan_groups       {{clk_core 0 21} {clk_host 25 1}}
 set scan_chain_limit  800
-set scan_ports        24
+set scan_ports        26
 set dont_use          {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ---------------------------------------------------------------- clock tree

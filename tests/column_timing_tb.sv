@@ -30,7 +30,7 @@ module column_timing_tb;
   logic [31:0] m_axis_tdata;
   logic        m_axis_tlast;
   logic        pwr_ack;
-  logic [23:0] scan_out;
+  logic [25:0] scan_out;
   logic        mbist_done;
   logic [14:0] mbist_fail;
 
@@ -60,7 +60,7 @@ module column_timing_tb;
     .pwr_sw_rst_n  (pwr_sw_rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (24'd0),
+    .scan_in       (26'd0),
     .scan_out      (scan_out),
     .mbist_run     (1'b0),
     .mbist_done    (mbist_done),

@@ -32,7 +32,7 @@ module mbist_netlist_tb;
   logic [31:0] m_axis_tdata;
   logic        m_axis_tlast;
   logic        pwr_ack;
-  logic [23:0] scan_out;
+  logic [25:0] scan_out;
   logic        mbist_done;
   logic [14:0] mbist_fail;
 
@@ -55,7 +55,7 @@ module mbist_netlist_tb;
     .pwr_sw_rst_n  (rst_sw_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (24'd0),
+    .scan_in       (26'd0),
     .scan_out      (scan_out),
     .mbist_run     (mbist_run),
     .mbist_done    (mbist_done),

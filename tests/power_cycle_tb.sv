@@ -44,7 +44,7 @@ module power_cycle_tb;
   logic        pwr_ack;
   logic        pwr_iso_en    = 1'b0;
   logic        pwr_sw_rst_n  = 1'b0;
-  logic [23:0] scan_out;
+  logic [25:0] scan_out;
   logic        mbist_done;
   logic [14:0] mbist_fail;
 
@@ -74,7 +74,7 @@ module power_cycle_tb;
     .pwr_sw_rst_n  (pwr_sw_rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (24'h0),
+    .scan_in       (26'h0),
     .scan_out      (scan_out),
     .mbist_run     (1'b0),
     .mbist_done    (mbist_done),
@@ -491,11 +491,11 @@ module power_cycle_tb;
       end
 
       // always-on state
-      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, pwr_ack, mbist_done, mbist_fail, scan_out[22:19]}) ||
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, pwr_ack, mbist_done, mbist_fail, scan_out[24:21]}) ||
           (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)))
         monitor_hit(OUTPUTS, $sformatf("unknown at the outputs: tready %b tvalid %b tlast %b tdata %h ack %b done %b fail %b scan %b",
                                  s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, pwr_ack, mbist_done,
-                                 mbist_fail, scan_out[22:19]));
+                                 mbist_fail, scan_out[24:21]));
       if ($isunknown(watched_state)) begin
         unknown = '0;
         unknown[WATCHED_BITS-1:0] = watched_state ^ watched_state;

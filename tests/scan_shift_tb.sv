@@ -7,7 +7,7 @@ module scan_shift_tb;
 `ifdef PARTITION
   localparam int CHAINS = 4;
 `else
-  localparam int CHAINS = 24;
+  localparam int CHAINS = 26;
 `endif
   localparam int LENGTH_MAX = 1024;
   localparam int PATTERN    = 256;
