@@ -15,3 +15,4 @@
 0016-link-hands-live-tracks-first.patch
 0017-dedup-holds-more-frames.patch
 0018-job-queue-wait.patch
+0019-scan-ports-for-more-chains.patch
