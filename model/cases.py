@@ -46,7 +46,6 @@ class Case:
     off_columns: tuple = None
     drops: int = 0
     count_drops: bool = False
-    residual_checked: bool = True
     rewritten: tuple = ()
     flip_columns: bool = False
 
@@ -599,9 +598,9 @@ def start_crowd(seed, name="start_crowd", inside=False, count=CROWD_FRAMES, colu
     The crowd starts in column 3, on its boundary or at one sample inside it,
     in bins of a grid six apart. Its jobs run one after another, so the
     rescan of each job's columns finds the bursts whose jobs have not yet
-    run, or were dropped at a full queue, and a job that starts a sample off
-    adds a pulse at every phase flip. The later frames start in columns 70
-    to 190, where no job of the crowd reaches, while these rescans go on.
+    run, and a job that starts a sample off adds a pulse at every phase
+    flip. The later frames start in columns 70 to 190, where no job of the
+    crowd reaches, while these rescans go on.
     A case of up to 250 columns stays within the ring, so ingest is never
     held. A longer one runs ingest into the overwrite guard while the crowd
     is decoded.
@@ -719,11 +718,12 @@ def handover(seed):
         offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
         bursts.append(waveform.Burst(start=burst_start, payload=bytes([int(value)]), frequency=frequency(k, offset),
                                      amplitude=10.0, phase=float(rng.uniform(0, 2 * math.pi))))
-    return Case("handover", seed, 1.0, CROWD_COLUMNS, 1, bursts, residual_checked=False,
+    return Case("handover", seed, 1.0, CROWD_COLUMNS, 1, bursts,
                 description=f"{CROWD_FRAMES} 48-bit frames starting on the boundary of column 3 in bins 8 to 118, "
                             f"ten apart, amplitude 10, noise of sigma 1, then 48-bit frames in bins "
                             f"{', '.join(map(str, later_bins))} from columns 70, 110, 150 and 190, iteration limit 1. "
-                            f"Every frame must be sent once, at pass 0.")
+                            f"Every frame must be sent once, at pass 0, and every frame's cancel job must "
+                            f"complete, none dropped at a full job queue.")
 
 
 def dedup_span(seed):

@@ -57,8 +57,6 @@ def residual_columns(case, result):
     """First, second, middle and last column of each complete job still held in the ring."""
     oldest = case.columns - 250
     chosen = []
-    if not case.residual_checked:
-        return chosen
     for job in result.jobs:
         if job.outcome.status != cases.records.COMPLETE:
             continue
@@ -379,8 +377,10 @@ first sample is not 0). start_beside reads phase-flip columns. start_six
 has no jobs.txt, because the model pairs recorded jobs with its own in
 decode order, which the slice does not keep for six frames at one start.
 
-The handover case reads no rewritten columns, because the model has no
-job queue, while the slice drops the jobs that find the queue full. The
+Every frame of the handover case owes a cancel job, which waits for a
+free slot in the job queue rather than being dropped, so the model runs
+the same jobs as the slice and the rewritten columns are bounded. The
+case has no jobs.txt, for the reason given for start_six. The
 dedup_span case is single pass in its files. The testbench raises the
 iteration limit to 1 once the short frames are sent, and its checked
 columns avoid those that the long frame's job rewrites.

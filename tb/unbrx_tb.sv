@@ -50,7 +50,7 @@ module unbrx_tb;
   localparam int SPAN_POLL      = 20000;
   localparam int SPAN_QUIETS    = 3;
   localparam int JOB_TIMEOUT    = 60000;
-  localparam int JOB_QUIET      = 40000;
+  localparam int DRAIN_LIMIT    = 400000;
   localparam int FIRST_JOB_WAIT = 150000;
   localparam int INGEST_TIMEOUT = 60000;
   localparam int CLAMP_LEAD     = 12;
@@ -542,6 +542,7 @@ module unbrx_tb;
     trace_first_seq   = -1;
     trace_gaps        = 0;
     trace_drop_valid  = 1'b1;
+    accounting_valid  = 1'b1;
     job_trace_col.delete();
     job_trace_cnt.delete();
     tail_open = 1'b0;
@@ -1574,10 +1575,6 @@ module unbrx_tb;
   // Case replay
   // ==========================================================================
   bit     frames_required  = 1'b1;
-  // A job dropped at a full queue sends no summary, and only the final
-  // status read counts it, so such a case waits for a quiet spell longer
-  // than one job instead.
-  bit     queue_may_fill   = 1'b0;
   longint case_start_cycle = 0;
   bit hidden_required = 1'b1;
   bit columns_checked = 1'b1;
@@ -1619,7 +1616,7 @@ module unbrx_tb;
   // A frame found by the rescan after a long job can come over 60,000
   // cycles after the last trace record, so a case with missing frames
   // waits 150,000 quiet cycles with or without trace records.
-  task automatic drain();
+  task automatic drain(input longint limit = DRAIN_LIMIT);
     longint quiet;
     longint deadline;
     longint earliest;
@@ -1627,21 +1624,34 @@ module unbrx_tb;
     if (live_caught_up > earliest)
       earliest = live_caught_up;
     phase    = {"case ", case_loaded, " drain"};
-    deadline = core_cycle + 400000;
+    deadline = core_cycle + limit;
     forever begin
       @(posedge clk_core);
       quiet = core_cycle - ((last_record_cycle > earliest) ? last_record_cycle : earliest);
       if (quiet > 4000 && !background_busy && (!frames_required || frames_complete()) &&
-          (summaries >= jobs_owed_min || (queue_may_fill && quiet > JOB_QUIET)) && in_record == 1'b0)
+          summaries >= jobs_owed_min && in_record == 1'b0)
         break;
       if (quiet > 150000 && !background_busy)
         break;
       if (core_cycle > deadline) begin
-        fail("records still arriving 400000 cycles after the stimulus");
+        fail($sformatf("records still arriving %0d cycles after the stimulus, %0d summaries for %0d jobs",
+                       limit, summaries, jobs_owed_min));
         break;
       end
     end
   endtask
+
+  // Jobs run one at a time, so a case in which every frame owes a job is
+  // given the columns of all its jobs at COLUMN_LIMIT each, and one decode
+  // before the first of them.
+  function automatic longint jobs_drain_limit();
+    longint cycles;
+    cycles = DECODE_QUIET;
+    for (int e = 0; e < frame_count; e++)
+      if (!frame_mem[8*e+1][9] && !frame_mem[8*e+1][8])
+        cycles += longint'(8 * int'(frame_mem[8*e][23:16]) + 42) * COLUMN_LIMIT;
+    return cycles;
+  endfunction
 
   task automatic final_checks();
     int base;
@@ -1665,12 +1675,16 @@ module unbrx_tb;
     // status and job accounting
     issue_status(TAG_NONE);
     wait_requests(60000, "final status read");
+    // A frame waits for a free queue slot, so only a frame whose record
+    // ends around a power request can have its job dropped at a full queue.
     if (accounting_valid) begin
       if (summaries > jobs_owed_max)
         fail($sformatf("%0d summary records for at most %0d jobs", summaries, jobs_owed_max));
-      if (summaries + status_last[2] < jobs_owed_min)
-        fail($sformatf("%0d summary records and %0d full-queue drops for %0d jobs",
-                       summaries, status_last[2], jobs_owed_min));
+      if (summaries < jobs_owed_min)
+        fail($sformatf("%0d summary records for %0d jobs (jq_full %0d)", summaries, jobs_owed_min, status_last[2]));
+      if (status_last[2] > jobs_owed_max - jobs_owed_min)
+        fail($sformatf("jq_full counts %0d, while %0d frames were sent near a power event",
+                       status_last[2], jobs_owed_max - jobs_owed_min));
     end
     // Trace records dropped after the last one received leave no gap. When
     // that record names a column of the last complete job, the job's later
@@ -1835,27 +1849,35 @@ module unbrx_tb;
   // Twelve frames start together and four more follow outside their jobs'
   // columns. Every frame must be sent once and at pass 0, because the
   // rescan of one job must not take over a track that single pass decodes.
-  // The job queue holds four, so some jobs are dropped at a full queue and
-  // counted in jq_full. Every job that is queued must complete.
+  // The job queue holds four, so most frames wait for a free slot, and
+  // every frame's job must complete with none counted in jq_full.
   task automatic test_handover();
+    int complete;
     power_on_reset();
     replaced_check = 1'b1;
-    queue_may_fill = 1'b1;
-    run_case(case_for("handover"));
-    queue_may_fill = 1'b0;
+    start_case(case_for("handover"));
+    wait_stimulus();
+    drain(jobs_drain_limit());
+    final_checks();
+
     phase = {"case ", case_loaded, " hand-over"};
     for (int e = 0; e < frame_count; e++)
       if (frame_seen[e] != 1 || frame_pass[e] != 0)
         fail($sformatf("frame %0d (column %0d, bin %0d) sent %0d times, last at pass %0d; once at pass 0 expected",
                        e, frame_mem[8*e][15:0], frame_mem[8*e+1][7:0], frame_seen[e], frame_pass[e]));
+    complete = 0;
     for (int j = 0; j < 256; j++)
       if (job_number_used[j] && job_status[j] != 0)
         fail($sformatf("job %0d ends with status %0d, 0 expected", j, job_status[j]));
-    if (summaries + status_last[2] != jobs_owed_min)
-      fail($sformatf("%0d summaries and %0d full-queue drops for %0d frames at pass 0",
-                     summaries, status_last[2], jobs_owed_min));
-    note($sformatf("%0d jobs complete, %0d dropped at a full queue, ts_drop %0d, dup %0d",
-                   summaries, status_last[2], status_last[0], status_last[1]));
+      else if (job_number_used[j])
+        complete++;
+    if (complete != frame_count || summaries != frame_count || jobs_owed_min != frame_count)
+      fail($sformatf("%0d summaries, %0d of status 0, for %0d frames sent at pass 0 of %0d expected",
+                     summaries, complete, jobs_owed_min, frame_count));
+    if (status_last[2] != 0)
+      fail($sformatf("jq_full counts %0d jobs dropped at a full queue, 0 expected", status_last[2]));
+    note($sformatf("%0d jobs complete for %0d frames, jq_full %0d, ts_drop %0d, dup %0d",
+                   complete, frame_count, status_last[2], status_last[0], status_last[1]));
   endtask
 
   task automatic power_sequence();
@@ -2951,6 +2973,7 @@ module unbrx_tb;
       "start":      return 1100000;
       "dedup":      return 1200000;
       "dedup_span": return 3000000;
+      "handover":   return 900000;
       default:      return 700000;
     endcase
   endfunction
