@@ -16,7 +16,9 @@ changed the noise floor rule of the interface datasheet (7.3). A review of
 that change, which worked cases through the model and the RTL, added S8 and
 S9. Cases S10 to S16 came from legal inputs worked through the signed-off
 RTL, and each was repaired by an ECO patch (specification, section 12). A
-measurement of crowds of bursts after those repairs added S17.
+measurement of crowds of bursts after those repairs added S17. Legal inputs
+worked through the layout of those repairs extended S3, S11 and S17, whose
+fixes came as further patches.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
@@ -132,15 +134,20 @@ by their +test argument.
    * - S3
      - Search on the residual finds a burst already sent and sends it again.
      - serious
-     - A duplicate filter keeps the last 32 frames sent, each for 256 to 512
+     - A duplicate filter keeps the last 64 frames sent, each for 256 to 512
        columns, and discards a decode whose CRC, start within two columns and
-       bin within two bins (modulo 128) match one of them. 32 covers the 16
+       bin within two bins (modulo 128) match one of them. 64 covers the 16
        frames that the burst engine can send in 256 columns at the live FFT's
-       pace (eco/0010-dedup-256-columns.patch).
+       pace (eco/0010-dedup-256-columns.patch,
+       eco/0017-dedup-holds-more-frames.patch). At slower feeds a copy
+       decoded after 64 other frames is sent again. Holding every frame of
+       256 columns at every feed needs about 224 entries (7,400 flops), which
+       the outline does not hold.
      - +test=workload, +test=overlap (every frame exactly once),
        +test=collision (dedup case: a copy decoded 14 frames after its frame
-       is discarded; dedup_late case: the same CRC 1,024 columns later is
-       sent)
+       is discarded; dedup_span case: copies decoded 41 to 48 frames after
+       theirs are discarded; dedup_late case: the same CRC 1,024 columns
+       later is sent)
    * - S4
      - A core reset alone leaves the host with a record without its last beat.
      - serious
@@ -214,9 +221,12 @@ by their +test argument.
        windows that start inside the last symbol
        (eco/0008-burst-timing-frame-windows.patch). 256 of 256 lone bursts
        then start exactly, against 41 before. Bursts that start together a
-       few bins apart can still start 1 to 7 samples off.
-     - +test=config (start_inside and start_boundary cases), +test=workload
-       and +test=overlap (exact rewritten columns)
+       few bins apart shifted each other's start by 1 to 3 samples, so the
+       start is refined at the symbol flips on the burst's own frequency
+       (eco/0015-burst-start-from-symbol-edges.patch).
+     - +test=config (start_inside, start_boundary, start_pair, start_six and
+       start_beside cases), +test=workload and +test=overlap (exact
+       rewritten columns)
    * - S12
      - A long job runs 255 columns behind ingest, and its rescan reads columns
        that newer samples have replaced, so a later frame is sent twice.
@@ -265,6 +275,10 @@ by their +test argument.
        order, so some pass-0 tracks wait to the end of the case. 14 of 128
        frames that single pass decodes are lost and 12 come at pass 1.
      - serious
-     - None in the RTL yet. The hand-over order is not specified (interface
-       datasheet, 7.4), and a change needs its own review.
-     - make sweep-crowd (measurement, not in CI)
+     - A closed track is handed over only while no closed track of a lower
+       pass waits (eco/0016-link-hands-live-tracks-first.patch), and a frame
+       whose job is to be queued waits for a free slot in the job queue
+       (eco/0018-job-queue-wait.patch), so every burst of the crowd is sent at
+       pass 0 and cancelled (interface datasheet, 7.4 and 8.4).
+     - +test=midcol (handover case), make sweep-crowd (measurement, not in
+       CI)

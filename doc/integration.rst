@@ -101,7 +101,7 @@ hand-off models, which use the scaled files.
 Note that the model writer leaves out exceptions given with ``-to`` or
 ``-through``. The clock-crossing bounds between clk_core and clk_host are
 among them, so a model may be tighter than the SDC. The slice's models also
-have no arcs for scan_out[22:19], because those outputs are held low outside
+have no arcs for scan_out[24:21], because those outputs are held low outside
 test mode.
 
 4 Clocks, modes and constraints
@@ -165,8 +165,8 @@ m_axis_tlast, m_axis_tready                               (40%)
 pwr_req, pwr_ack, pwr_iso_en,           east    clk_core  4.88 ns      20 ns
 pwr_sw_rst_n, test_mode, scan_en,                         (50%)
 mbist_run, mbist_done, mbist_fail,
-scan_in and scan_out except bit 23
-scan_in[23], scan_out[23]               east    clk_host  10.0 ns      20 ns
+scan_in and scan_out except bit 25
+scan_in[25], scan_out[25]               east    clk_host  10.0 ns      20 ns
                                                           (50%)
 rst_core_n, rst_host_n                  west,   async     9.765625 ns  same
                                         east              bound
@@ -218,7 +218,7 @@ Edge   Order from south to north
 west   s_axis_tvalid, s_axis_tdata[7:0] (bit 7 first), clk_core, rst_core_n,
        s_axis_tuser, s_axis_tready, s_axis_tdata[8:15] (bit 8 first)
 east   mbist_fail[14:0] (bit 14 first), mbist_done, mbist_run, then scan_out[k]
-       and scan_in[k] in pairs for k from 23 down to 0, scan_en, test_mode,
+       and scan_in[k] in pairs for k from 25 down to 0, scan_en, test_mode,
        pwr_sw_rst_n, pwr_iso_en, pwr_ack, pwr_req, clk_host, rst_host_n,
        m_axis_tdata[0:31] (bit 0 first), m_axis_tready, m_axis_tvalid,
        m_axis_tlast
@@ -309,14 +309,14 @@ cycles are in section 9.4.
 8.1 Scan
 --------
 
-The slice has 24 scan chains. Chain k runs from scan_in[k] to scan_out[k].
-Chains 0 to 18 are always-on flops on clk_core, chains 19 to 22 the
-partition's flops on clk_core and chain 23 always-on flops on clk_host. No chain
+The slice has 26 scan chains. Chain k runs from scan_in[k] to scan_out[k].
+Chains 0 to 20 are always-on flops on clk_core, chains 21 to 24 the
+partition's flops on clk_core and chain 25 always-on flops on clk_host. No chain
 mixes clocks or domains. The lengths are in section 9.4.
 
 Scan test needs the following conditions for its whole length:
 
-* VDD and VDD_SW on, because chains 19 to 22 lie in the partition;
+* VDD and VDD_SW on, because chains 21 to 24 lie in the partition;
 * test_mode 1, which bypasses the reset synchronizers of both clocks and of
   the partition, so rst_core_n and rst_host_n act directly and must be held
   high except where a pattern drives them (the partition then follows
@@ -326,7 +326,7 @@ Scan test needs the following conditions for its whole length:
 Patterns are shifted with scan_en 1 and both clocks at 25 MHz, and the
 longest chain sets the number of shift cycles. Capture runs with scan_en 0
 at the functional periods, as the capture SDC times it. Outside test mode
-scan_out[22:19] are held low.
+scan_out[24:21] are held low.
 
 ``make check-scan CHECK_STAGE=final`` shifts a pattern through every chain
 of the final netlists in simulation and measures each chain's length. The chain order is
@@ -671,7 +671,7 @@ The following points are open on the layout of run r38:
   has no commands for supply ports, supply nets or power states either. The
   files are read back with the layout tool.
 * The Liberty models leave out the clock-crossing bounds and the arcs of
-  scan_out[22:19] (section 3), and the SDC files apply only to the flat
+  scan_out[24:21] (section 3), and the SDC files apply only to the flat
   netlist (section 4.4).
 * In run r12, 13 leaf buffers of the clk_core tree drive nets without a load.
   Their nets carry no parasitics in the slice's SPEF, which the read-back

@@ -41,8 +41,8 @@ pwr_iso_en           in     1       clk_core    clamps enabled
 pwr_sw_rst_n         in     1       clk_core    partition reset, low active
 test_mode            in     1       clk_core    scan test mode
 scan_en              in     1       clk_core    scan shift enable
-scan_in              in     24      clk_core    chain inputs (chain 23 on clk_host)
-scan_out             out    24      clk_core    chain outputs (chain 23 on clk_host)
+scan_in              in     26      clk_core    chain inputs (chain 25 on clk_host)
+scan_out             out    26      clk_core    chain outputs (chain 25 on clk_host)
 mbist_run            in     1       clk_core    rising edge starts memory BIST
 mbist_done           out    1       clk_core    BIST finished, held until next run
 mbist_fail           out    15      clk_core    sticky fail flag for each macro
@@ -281,7 +281,11 @@ A candidate closes at the end of the second column without a detection, so a
 candidate that misses one column is never extended again. It also closes when
 it reaches 170 columns. A closed candidate of 40 columns or more is passed to
 the burst engine, and shorter ones are discarded. A closed candidate keeps its
-entry until the burst engine takes it. When the table is full, the weakest new
+entry until the burst engine takes it, and it is passed only while no closed
+candidate of a lower pass waits, so live tracks go ahead of rescan tracks and
+earlier rescans ahead of later ones. Within one pass the order is free, and
+the up to three tracks that the burst engine has already taken are decoded
+first. When the table is full, the weakest new
 detections of the column are dropped, and each is counted. Live columns and rescans have separate
 sets of open candidates, marked by pass, and the last column of a rescan
 closes every candidate of its set.
@@ -303,15 +307,24 @@ the symbols, tracks the carrier. The job descriptor holds the start column,
 the first sample of the reference symbol in it, the symbol count, the symbol
 phases, the NCO increment and phase at the start, and the amplitude. The first
 sample is interpolated from the window magnitudes at the four offsets, summed
-alike at both ends of the frame. It is exact for a lone burst and can be one
-sample off when another burst starts at the same sample a few bins away.
+alike at both ends of the frame, and then refined on the ring samples at every
+flip of the decoded symbols among the first 48 symbol boundaries. There the
+samples, mixed at the increment found at the sync word, are projected onto the
+sum of the 32 samples that end 10 samples before the nominal boundary, and the
+first sample moves by up to 8 samples to where the running sum of the
+projections over all flips peaks (the earlier of equal peaks). Other signals
+enter the projections with the signs of their own symbols, so the start is
+exact beside bursts of similar level. A burst well below a neighbour a few
+bins away can still start a few samples off.
 
 A decode whose CRC, start within two columns and bin within two bins match
-one of the last 32 frames sent is discarded and counted as a duplicate. The
+one of the last 64 frames sent is discarded and counted as a duplicate. The
 bin distance is taken modulo 128, so bins 127 and 0 are neighbours. A frame
-stays in the filter for 256 to 512 columns after it was sent. The burst
-engine sends at most 16 frames in 256 columns at the live FFT's pace, so at
-the fastest feed every frame sent in the last 256 columns is held.
+stays in the filter for 256 to 512 columns after it was sent, or until 64
+newer frames have been sent. The burst engine sends at most 16 frames in 256
+columns at the live FFT's pace, so at the fastest feed every frame sent in
+the last 256 columns is held. At slower feeds more than 64 frames can be
+sent in 256 columns, and a copy decoded after 64 other frames is sent again.
 
 7.6 Cancellation
 ----------------
@@ -369,9 +382,13 @@ usable again (pwr_iso_en low and the partition out of reset).
 8.4 Full queues
 ---------------
 
-A frame is sent even when the cancel job queue (4 jobs) is full; its job is
-dropped and counted. A full frame FIFO stalls the burst engine, never the
-records. A full candidate table drops detections as 7.4 gives.
+A frame whose job is to be queued (its pass below the iteration limit,
+pwr_req and pwr_ack low) waits until the cancel job queue (4 jobs) has a free
+slot. While it waits, the burst engine holds its track's columns, and ingest
+waits at the overwrite guard (8.3) once the ring reaches them. A frame that
+starts while pwr_req or pwr_ack is high does not wait. If both have fallen by
+its last beat, its job is queued then, or dropped and counted when the queue
+is full. A full frame FIFO stalls the burst engine, never the records. A full candidate table drops detections as 7.4 gives.
 
 9 Power handshake
 =================

@@ -195,9 +195,10 @@ engine mixes one sample a cycle (6,272 cycles for a 48-bit frame).
 
 The power-cycling simulation fits in 50,000 cycles. A 48-bit frame with two
 lead-in columns (53 columns) is fed in about 34,000 cycles and decoded in
-6,300. VDD_SW goes off after two cancelled columns and the drained third
+about 7,700, of which about 1,400 refine the first sample at the symbol
+flips. VDD_SW goes off after two cancelled columns and the drained third
 (2,000 cycles), stays off for 2,000 and powers up in about 100. Cancellation
-resumes near cycle 44,400 and two more columns complete by about 45,800.
+resumes near cycle 45,100 and two more columns complete by about 47,200.
 
 8 Power domains
 ===============
@@ -227,13 +228,16 @@ placement. Chains never mix clocks or power domains, and none is longer than
 =========  ===========  ==========  ==============================
 Chains     Clock        Domain      Ports
 =========  ===========  ==========  ==============================
-0 to 18    clk_core     VDD         scan_in[18:0], scan_out[18:0]
-19 to 22   clk_core     VDD_SW      scan_in[22:19], scan_out[22:19]
-23         clk_host     VDD         scan_in[23], scan_out[23]
+0 to 20    clk_core     VDD         scan_in[20:0], scan_out[20:0]
+21 to 24   clk_core     VDD_SW      scan_in[24:21], scan_out[24:21]
+25         clk_host     VDD         scan_in[25], scan_out[25]
 =========  ===========  ==========  ==============================
 
-The always-on logic holds about 14,500 flops after synthesis, so 19 chains of
-at most 800 are needed on clk_core, with room for about 700 more flops.
+The always-on logic holds about 15,880 clk_core flops after synthesis, so 21
+chains of at most 800 are needed, with room for about 900 more flops. A chain
+closes once it reaches its share of the flops, and runs of flops that feed
+only one another (up to 32) are never split, so a chain can exceed the share
+by up to 31.
 
 Clock gates take scan_en or test_mode on their test pin, and resets are taken
 from the port when test_mode is 1. Memory BIST broadcasts one March C- to all
@@ -400,6 +404,22 @@ Patch                                       Level        Reason
                                                          job whose start lay before its track was
                                                          queued after its column had been replaced
                                                          and completed
+0015-burst-start-from-symbol-edges          top          bench run config (start_pair, start_six,
+                                                         start_beside): bursts that start together
+                                                         a few bins apart shifted each other's
+                                                         first sample by 1 to 3 samples
+0016-link-hands-live-tracks-first           top          bench run midcol (handover): closed rescan
+                                                         tracks were handed over ahead of waiting
+                                                         live tracks, so frames came at pass 1 or
+                                                         were lost (review case S17)
+0017-dedup-holds-more-frames                top          bench run collision (dedup_span): a rescan
+                                                         sent frames again that were sent 41 to 48
+                                                         frames earlier
+0018-job-queue-wait                         top          bench run midcol (handover): 6 of 16 jobs
+                                                         of a crowd were dropped at the full queue
+0019-scan-ports-for-more-chains             top          eco/0015 to eco/0018 bring the always-on
+                                                         clk_core flops to about 15,880, over 19
+                                                         chains of 800
 ==========================================  ===========  ===========================================
 
 

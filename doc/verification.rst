@@ -389,73 +389,81 @@ The sign-off configuration runs the following entries, each with
 ``+period_ns`` appended. The review column names the finding of the design
 review that the run answers.
 
-=============================  ==========  ==============================================  ===========
-Plusargs                       Case        Covers                                          Review
-=============================  ==========  ==============================================  ===========
-+test=workload +seed=1         workload    collision-heavy traffic with continuous         R4
-                                           cancellation, the throughput figure
-+test=single +seed=1           single,     one burst at iteration limit 0, random
-+ready_pct=70                  late,       m_axis_tready at 70%, then after core
-                               late_link,  resets frames that start late in a column,
-                               masked,     so that tracks open a bin beside their
-                               link_pair,  burst (4.1), a frame sent below the
-                               late_edge   threshold that no rescan may reach (4.2),
-                                           two frames whose tracks must open on
-                                           the stronger of two candidates (4.1), and
-                                           frames whose neighbour bin lies across a
-                                           search step boundary (4.3)
-+test=collision +seed=1        collision,  drifting burst over a weaker one, hidden        R3, S3
-                               dedup,      frame decoded after cancellation, then a
-                               dedup_late  copy decoded 14 frames after its frame
-                                           (discarded and counted) and a frame with
-                                           the same CRC 1,024 columns later (sent)
-+test=overlap +seed=1          overlap,    two overlapping 168-bit frames and a hidden     R1, S12
-                               rescan_lap  third, each decoded exactly once, then a
-                                           168-bit job that the ring laps with VDD_SW
-                                           on, every frame sent once at pass 0
-+test=power +seed=1            power,      withdrawn request, power cycle during a         R4, R10,
-                               pair        subtract, resume at the saved column, then      S10
-                                           a domain reset in the write-back of a
-                                           column while a second job waits, and one
-                                           between two columns of a job
-+test=longoff +seed=1          longoff,    VDD_SW off for 260 columns, job reported        R2, S12
-                               rescan\_    dropped, no resume, then a long job whose
-                               power       columns are replaced while VDD_SW is off,
-                                           dropped, and the later frame sent once
-+test=midcol +seed=1           midcol,     burst at a mid-column offset, last column       R8, S13
-                               open\_      and its rewrite, then a frame and a weaker
-                               order,      tone opening in one column with one entry
-                               open_pair,
-                               link_run    free, and a rising run of six detections
-+test=resets +seed=3           workload,   host reset just after a frame, domain reset     R5, R9
-                               single      and early clamp at three word positions,
-                                           core reset in test mode with clk_core stopped
-                                           in a rewrite (4.4), core reset in mid-record,
-                                           first-cycle access, clean restart, then a
-                               pair        domain reset while idle, held over a decode     S10
-                                           and in test mode (4.5)
-+test=resets_min +seed=4       none        both resets at minimum length from a random     R5
-                                           start, each reset in every cycle of a status
-                                           record transfer, one in every cycle of a
-                                           column record transfer
-+test=backpressure +seed=1     midcol      host stalls of 9,000 clk_host cycles, full      R4
-                                           FIFO, trace drops as sequence gaps, reads
-                                           during stalls
-+test=config +seed=1           config,     configuration beats mid-burst, reserved and     S11
-                               start\_     no-operation beats, status and column reads,
-                               inside,     then bursts whose jobs must start at their
-                               start\_     first sample, inside a column and on a
-                               boundary    column boundary
-+test=mbist +seed=1            carrier     memory BIST with VDD_SW on, with the            S1
-                                           partition clock gated and a domain
-                                           reset in mid-run, off and on again, two
-                                           runs cut by a core reset in test mode with
-                                           clk_core stopped (3.6), a core reset and a
-                                           steady carrier over 434 columns (3.7), then
-                                           BIST with the domain reset held (3.6), then
-                               workload    pwr_iso_en 12 cycles ahead of the domain        S14
-                                           reset near the start of a column
-=============================  ==========  ==============================================  ===========
+=============================  ===========  ==============================================  ===========
+Plusargs                       Case         Covers                                          Review
+=============================  ===========  ==============================================  ===========
++test=workload +seed=1         workload     collision-heavy traffic with continuous         R4
+                                            cancellation, the throughput figure
++test=single +seed=1           single,      one burst at iteration limit 0, random
++ready_pct=70                  late,        m_axis_tready at 70%, then after core
+                               late_link,   resets frames that start late in a column,
+                               masked,      so that tracks open a bin beside their
+                               link_pair,   burst (4.1), a frame sent below the
+                               late_edge    threshold that no rescan may reach (4.2),
+                                            two frames whose tracks must open on
+                                            the stronger of two candidates (4.1), and
+                                            frames whose neighbour bin lies across a
+                                            search step boundary (4.3)
++test=collision +seed=1        collision,   drifting burst over a weaker one, hidden        R3, S3
+                               dedup,       frame decoded after cancellation, then a
+                               dedup_late,  copy decoded 14 frames after its frame
+                               dedup_span   (discarded and counted), a frame with
+                                            the same CRC 1,024 columns later (sent),
+                                            and a long job whose rescan finds 46
+                                            frames again (4.8)
++test=overlap +seed=1          overlap,     two overlapping 168-bit frames and a hidden     R1, S12
+                               rescan_lap   third, each decoded exactly once, then a
+                                            168-bit job that the ring laps with VDD_SW
+                                            on, every frame sent once at pass 0
++test=power +seed=1            power,       withdrawn request, power cycle during a         R4, R10,
+                               pair         subtract, resume at the saved column, then      S10
+                                            a domain reset in the write-back of a
+                                            column while a second job waits, and one
+                                            between two columns of a job
++test=longoff +seed=1          longoff,     VDD_SW off for 260 columns, job reported        R2, S12
+                               rescan\_     dropped, no resume, then a long job whose
+                               power        columns are replaced while VDD_SW is off,
+                                            dropped, and the later frame sent once
++test=midcol +seed=1           midcol,      burst at a mid-column offset, last column       R8, S13,
+                               open\_       and its rewrite, then a frame and a weaker      S17
+                               order,       tone opening in one column with one entry
+                               open_pair,   free, a rising run of six detections, and
+                               link_run,    twelve bursts at one start with four later
+                               handover     ones, each sent at pass 0 and cancelled
+                                            (4.8)
++test=resets +seed=3           workload,    host reset just after a frame, domain reset     R5, R9
+                               single       and early clamp at three word positions,
+                                            core reset in test mode with clk_core stopped
+                                            in a rewrite (4.4), core reset in mid-record,
+                                            first-cycle access, clean restart, then a
+                               pair         domain reset while idle, held over a decode     S10
+                                            and in test mode (4.5)
++test=resets_min +seed=4       none         both resets at minimum length from a random     R5
+                                            start, each reset in every cycle of a status
+                                            record transfer, one in every cycle of a
+                                            column record transfer
++test=backpressure +seed=1     midcol       host stalls of 9,000 clk_host cycles, full      R4
+                                            FIFO, trace drops as sequence gaps, reads
+                                            during stalls
++test=config +seed=1           config,      configuration beats mid-burst, reserved and     S11
+                               start\_      no-operation beats, status and column reads,
+                               inside,      then bursts whose jobs must start at their
+                               start\_      first sample, inside a column, on a column
+                               boundary,    boundary, beside other bursts that start
+                               start_pair,  with them and beside a signal without a
+                               start_six,   frame (4.8)
+                               start\_
+                               beside
++test=mbist +seed=1            carrier      memory BIST with VDD_SW on, with the            S1
+                                            partition clock gated and a domain
+                                            reset in mid-run, off and on again, two
+                                            runs cut by a core reset in test mode with
+                                            clk_core stopped (3.6), a core reset and a
+                                            steady carrier over 434 columns (3.7), then
+                                            BIST with the domain reset held (3.6), then
+                               workload     pwr_iso_en 12 cycles ahead of the domain        S14
+                                            reset near the start of a column
+=============================  ===========  ==============================================  ===========
 
 The sign-off design check allows twelve runs, and all twelve are taken, so
 later cases run inside an existing run, each after a power-on of the slice,
@@ -760,6 +768,40 @@ rewritten columns of start_inside are held to the residual bounds, which a
 start one sample early breaks at every phase flip, and ts_drop must stay at
 4 or below.
 
+4.8 Starts beside other bursts, crowds and late copies
+------------------------------------------------------
+
+The start cases hold bursts whose first sample other signals in the band
+could move. start_pair holds two 48-bit bursts ten bins apart from sample 0
+of column 3 (amplitude 10, noise of sigma 1, iteration limit 1), start_six
+six such bursts 20 bins apart (amplitude 14), and start_beside one burst at
+bin 17.9 from sample 91 of column 6 (amplitude 31, sigma 3) with a DBPSK
+signal that carries no frame ten bins below it (amplitude 27), which begins
+362 samples earlier and ends after the burst. Every frame must give its
+burst's start column, every job must end with status 0 and rewrite exactly
+the columns that its true first sample gives (8L + 41, one more when the
+first sample is not 0), and ts_drop must stay at the single-pass figure
+(start_six, start_beside) or at 4 or below (start_pair). The rewritten
+columns of start_pair and start_beside are exact, and start_beside also
+holds the mean level of the bins away from every signal in each rewritten
+column to 88 or below, which a start one sample off breaks at the phase
+flips. The generator refuses a jobs.txt whose first sample or start column
+differs from its burst's, so exact levels can only come from jobs that start
+at the first sample.
+
+The handover case holds twelve 48-bit bursts ten bins apart, all from sample
+0 of column 3 (amplitude 10, sigma 1, iteration limit 1), and four later
+bursts in other bins outside every job's columns. Every frame must be sent
+once, at pass 0, and the job of every frame must end with status 0.
+
+The dedup_span case holds a 168-bit burst of amplitude 30 from column 3 and,
+inside its columns, 46 48-bit bursts of amplitude 12 in five groups 26
+columns apart, fed one sample every 64 cycles at iteration limit 0. Once the
+short frames are sent, the bench pauses and raises the iteration limit to 1,
+so the long frame alone gets a job, whose rescan decodes the short bursts
+again. No frame may be sent twice, dup must count the copies, and more than
+32 frames must be sent before the rescan.
+
 5 Options
 =========
 
@@ -957,35 +999,32 @@ The bench has these known weaknesses:
   fail because a rewritten bin reads level 0 where the low bound is 18 or
   60. The collision run passes for seed 304 alone of the 20.
 
-* The duplicate filter holds 32 frames. At the fastest feed the burst
+* The duplicate filter holds 64 frames. At the fastest feed the burst
   engine sends at most 16 in 256 columns, but at slower feeds more can be
-  sent, and a copy decoded after 32 other frames would be sent again. No
-  case decodes a copy more than 14 frames after its frame.
-* A job's first sample is exact for a lone burst (256 of 256 over the
-  starts 0 to 127 of a column). Bursts that start together leak into each
-  other's windows: of 1,024 bursts starting four at a time at least 12 bins
-  apart, 37 start one sample late, 7 of 32 jobs of two bursts on a column
-  boundary ten bins apart are one sample off, and of twelve bursts six bins
-  apart, 33 of 83 jobs start exactly and 19 are 2 to 7 samples off
-  (``make sweep-crowd``, eight seeds), about as before
-  eco/0008-burst-timing-frame-windows.patch. start_boundary passes on the
-  design before that patch as well.
-* Cancellation loses frames that single pass decodes when many bursts start
-  together. With twelve 48-bit bursts at one start and four later bursts,
-  single pass decodes all 128 frames of eight seeds, and iteration limit 1
-  loses 14 by the end of the case and delays 12 to pass 1, so their bursts
-  are never cancelled (18 and 11 without eco/0008). With four bursts at
-  once nothing is lost. Every loss traced was a closed pass-0 track still
-  waiting in the candidate table: the table hands closed tracks to the
-  burst engine in entry order, rescans of the columns of the bursts not yet
-  cancelled fill it with pass-1 tracks, and each decode takes 11,000 to
-  19,000 cycles. Ingest can then wait for the backlog for over 500,000
-  cycles at one sample a cycle. The datasheet gives no order for the
-  hand-over (7.4), and no case of the bench holds such a crowd.
+  sent, and a copy decoded after 64 other frames would be sent again. The
+  dedup_span case decodes copies up to 48 frames after their frames. A copy
+  that a rescan loses is neither sent nor counted, so the case checks that
+  dup counts copies, not how many.
+* A job's first sample is refined at the symbol flips of the first 48
+  symbol boundaries (eco/0015). Two bursts ten bins apart start exactly in
+  16 of 16 jobs over eight noise draws (8 of 16 before), and six bursts 20
+  bins apart in 36 of 36. In a crowd of twelve bursts six bins apart with
+  amplitudes of 10 to 45, 11 of 15 jobs start exactly (5 of 15 before), and
+  one starts 9 samples early, because a much stronger neighbour whose flips
+  fall at the same samples moves the peak of the projections. These figures
+  come from descriptors captured in the simulator, not from the bench.
+* With many bursts at one start and cancellation on, the rescans of the
+  bursts not yet cancelled still fill the candidate table with closed
+  pass-1 tracks once the live tracks have left, and ts_drop reads 255 in the
+  handover and dedup_span cases. No live burst arrives in those spells in
+  either case, and neither case checks ts_drop.
+* A frame whose job is to be queued waits for a free queue slot (eco/0018),
+  so while the partition is held in reset without a power request the queue
+  does not drain, and the burst engine and then ingest wait.
 * eco/0014-job-queue-late-push.patch has no case in the bench. The
   640-column crowd case of ``make sweep-crowd`` (seed 3000) showed the fault
-  and shows the jobs dropped after the patch, but it fails on the backlog
-  above.
+  and showed the jobs dropped after the patch. It has not been run since
+  eco/0015 to eco/0018.
 * A column whose detections hold a long rising run needs up to about 1,030
   cycles of linking (2,176 by analysis for a run of 33), more than the 622
   cycles of a column at the fastest feed. This was so before
@@ -1204,7 +1243,7 @@ clamps       pwr_iso_en low  no unknown on the 209 partition output bits at
                              the top's nets, which are the clamp inputs
 outputs      always          no unknown on s_axis_tready, m_axis_tvalid,
                              m_axis_tlast, pwr_ack, mbist_done, mbist_fail
-                             and scan_out[22:19], nor on m_axis_tdata while
+                             and scan_out[24:21], nor on m_axis_tdata while
                              m_axis_tvalid is high
 watched      always          no unknown in the registers of pwr_ctrl, mbist
                              and host_if without the frame FIFO's storage,
