@@ -44,7 +44,7 @@ switch $mode {
     set_false_path -from [get_ports test_mode]
     # Either test_mode or pwr_iso_en holds the partition's scan-output clamps
     # in every sign-off mode, so pwr_iso_en never reaches a scan output there.
-    set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[21] scan_out[22] scan_out[25] scan_out[24]}]
+    set_false_path -from [get_ports pwr_iso_en] -to [get_ports {scan_out[21] scan_out[22] scan_out[23] scan_out[24]}]
     # Edges slower than this grew by more than a tenth at sign-off, whose
     # extraction reads more wire capacitance than the flow's.
     set_max_transition 0.75 [current_design]
