@@ -313,9 +313,10 @@ samples, mixed at the increment found at the sync word, are projected onto the
 sum of the 32 samples that end 10 samples before the nominal boundary, and the
 first sample moves by up to 8 samples to where the running sum of the
 projections over all flips peaks (the earlier of equal peaks). Other signals
-enter the projections with the signs of their own symbols, so the start is
-exact beside bursts of similar level. A burst well below a neighbour a few
-bins away can still start a few samples off.
+enter the projections with the signs of their own symbols, so their weight
+falls with the number of flips. The start is exact beside a few bursts of
+similar level, can be one sample off in a crowd of them, and can be several
+samples off for a burst well below a neighbour a few bins away.
 
 A decode whose CRC, start within two columns and bin within two bins match
 one of the last 64 frames sent is discarded and counted as a duplicate. The

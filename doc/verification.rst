@@ -1008,11 +1008,19 @@ The bench has these known weaknesses:
 * A job's first sample is refined at the symbol flips of the first 48
   symbol boundaries (eco/0015). Two bursts ten bins apart start exactly in
   16 of 16 jobs over eight noise draws (8 of 16 before), and six bursts 20
-  bins apart in 36 of 36. In a crowd of twelve bursts six bins apart with
-  amplitudes of 10 to 45, 11 of 15 jobs start exactly (5 of 15 before), and
-  one starts 9 samples early, because a much stronger neighbour whose flips
-  fall at the same samples moves the peak of the projections. These figures
-  come from descriptors captured in the simulator, not from the bench.
+  bins apart in 36 of 36. Crowds still move it. In the handover case 15 of
+  16 jobs start exactly and one a sample late, which the case does not
+  check. Over the start_crowd case of ``make sweep-crowd`` (twelve bursts
+  six bins apart, amplitudes 10 to 45, seeds 3000 to 3039), 374 of 480 jobs
+  start exactly, 59 are one sample off, 25 two or three and 22 four or more.
+  Every other burst enters the projection at each sample at full amplitude
+  and flips on the same boundaries, so the 17 to 27 flips of a 48-bit frame
+  reduce it only by the square root of their number, and a weak burst beside
+  neighbours two to four times stronger is swamped. A longer reference, a
+  wider window or a reference further from the boundary gained 5 to 7
+  points on these seeds, none of them in the handover case. The figures
+  come from descriptors printed by a copy of the RTL in the simulator, not
+  from the bench.
 * With many bursts at one start and cancellation on, the rescans of the
   bursts not yet cancelled still fill the candidate table with closed
   pass-1 tracks once the live tracks have left, and ts_drop reads 255 in the
