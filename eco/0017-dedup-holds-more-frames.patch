@@ -16,7 +16,7 @@ entry needs an enable multiplexer, a frame is written over the oldest
 entry as it leaves its bank's tail, and a check watches every tail for one
 turn (64 cycles, which the engine waits for as before). Two counters of
 frames written replace the valid and aged bits of every entry and keep the
-aging of 256 to 512 columns, and the entries have no reset. The case then
+aging of 256 to 512 columns. The case then
 sends every frame once. A filter that holds every frame of 256 columns at
 every feed needs about 224 entries (7,400 flops), which the outline does
 not hold.
@@ -30,7 +30,7 @@ not hold.
  // ============================================================================
  module burst_dedup (
    input  logic        clk,
-@@ -15,129 +15,171 @@
+@@ -15,129 +15,180 @@
    output logic        duplicate
  );
  
@@ -99,14 +99,23 @@ not hold.
 +  assign incoming = {crc, seq[START_BITS-1:0], bin};
 +  assign write    = pending && phase == fill_slot;
 +
-+  // Entries have no reset, because an entry is compared only once written.
++  // An entry is compared only once written, but the entries are reset all
++  // the same, because an unknown entry would rotate through every register
++  // of its bank in a four-state simulation and leave equivalence no state
++  // to start from.
 +  for (genvar b = 0; b < BANKS; b++) begin : g_bank
 +    logic [ENTRY_BITS-1:0] kept [DEPTH];
 +
-+    always_ff @(posedge clk) begin
-+      kept[0] <= (write && fill_bank == BANK_BITS'(b)) ? incoming : kept[DEPTH-1];
-+      for (int k = 1; k < DEPTH; k++) begin
-+        kept[k] <= kept[k-1];
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        for (int k = 0; k < DEPTH; k++) begin
++          kept[k] <= '0;
++        end
++      end else begin
++        kept[0] <= (write && fill_bank == BANK_BITS'(b)) ? incoming : kept[DEPTH-1];
++        for (int k = 1; k < DEPTH; k++) begin
++          kept[k] <= kept[k-1];
++        end
 +      end
      end
 +
