@@ -119,7 +119,7 @@ longer to decode.
      .restart        (reader_start),
      .enable         (loop_enable),
      .acquire        (state == ACQ_RUN),
-@@ -643,6 +677,220 @@
+@@ -643,6 +677,223 @@
      end
    end
  
@@ -130,13 +130,16 @@ longer to decode.
 +  // samples each side of the nominal boundary. The projections onto the
 +  // reference are summed over the flips, and the edge lies where their
 +  // running sum peaks. The shortest frame has exactly EDGE_SPAN boundaries.
++  // The flip vector has an entry for every value of the boundary count, so
++  // that no read of it falls outside, which equivalence would take as any
++  // value.
 +  typedef enum logic [2:0] {EDGE_IDLE, EDGE_SCAN, EDGE_DRAIN, EDGE_SOLVE, EDGE_FINISH} edge_state_t;
 +
 +  edge_state_t           edge_state;
 +  logic                  edge_start;
 +  logic [5:0]            boundary;
 +  logic                  flip;
-+  logic [EDGE_SPAN:0]    flip_at;
++  logic [63:0]           flip_at;
 +  logic                  settle;
 +  logic [1:0]            outstanding;
 +  logic                  window_end;
@@ -144,7 +147,7 @@ longer to decode.
 +  logic [15:0]           window_seq;
 +
 +  assign edge_start  = state == EDGE_START && framer_ready;
-+  assign flip_at     = {1'b0, bits[EDGE_SPAN-1:0]};
++  assign flip_at     = 64'(bits[EDGE_SPAN-1:0]);
 +  assign scan_end    = boundary == 6'(EDGE_SPAN + 1);
 +  assign window_seq  = ref_seq - {15'd0, start_sample < 7'(EDGE_LEAD)};
 +  assign edge_seq    = window_seq + {10'd0, boundary};
