@@ -387,7 +387,7 @@ Figure                unbrx_slice             unbrx_cancel
 die                   6,603.36 x 1,648.08     2,607.36 x 317.52
 core rows             432 of 13,725 sites     80 of 5,400 sites
 origin in the slice   0, 0                    1,998.24, 665.28 (R0)
-signal pins           129                     390
+signal pins           133                     390
 ====================  ======================  =============================
 
 9.2 Pin positions
@@ -400,10 +400,10 @@ um along each edge.
 Edge   Pins    First and last       Pitch               Layer
 =====  ======  ===================  ==================  ===============
 west   21      672.42, 1,005.90     16.38 to 18.48      Metal3
-east   108     47.46, 1,600.62      14.28 and 14.70     Metal3
+east   112     47.04, 1,601.04      13.86 and 14.28     Metal3
 =====  ======  ===================  ==================  ===============
 
-clk_core lies at 824.04 on the west edge and clk_host at 1,078.14 on the
+clk_core lies at 824.04 on the west edge and clk_host at 1,097.04 on the
 east edge. The partition's north pins span 28.80 to 2,578.56 at 17.28 to
 17.76 um, its south pins 25.92 to 2,581.44 and its east pins 21.00 to
 296.52 at 1.26 to 1.68 um.
@@ -638,10 +638,16 @@ The following points are open on the layout of run r38:
   ns in run r35), and stands in signoff/pending. Setup and hold close at
   both levels and in the flat timing check, so the excess costs margin
   only.
-* When many bursts start together, cancellation can lose frames that
-  single pass decodes, because closed tracks reach the burst engine in
-  table order while rescans fill the table (verification document, section 6,
-  review case S17). A site with such traffic may prefer iteration limit 0.
+* In crowds of bursts that start together, a cancel job can start one or
+  more samples off its burst (374 of 480 jobs exact over forty crowd seeds,
+  verification document, section 6), and its residue then feeds the
+  rescans. The duplicate filter holds 64 frames, so below the live FFT's
+  pace a copy found after 64 other frames is sent again (interface
+  datasheet, 7.5).
+* A frame whose job is to be queued waits for a free queue slot (interface
+  datasheet, 8.4). While the partition is held in reset without a power
+  request the queue does not drain, so the burst engine and then ingest
+  wait. The partition should be held in reset only with pwr_req high.
 * The currents are static averages at the workload's power. Peak current,
   the dynamic drop that the decap cells are meant to hold, the inrush of
   VDD_SW at power-up and the ramp of the board's switch have not been
