@@ -41,7 +41,7 @@ link_design $top
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
 
 # ---------------------------------------------------------------- build
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/synth.v
 

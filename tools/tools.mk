@@ -8,11 +8,17 @@ LAYOUT_TOOL := laypnr
 EQUIV_TOOL  := eqcheck
 
 # ---------------------------------------------------------------- synthesis
+# The top is built at the highest effort, which keeps its logic cells
+# under the size limit of its sign-off configuration (63,214 against 64,507
+# at the default effort, with eco/0015 to eco/0019).
+SYNTH_EFFORT_unbrx_cancel := medium
+SYNTH_EFFORT_unbrx_slice  := max
+
 # synthesize LEVEL,OUT,SOURCES,LIBS,BLACKBOX
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(4)" \
   SYNTH_BLACKBOX="$(5)" SYNTH_SDC=constraints/$(1).sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) TECH_LEF=$(TECH_LEF) THREADS=$(THREADS) SIGNOFF_MODE=func \
-  $(SYNTH_TOOL) tools/synth.tcl
+  SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) $(SYNTH_TOOL) tools/synth.tcl
 
 # ---------------------------------------------------------------- layout
 layout = $(LAYOUT_TOOL) -exit
