@@ -887,7 +887,7 @@ The bench has these known weaknesses:
   (section 9) the domain reset always falls before the clamps open. A clamp
   that opened again without a domain reset would let pwr_job take the next
   job while the partition still leases the aborted column. The datasheet
-  does not describe that sequence, and the bench does not make it.
+  forbids that order (section 9), and the bench does not make it.
 * An inverted bit 7 in one byte lane of the rewrite's pack register
   (mutant 16) survives and is equivalent. Yosys's mux of the lane drives
   the register's D input, so the inverted bit loads the inverted level and
