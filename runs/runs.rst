@@ -509,3 +509,14 @@ are not yet measured (n/m).
      - 0
      - 94,897
      - 1,709,439
+   * - r39
+     - d35acce
+     - both
+     - eco/0015 to eco/0019 (job starts, hand-over order, 64-frame duplicate filter, job queue wait, 26 scan ports), top rebuilt to GDS (flow figures); make signoff: partition PASS, top stopped after its size check failed (64,505 logic cells against 63,900)
+     - +0.380
+     - 0
+     - +0.085
+     - n/m
+     - n/m
+     - 98,014
+     - n/m
