@@ -18,7 +18,7 @@ SYNTH_EFFORT_unbrx_slice  := max
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_LIBS="$(4)" \
   SYNTH_BLACKBOX="$(5)" SYNTH_SDC=constraints/$(1).sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) TECH_LEF=$(TECH_LEF) THREADS=$(THREADS) SIGNOFF_MODE=func \
-  SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) $(SYNTH_TOOL) tools/synth.tcl
+  SYNTH_EFFORT=$(or $(SYNTH_EFFORT_$(1)),medium) $(SYNTH_TOOL) tools/synth.tcl
 
 # ---------------------------------------------------------------- layout
 layout = $(LAYOUT_TOOL) -exit
