@@ -520,3 +520,14 @@ are not yet measured (n/m).
      - n/m
      - 98,014
      - n/m
+   * - r40
+     - d6e2d0a
+     - both
+     - top synthesized at the highest effort; signoff run of both levels side by side: partition PASS, top FAIL on setup (-0.172 ns, one BIST path), VDD drop (1.336%) and LVS (partition not yet signed off); own checks pass but utilization (54.6%)
+     - -0.172
+     - -0.172
+     - +0.100
+     - n/m
+     - n/m
+     - 97,472
+     - 1,832,070
