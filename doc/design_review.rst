@@ -104,8 +104,8 @@ by their +test argument.
      - The power-cycling timeline assumed 3,000 decode cycles and no lead-in.
      - minor
      - Floor preset by configuration; timeline recomputed (resume near cycle
-       44,400).
-     - make check-power (cancellation resumes at cycle 43,635, limit
+       45,100).
+     - make check-power (cancellation resumes at cycle 45,142, limit
        50,000)
    * - R11
      - Live FFT and log power left out buffer cycles, giving 672 to 743 cycles

@@ -369,16 +369,17 @@ gives each macro in turn a stuck bit and requires that macro alone to fail
 9 Figures of the layout
 =======================
 
-Every figure in this section comes from run r38 (the layout of commit
-5ec5510), its hand-off views and its sign-off reports. The outline is the
-same as in run r15. The partition's cells and routes are those of run r20
-with the decap cells of run r23, and the top was rebuilt from synthesis
-with eco/0007 to eco/0014 in runs r37 and r38.
+The figures in this section come from run r40 (the layout of commit
+d6e2d0a), its hand-off views and its sign-off reports, except the supply
+currents of section 9.3, which come from run r38. The outline is the same
+as in run r15. The partition's cells and routes are those of run r20 with
+the decap cells of run r23, and the top was rebuilt from synthesis with
+eco/0015 to eco/0019 in runs r39 and r40.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r38 in um. Positions count from
+The next table gives the outlines of run r40 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -393,7 +394,7 @@ signal pins           133                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r38, in
+The next table gives the span and pitch of the slice's pins in run r40, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -470,25 +471,28 @@ the ideal joint: the flat analysis puts the slice's VSS drop at 1.11% to
 1.16%, and over both levels at 1.25% to 1.30% at peak and 1.56% to 1.63%
 at 1.25 times peak (section 11).
 
+On the layout of run r40 sign-off puts 119.0 mW on the slice's VDD, whose
+nine points carry 98.89 mA, and the slice drops 1.336% on VDD and 0.91% on
+VSS. Its VSS points were not balanced against the joint and are not listed.
+
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r38 measured on its final netlists (build/checks_final) and in its bench.
+r40 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r38
+Figure                                      Run r40
 ==========================================  ===================================
-chains 0 to 18 (clk_core, VDD)              720 to 770 flops
-chains 19 to 22 (clk_core, VDD_SW)          509, 509, 509, 506 flops
-chain 23 (clk_host, VDD)                    66 flops
-scan shift of every chain                   1,026 shift cycles
+chains 0 to 20 (clk_core, VDD)              665 to 784 flops
+chains 21 to 24 (clk_core, VDD_SW)          509, 509, 509, 506 flops
+chain 25 (clk_host, VDD)                    66 flops
 memory BIST                                 no fail flag, mbist_done as in the
                                             interface datasheet, section 10
-power down, pwr_req to pwr_ack              617 cycles (a column drained)
-power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 43,659)
+power down, pwr_req to pwr_ack              618 cycles (a column drained)
+power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 45,142)
 ring read to write-back                     7 edges in every lease word
-live FFT column                             560 cycles at most (limit 640)
+live FFT column                             578 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
 ==========================================  ===================================
 
@@ -497,22 +501,21 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r38 with both levels flat. The SRAMs are clocked
+the final netlists of run r40 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
-clk_core, top registers            3.015 to 3.155      1.268 to 1.344
-clk_core, partition registers      2.983 to 3.072      1.316 to 1.348
-clk_core, partition clock pin      2.105               0.921
-clk_core, top SRAMs                2.327 to 2.750      1.000 to 1.168
-clk_host, registers                0.599 to 0.604      0.240 to 0.245
+clk_core, top registers            3.358 to 3.493      1.329 to 1.461
+clk_core, partition registers      3.406 to 3.495      1.398 to 1.430
+clk_core, partition clock pin      2.478               0.989
+clk_core, top SRAMs                2.909 to 3.060      1.191 to 1.222
+clk_host, registers                0.566 to 0.571      0.231 to 0.233
 =================================  ==================  ==================
 
-The clk_core skew over the registers of both levels is 0.172 ns at the slow
-corner, above the tree's target of 0.15 ns (section 11), and 0.080 ns at the
-fast corner.
+The clk_core skew over the registers of both levels is 0.137 ns at the slow
+corner and 0.132 ns at the fast corner, inside the tree's target of 0.15 ns.
 
 10 Checks of the build
 ======================
@@ -603,7 +606,7 @@ default) and IR_FLAT_DIR the output folder (build/flow/ir_flat).
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r38:
+The following points are open on the layout of run r40:
 
 * The slice's IR-drop analysis takes the partition's abstract as one VSS
   terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
@@ -633,11 +636,12 @@ The following points are open on the layout of run r38:
   east of it inherits the loss. The metal is a continuous 0.44 um rail, so
   the drop there is that of run r20 (3.37 mV). Overlaps of 10 nm between
   ordinary cells cause the same error, estimated at up to 0.9 mV in run r20.
-* The clk_core skew over the registers of both levels is 0.172 ns at the
-  slow corner of run r38, above the 0.15 ns that the tree is built to (0.137
-  ns in run r35), and stands in signoff/pending. Setup and hold close at
-  both levels and in the flat timing check, so the excess costs margin
-  only.
+* On the layout of run r40 the top misses setup at the slow corner by
+  0.172 ns on one memory BIST compare path, its static VDD drop is 1.336%
+  against its 1.2% share, and its utilization is 54.6% (signoff/pending).
+  The flow times the slow corner with nominal RC, where sign-off scales it
+  by 1.12, and the duplicate filter's banks shift in every cycle (about 9.8
+  mW). The layout is not signed off at the top.
 * In crowds of bursts that start together, a cancel job can start one or
   more samples off its burst (374 of 480 jobs exact over forty crowd seeds,
   verification document, section 6), and its residue then feeds the

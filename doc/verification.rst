@@ -902,13 +902,13 @@ The bench has these known weaknesses:
   pack_low is read nowhere else. None of the 3,456 exact bins changed.
 * The top's mutation check, run on the RTL with the patches of eco/series,
   catches 29 of 30 mutants over all modules and 18 of 20 in control logic
-  in run r38. The survivor over all modules (mutant 7) takes the tie of
+  in runs r38 and r40. The survivor over all modules (mutant 7) takes the tie of
   equal levels out of the swap of search_link, so that a new detection no
   longer displaces one of equal level in a higher bin. No case of the bench
   holds two new detections of equal level that compete for the last
   entry, but ``make check-link`` catches it: on a copy of the RTL with the
   mutation its runs 1:60 and 2:20 fail with 14 and 18 errors. The control
-  survivors (91 and 92 in run r38) are the lost resets of input_first and
+  survivors (91 and 92 in runs r38 and r40) are the lost resets of input_first and
   second_1 described below. The
   mutants named in the rest of this item by number are those of run r35,
   whose list was drawn over the RTL before eco/0007. There the check caught
