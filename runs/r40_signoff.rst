@@ -49,9 +49,14 @@ remove most of it without adding cells.
 
 LVS of the top needs the partition signed off first, which ``make
 signoff`` does by running the levels in order. The side-by-side runs broke
-that order, so the top's LVS stopped on the partition. The remaining
-checks of the top (DRC among them) had not finished when this record was
-written.
+that order, so the top's LVS stopped on the partition. Run again alone once
+the partition had passed, it is clean::
+
+    signoff run signoff/unbrx_slice.toml --only lvs --out build/signoff_lvs/unbrx_slice
+    PASS  lvs          12 of 12 items passed, 1854 s
+
+The remaining checks of the top's run (DRC among them) had not finished
+when this record was written.
 
 The top's mutation check caught 29 of 30 mutants over all modules and 18
 of 20 in control logic, with the survivors of run r38 (7, 91 and 92). The

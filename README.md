@@ -14,15 +14,16 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of run r40: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r40.png)
 
-## Status: partition signed off, top open on setup, VDD drop and LVS
+## Status: partition signed off, top open on setup and VDD drop
 
 The figures below come from run r40 (runs/r40_signoff.rst), the sign-off of
 commit d6e2d0a in a clean clone with an empty home folder, on one layout of
 both levels. The partition gave **SIGNOFF PASS** (28 checks). The top did
 not pass: one memory BIST compare path misses setup at the slow corner by
-0.172 ns, its static VDD drop is 1.336% against 1.2%, and its LVS stopped
+0.172 ns and its static VDD drop is 1.336% against 1.2%. Its LVS stopped
 on the partition, because the two levels were signed off side by side and
-the top found no sign-off of the partition yet. The project's own checks
+the top found no sign-off of the partition yet, and passed when run again
+alone after the partition (`signoff run --only lvs`). The project's own checks
 passed on the final netlists and each failed on its bad input, except two.
 The check of the frame FIFO's reset stopped, because the new synthesis
 setting gave units outside the two levels no effort, and passed after the
@@ -99,7 +100,7 @@ The following table gives the targets against the measured results.
 | Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.137 ns slow, 0.132 ns fast | make check-clock, r40 |
 | Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 97,472, partition 21,036 (routed, without fill and decap cells); the top's logic cells pass sign-off's size limit | r40 |
 | Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | partition 99.1% lines and branches, 29 of 30 and 18 of 20 mutants; top passes every run, its coverage and 29 of 30 and 18 of 20 mutants | sign-off, r40 |
-| DRC and LVS | clean | partition 0 DRC markers, LVS clean; **top LVS stopped on the partition (signed off side by side)** | sign-off, r40 |
+| DRC and LVS | clean | partition 0 DRC markers, LVS clean; top LVS clean in a run of its own after the partition's (the side-by-side run stopped on it), top DRC not finished when these notes were written | sign-off, r40 |
 | Frames of the start-offset sweep (no limit of the specification) | | 13,266 of 13,440 decoded (model 13,374), before eco/0007 | make sweep-offset, r34 |
 
 runs/runs.rst has the run table and a record of each run that decided
