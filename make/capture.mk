@@ -13,7 +13,7 @@
 CAPTURE_DIR  ?= build/capture
 # run:case pairs of the runs that read rewritten columns
 CAPTURE_RUNS ?= workload:workload collision:collision overlap:overlap power:power midcol:midcol \
-  backpressure:midcol rescan_lap:rescan_lap start:start_boundary start:start_pair start:start_beside
+  backpressure:midcol rescan_lap:rescan_lap start:start_boundary start:start_pair start:start_beside start:start_strong
 CAPTURE_PERIOD := 9.76562
 CAPTURE_SRAMS := $(KIT)/sg13g2_sram/verilog/$(SRAM_LARGE).v $(KIT)/sg13g2_sram/verilog/$(SRAM_SMALL).v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -12,7 +12,8 @@ OFFSETS = 4
 SMOOTHING = 9
 EDGE_SIDE = 8
 EDGE_SPAN = 48
-EDGE_REFERENCE = 32
+EDGE_REFERENCE = 128
+EDGE_AGAIN = 2
 EDGE_LEAD = EDGE_REFERENCE + 2 + EDGE_SIDE
 SYNC_TEXT = "".join(str(bit) for bit in frame.SYNC_WORD_BITS)
 
@@ -129,9 +130,11 @@ def edge_shift(samples, start, states, bin_number, step):
 
     Around each flip among the first EDGE_SPAN boundaries, the samples are
     mixed to the burst's own frequency and projected onto a reference summed
-    over the 32 samples that end EDGE_SIDE + 2 before the nominal boundary.
-    The projections are summed over the flips, and the edge lies where the
-    running sum of the profile peaks, the earliest of equal sums.
+    over the 128 samples, a whole symbol, that end EDGE_SIDE + 2 before the
+    nominal boundary, so that a signal two or more bins away adds no term
+    that every flip repeats. The projections are summed over the flips, and
+    the edge lies where the running sum of the profile peaks, the earliest
+    of equal sums.
     """
     profile = np.zeros(2 * EDGE_SIDE)
     for k in range(1, EDGE_SPAN + 1):
@@ -148,6 +151,20 @@ def edge_shift(samples, start, states, bin_number, step):
         profile += np.real(window[EDGE_LEAD - EDGE_SIDE:] * np.conj(reference))
     running = np.concatenate(([0.0], np.cumsum(profile)))
     return int(np.argmax(running)) - EDGE_SIDE
+
+
+def edge_start(samples, start, states, bin_number, step):
+    """Reference symbol's start from the symbol flips, by the burst engine's rule.
+
+    A peak at either end of the profile may lie further out, so the flips
+    are read again around it, at most EDGE_AGAIN times.
+    """
+    for again in range(EDGE_AGAIN + 1):
+        shift = edge_shift(samples, start, states, bin_number, step)
+        start += shift
+        if abs(shift) != EDGE_SIDE:
+            break
+    return start
 
 
 def decode(samples, track):
@@ -181,7 +198,7 @@ def decode(samples, track):
                     amplitude = float(np.mean(np.abs(symbols[position:position + span]))) / 128.0
                     start = first + locate(tuned, strength, BLOCK * offset + 128 * position, span)
                     states = frame.symbol_states(frame.frame_bits(payload))
-                    start += edge_shift(samples, start, states, track.first_bin, carrier_step(blocks))
+                    start = edge_start(samples, start, states, track.first_bin, carrier_step(blocks))
                     return Decoded(length, payload, crc, start, track.first_bin, track.pass_number, span,
                                    amplitude)
                 position = text.find(SYNC_TEXT, position + 1)

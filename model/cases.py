@@ -705,6 +705,59 @@ def start_beside(seed):
                             "cancel job must start at sample 91 of column 6.")
 
 
+def start_strong(seed, name="start_strong", before=False):
+    """A frame from the first samples of column 6 with strong random DBPSK symbols three bins beside it.
+
+    The symbols of the neighbour turn three whole cycles in a symbol of the
+    frame, so they enter every window around the frame's symbol flips with
+    the same phase. They start one to three columns after the frame and
+    last past its end, or, with before, start one to three columns before
+    it while the frame starts 20 to 100 samples into its column.
+    """
+    rng = np.random.default_rng(seed)
+    while True:
+        k = int(rng.integers(8, 121))
+        side = 3 if rng.integers(0, 2) else -3
+        if not 58 < k < 70 and not 58 < k + side < 70:
+            break
+    sample = int(rng.integers(20, 101)) if before else int(rng.integers(0, 3))
+    amplitude = float(rng.uniform(20, 30))
+    offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+    burst = waveform.Burst(start=6 * 128 + sample, payload=payload(rng, 1), frequency=frequency(k, offset),
+                           amplitude=amplitude, phase=float(rng.uniform(0, 2 * math.pi)))
+    columns = int(rng.integers(1, 4))
+    lead = burst.start - 128 * columns - sample if before else 6 * 128 + 128 * columns
+    stop = burst.end + int(rng.integers(1, 4)) * 128
+    symbols = (stop - lead + frame.SAMPLES_PER_SYMBOL - 1) // frame.SAMPLES_PER_SYMBOL
+    beside = Chatter(start=lead, stop=stop, frequency=frequency(k + side, offset), amplitude=2.5 * amplitude,
+                     states=chatter_states(rng, symbols), phase=float(rng.uniform(0, 2 * math.pi)))
+    where = "after" if not before else "before"
+    return Case(name, seed, 2.0, 66, 1, [burst], tones=[beside], count_drops=True,
+                description=f"One 48-bit frame in bin {k} from sample {sample} of column 6, amplitude "
+                            f"{amplitude:.1f}, noise of sigma 2, and {abs(side)} bins {'above' if side > 0 else 'below'} "
+                            f"it random DBPSK symbols at 2.5 times its amplitude without a sync word, from "
+                            f"{columns} column{'s' if columns > 1 else ''} {where} the frame's first column to "
+                            f"past its end, iteration limit 1. The frame must start in column 6 and the cancel "
+                            f"job at sample {sample} of column 6.")
+
+
+def start_spread(seed):
+    """Six frames from sample 0 of column 3 in bins 5 to 105, 20 apart."""
+    rng = np.random.default_rng(seed)
+    bursts = []
+    for k in range(5, 125, 20):
+        offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+        bursts.append(waveform.Burst(start=3 * 128, payload=b"", frequency=frequency(k, offset),
+                                     amplitude=14.0, phase=float(rng.uniform(0, 2 * math.pi))))
+    for burst, value in zip(bursts, rng.choice(256, len(bursts), replace=False)):
+        burst.payload = bytes([int(value)])
+    return Case("start_spread", seed, 1.0, 60, 1, bursts, count_drops=True,
+                description="Six 48-bit frames starting on the boundary of column 3 in bins 5 to 105, 20 apart, "
+                            "amplitude 14, noise of sigma 1, one sample a cycle, iteration limit 1. Every frame "
+                            "must start in column 3 and every cancel job must start at sample 0 of column 3 "
+                            "and complete.")
+
+
 def handover(seed):
     """Twelve frames on the boundary of column 3, ten bins apart, then four later frames in other bins."""
     rng = np.random.default_rng(seed)
@@ -771,7 +824,8 @@ BUILDERS = {"single": single, "workload": workload, "collision": collision, "ove
             "rescan_power": rescan_power, "rescan_lap": rescan_lap, "dedup": dedup, "dedup_late": dedup_late,
             "open_order": open_order, "open_pair": open_pair, "link_run": link_run, "pair": pair,
             "start_inside": start_inside, "start_boundary": start_boundary, "start_pair": start_pair,
-            "start_six": start_six, "start_beside": start_beside, "handover": handover, "dedup_span": dedup_span}
+            "start_six": start_six, "start_beside": start_beside, "start_strong": start_strong,
+            "start_spread": start_spread, "handover": handover, "dedup_span": dedup_span}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
@@ -780,12 +834,14 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "open_order": 1616, "open_pair": 1717, "link_run": 1818, "pair": 1717,
               "start_inside": 2085, "start_boundary": 2103, "start_crowd": 3000, "start_crowd_inside": 3000,
               "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000,
-              "start_pair": 2201, "start_six": 2300, "start_beside": 2409, "handover": 2500, "dedup_span": 2600}
+              "start_pair": 2201, "start_six": 2300, "start_beside": 2409,
+              "start_strong": 4101, "start_strong_before": 4200, "start_spread": 4336, "handover": 2500, "dedup_span": 2600}
 
 # Written only for a given seed. The crowd fills the candidate table, so the
 # model's check rejects every seed, and a case is judged by its bench runs at
 # iteration limits 0 and 1 (model/sweep_crowd.py).
 ON_REQUEST = {"start_crowd": start_crowd,
+              "start_strong_before": lambda seed: start_strong(seed, "start_strong_before", before=True),
               "start_crowd_inside": lambda seed: start_crowd(seed, "start_crowd_inside", inside=True),
               "start_four": lambda seed: start_crowd(seed, "start_four", count=4),
               "start_four_inside": lambda seed: start_crowd(seed, "start_four_inside", inside=True, count=4),

@@ -369,13 +369,16 @@ pass 0.
 5 Job start and rescan cases
 ----------------------------
 
-The start_pair, start_six and start_beside cases hold drops.hex with the
-single-pass figure, and every frame must report its burst's start column.
-Every job must complete and rewrite exactly the columns that its burst's
-first sample gives (8L + 41 columns from start_seq, one more when the
-first sample is not 0). start_beside reads phase-flip columns. start_six
-has no jobs.txt, because the model pairs recorded jobs with its own in
-decode order, which the slice does not keep for six frames at one start.
+The start_pair, start_six, start_beside, start_strong and start_spread
+cases hold drops.hex with the single-pass figure, and every frame must
+report its burst's start column. Every job must complete and rewrite
+exactly the columns that its burst's first sample gives (8L + 41 columns
+from start_seq, one more when the first sample is not 0). start_beside
+reads phase-flip columns. start_strong has random DBPSK symbols three bins
+beside its frame at 2.5 times its amplitude, and start_spread six frames
+20 bins apart. start_six and start_spread have no jobs.txt, because the
+model pairs recorded jobs with its own in decode order, which the slice
+does not keep for six frames at one start.
 
 Every frame of the handover case owes a cancel job, which waits for a
 free slot in the job queue rather than being dropped, so the model runs

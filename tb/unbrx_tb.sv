@@ -1841,6 +1841,8 @@ module unbrx_tb;
       next_start_case("start_pair");
       next_start_case("start_six");
       next_start_case("start_beside");
+      next_start_case("start_strong");
+      next_start_case("start_spread");
     end
     if (!cancel_seen)
       fail("no cancellation in this run");
