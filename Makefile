@@ -173,13 +173,13 @@ $(eval $(call stage_rules,unbrx_cancel,cts,cts,$(CANCEL)/place.def,$(call route_
 $(eval $(call stage_rules,unbrx_cancel,groute,groute,$(CANCEL)/cts.def,$(call route_inputs,unbrx_cancel)))
 $(eval $(call stage_rules,unbrx_cancel,route,route,$(CANCEL)/groute.def,$(call route_inputs,unbrx_cancel)))
 $(eval $(call stage_rules,unbrx_cancel,final,final,$(CANCEL)/route.def,$(call route_inputs,unbrx_cancel)))
-$(eval $(call stage_rules,unbrx_cancel,final_checks,report_routed,$(CANCEL)/final.def,$(call route_inputs,unbrx_cancel),rpt))
+$(eval $(call stage_rules,unbrx_cancel,final_checks,report_routed,$(CANCEL)/final.def,$(call route_inputs,unbrx_cancel) flow/parasitics.tcl,rpt))
 $(eval $(call stage_rules,unbrx_slice,cts,cts,$(SLICE)/place.def,$(call route_inputs,unbrx_slice) $(BLOCK_LATENCY) flow/block_clock.tcl))
 $(eval $(call stage_rules,unbrx_slice,groute,groute,$(SLICE)/cts.def,$(call route_inputs,unbrx_slice) $(CLOCK_TREE_HOOK) $(BLOCK_LATENCY) flow/block_clock.tcl))
 $(eval $(call stage_rules,unbrx_slice,route,route,$(SLICE)/groute.def,$(call route_inputs,unbrx_slice)))
-$(eval $(call stage_rules,unbrx_slice,eco,eco,$(SLICE)/route.def,$(call route_inputs,unbrx_slice) $(ROUTED_REPAIR_HOOK) $(BLOCK_LATENCY) flow/clock_balance.tcl))
+$(eval $(call stage_rules,unbrx_slice,eco,eco,$(SLICE)/route.def,$(call route_inputs,unbrx_slice) $(ROUTED_REPAIR_HOOK) $(BLOCK_LATENCY) flow/clock_balance.tcl flow/parasitics.tcl))
 $(eval $(call stage_rules,unbrx_slice,final,final,$(SLICE)/eco.def,$(call route_inputs,unbrx_slice)))
-$(eval $(call stage_rules,unbrx_slice,final_checks,report_routed,$(SLICE)/final.def,$(call route_inputs,unbrx_slice),rpt))
+$(eval $(call stage_rules,unbrx_slice,final_checks,report_routed,$(SLICE)/final.def,$(call route_inputs,unbrx_slice) flow/parasitics.tcl,rpt))
 
 $(addprefix $(CANCEL)/,cts.def groute.def route.def final.def final_checks.rpt): \
   private STAGE_EXTRA_ENV = SIGNOFF_MODE=$(ROUTE_MODE_unbrx_cancel) FAST_LIBS="$(FAST_LIBS_unbrx_cancel)"

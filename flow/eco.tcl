@@ -21,9 +21,12 @@ set_dont_use $dont_use
 # ---------------------------------------------------------------- routed repair
 # Detailed routing moved slack by up to 0.4 ns against the global routes.
 # The clock tree is evened out first. The repair then works on extracted
-# parasitics at both corners, reroutes only the nets it touched, and keeps a
-# round only where it gains.
-set extract_options [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# parasitics, reroutes only the nets it touched, and keeps a round only
+# where it gains. Its first pass reads the slow corner's capacitance, for
+# setup, and its second the fast corner's, for hold.
+source $::env(FLOW_DIR)/parasitics.tcl
+set extract_options      [list -ext_model_file [scaled_rules slow]]
+set hold_extract_options [list -ext_model_file [scaled_rules fast]]
 set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
 extract_parasitics {*}$extract_options -for_timing
 
@@ -47,7 +50,7 @@ balance_routed_clock clk_core $clock_balance_window $clock_balance_rounds $laten
 source $::env(ROUTED_REPAIR_HOOK)
 
 check_antennas -report_file $::env(STAGE_DIR)/eco_antenna.rpt
-extract_parasitics {*}$extract_options -for_timing
+read_corner_parasitics
 report_stage eco
 
 # ---------------------------------------------------------------- save

@@ -32,7 +32,8 @@ foreach net [list $power_net $ground_net] {
 }
 
 # ---------------------------------------------------------------- extracted timing
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source $::env(FLOW_DIR)/parasitics.tcl
+read_corner_parasitics
 report_stage final
 
 set summary [open $out/final_summary.txt a]
