@@ -16,3 +16,4 @@
 0017-dedup-holds-more-frames.patch
 0018-job-queue-wait.patch
 0019-scan-ports-for-more-chains.patch
+0021-dedup-clock-gate.patch
