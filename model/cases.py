@@ -20,6 +20,10 @@ CROWD_COLUMNS = 250
 SPAN_GROUPS = 5
 SPAN_GROUP_COLUMNS = 26
 SPAN_PAUSE_COLUMN = 168
+WINDOW_WAVES = (6, 32, 58, 84, 110, 136, 162, 188)
+WINDOW_LAST_COLUMN = 200
+WINDOW_LAST_FRAMES = 6
+WINDOW_COLUMNS = 258
 LATE_COLUMNS = 1024
 THRESHOLD = 32
 
@@ -764,6 +768,47 @@ def dedup_span(seed):
                             f"frame that its rescan decodes again must be discarded as a duplicate.")
 
 
+
+def dedup_window(seed):
+    """dedup_span over 258 columns, with more short frames in 256 columns than the filter holds.
+
+    The waves take three grids of bins 15 apart in turn, five bins from one
+    another, so that the waves on the air together (at most three, from
+    column WINDOW_LAST_COLUMN) are five bins apart.
+    """
+    rng = np.random.default_rng(seed)
+    long_bin = int(rng.integers(60, 68)) - 20
+    long_frame = strong(rng, 3 * 128, 16, long_bin)
+    long_frame.amplitude = 30.0
+    grids = [[k for k in range(first, 125, 15) if not 60 < k < 68 and bin_distance(k, long_bin) > 4]
+             for first in (4, 9, 14)]
+    waves = [(column, grids[n % 3]) for n, column in enumerate(WINDOW_WAVES)]
+    last = grids[len(WINDOW_WAVES) % 3]
+    waves.append((WINDOW_LAST_COLUMN, sorted(int(k) for k in rng.choice(last, WINDOW_LAST_FRAMES, replace=False))))
+    bursts = [long_frame]
+    for column, grid in waves:
+        for k in grid:
+            offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+            bursts.append(waveform.Burst(start=column * 128, payload=b"",
+                                         frequency=frequency(k, offset), amplitude=12.0,
+                                         phase=float(rng.uniform(0, 2 * math.pi))))
+    values = rng.choice(256, len(bursts) - 1, replace=False)
+    for burst, value in zip(bursts[1:], values):
+        burst.payload = bytes([int(value)])
+    short = len(bursts) - 1
+    return Case("dedup_window", seed, 1.0, WINDOW_COLUMNS, 0, bursts,
+                rewritten=tuple(range(long_frame.first_column - 1, long_frame.last_column + 2)),
+                description=f"168-bit frame at amplitude 30 from column 3 in bin {long_bin}, and {short} 48-bit "
+                            f"frames at amplitude 12 in waves from columns "
+                            f"{', '.join(str(column) for column, _ in waves)} "
+                            f"({', '.join(str(len(grid)) for _, grid in waves)} frames), at least five bins apart "
+                            f"within overlapping waves and five from the long frame, noise of sigma 1, single pass. "
+                            f"The testbench sets the iteration limit to 1 before column {SPAN_PAUSE_COLUMN} and holds "
+                            f"pwr_req high, with VDD_SW on, from the long frame's record until the stimulus ends at "
+                            f"column {WINDOW_COLUMNS - 1}. The rescan of the long frame's job then decodes short "
+                            f"frames sent up to about 200 columns and more than 64 frames earlier, and every such "
+                            f"copy must be discarded as a duplicate.")
+
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
@@ -771,7 +816,8 @@ BUILDERS = {"single": single, "workload": workload, "collision": collision, "ove
             "rescan_power": rescan_power, "rescan_lap": rescan_lap, "dedup": dedup, "dedup_late": dedup_late,
             "open_order": open_order, "open_pair": open_pair, "link_run": link_run, "pair": pair,
             "start_inside": start_inside, "start_boundary": start_boundary, "start_pair": start_pair,
-            "start_six": start_six, "start_beside": start_beside, "handover": handover, "dedup_span": dedup_span}
+            "start_six": start_six, "start_beside": start_beside, "handover": handover, "dedup_span": dedup_span,
+            "dedup_window": dedup_window}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
@@ -780,7 +826,8 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "open_order": 1616, "open_pair": 1717, "link_run": 1818, "pair": 1717,
               "start_inside": 2085, "start_boundary": 2103, "start_crowd": 3000, "start_crowd_inside": 3000,
               "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000,
-              "start_pair": 2201, "start_six": 2300, "start_beside": 2409, "handover": 2500, "dedup_span": 2600}
+              "start_pair": 2201, "start_six": 2300, "start_beside": 2409, "handover": 2500, "dedup_span": 2600,
+              "dedup_window": 2700}
 
 # Written only for a given seed. The crowd fills the candidate table, so the
 # model's check rejects every seed, and a case is judged by its bench runs at

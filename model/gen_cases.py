@@ -383,7 +383,12 @@ the same jobs as the slice and the rewritten columns are bounded. The
 case has no jobs.txt, for the reason given for start_six. The
 dedup_span case is single pass in its files. The testbench raises the
 iteration limit to 1 once the short frames are sent, and its checked
-columns avoid those that the long frame's job rewrites.
+columns avoid those that the long frame's job rewrites. The dedup_window
+case is built the same way over 258 columns with 65 short frames, and the
+testbench holds pwr_req high from the long frame's record to the end of
+the stimulus, so its rescan finds copies of frames sent more than 64
+frames earlier. The filter does not yet hold that many, so the case runs
+on its own (make check-dedup-window) and not in the bench runs.
 """
 
 

@@ -8,7 +8,7 @@ module unbrx_tb;
   // Constants
   // ==========================================================================
   localparam int STIM_MAX       = 1 << 19;
-  localparam int FRAME_MAX      = 64;
+  localparam int FRAME_MAX      = 96;
   localparam int CHECKED_MAX    = 64;
   localparam int RESIDUAL_MAX   = 16;
   localparam int RESIDUAL_TAG   = 1000;
@@ -49,6 +49,10 @@ module unbrx_tb;
   localparam int SPAN_RESCAN    = 900000;
   localparam int SPAN_POLL      = 20000;
   localparam int SPAN_QUIETS    = 3;
+  localparam int WINDOW_GAP     = 128;
+  localparam int WINDOW_RESUME  = 180;
+  localparam int WINDOW_SENT    = 400000;
+  localparam int WINDOW_COLUMNS = 256;
   localparam int JOB_TIMEOUT    = 60000;
   localparam int DRAIN_LIMIT    = 400000;
   localparam int FIRST_JOB_WAIT = 150000;
@@ -232,6 +236,10 @@ module unbrx_tb;
   int          frame_pass     [0:FRAME_MAX-1];
   int          frame_start    [0:FRAME_MAX-1];
   int          frame_rank     [0:FRAME_MAX-1];
+  int          frame_column   [0:FRAME_MAX-1];
+  int          frame_rank_last   [0:FRAME_MAX-1];
+  int          frame_column_last [0:FRAME_MAX-1];
+  int          send_columns   [$];
   bit          frames_checked = 1'b0;
 
   function automatic bit file_exists(input string path);
@@ -302,7 +310,9 @@ module unbrx_tb;
       frame_pass[i]  = -1;
       frame_start[i] = -1;
       frame_rank[i]  = -1;
+      frame_column[i] = -1;
     end
+    send_columns.delete();
     frames_checked = 1'b1;
     case_loaded    = name;
     note($sformatf("case %s: %0d beats, %0d frames (%0d hidden), %0d columns, %0d residual columns, iteration limit %0d, power column %0d",
@@ -728,6 +738,8 @@ module unbrx_tb;
       seen_count++;
     end
 
+    send_columns.push_back(int'(samples_taken / 128));
+
     // expected frame
     match = -1;
     if (frames_checked) begin
@@ -757,8 +769,12 @@ module unbrx_tb;
         frame_found[match] = 1'b1;
         frame_pass[match]  = pass;
         frame_start[match] = start;
-        if (frame_rank[match] < 0)
-          frame_rank[match] = frames_total;
+        if (frame_rank[match] < 0) begin
+          frame_rank[match]   = frames_total;
+          frame_column[match] = int'(samples_taken / 128);
+        end
+        frame_rank_last[match]   = frames_total;
+        frame_column_last[match] = int'(samples_taken / 128);
         if (frame_mem[8*match+1][8] && pass < 1)
           fail($sformatf("hidden frame at column %0d decoded with pass 0", start));
         increment_error = wrap_distance(increment, int'(frame_mem[8*match+7][15:0]));
@@ -2542,6 +2558,103 @@ module unbrx_tb;
                      frames_first_summary - earliest, status_last[1]));
   endtask
 
+  // The dedup_window case follows dedup_span over 258 columns, fed at one
+  // sample every WINDOW_GAP cycles. The long frame's job is held by pwr_req,
+  // with VDD_SW on, while the later waves are sent, so its rescan decodes
+  // the first waves again after more frames than a filter of 64 holds. Every
+  // copy must be counted in dup and never sent.
+  task automatic test_dedup_window();
+    longint deadline;
+    int     quiet;
+    int     seen;
+    int     resent;
+    int     crowd;
+    int     in_window;
+    power_on_reset();
+    ready_mode     = READY_HIGH;
+    replaced_check = 1'b1;
+    load_case(case_for("dedup_window"));
+    feed_limit = sample_beat_index(128 * SPAN_PAUSE_COL);
+    feed_gap   = WINDOW_GAP;
+    start_case(case_for("dedup_window"));
+    while (stim_index < feed_limit || beat_held)
+      @(posedge clk_core);
+    wait_core(SPAN_PAUSE);
+    note($sformatf("%0d frames sent before the iteration limit rises", frames_total));
+    push_beat(config_beat(3, 1), TAG_NONE);
+    feed_limit = sample_beat_index(128 * WINDOW_RESUME);
+
+    // job of the long frame held by pwr_req
+    deadline = core_cycle + WINDOW_SENT;
+    while (!frame_found[0] && core_cycle < deadline)
+      @(posedge clk_core);
+    if (!frame_found[0])
+      fail("the long frame was not sent before the power request");
+    phase = {"case ", case_loaded, " power request"};
+    @(posedge clk_core);
+    pwr_req <= 1'b1;
+    deadline = core_cycle + 4000;
+    while (!pwr_ack && core_cycle < deadline)
+      @(posedge clk_core);
+    if (!pwr_ack)
+      fail("pwr_ack did not rise within 4000 cycles of pwr_req");
+    note($sformatf("pwr_ack at ingest column %0d, %0d frames sent", samples_taken / 128, frames_total));
+    feed_limit = STIM_MAX;
+    wait_stimulus();
+    deadline = core_cycle + WINDOW_SENT;
+    while (!frames_complete() && core_cycle < deadline)
+      @(posedge clk_core);
+    wait_core(DECODE_QUIET);
+    note($sformatf("%0d frames sent with pwr_req high, ingest at column %0d", frames_total, samples_taken / 128));
+    @(posedge clk_core);
+    pwr_req <= 1'b0;
+    drain();
+
+    quiet = 0;
+    deadline = core_cycle + SPAN_RESCAN;
+    while (quiet < SPAN_QUIETS && core_cycle < deadline) begin
+      seen = frames_total + status_last[1];
+      wait_core(SPAN_POLL);
+      issue_status(TAG_NONE);
+      wait_requests(20000, "status read during the rescan");
+      quiet = (frames_total + status_last[1] == seen) ? quiet + 1 : 0;
+    end
+    final_checks();
+    feed_gap = 0;
+
+    phase  = {"case ", case_loaded, " duplicates"};
+    resent = 0;
+    for (int e = 0; e < frame_count; e++) begin
+      if (frame_seen[e] > 1) begin
+        resent += frame_seen[e] - 1;
+        fail($sformatf("frame %0d (column %0d, bin %0d) sent %0d times, at ingest columns %0d and %0d, %0d frames between",
+                       e, frame_mem[8*e][15:0], frame_mem[8*e+1][7:0], frame_seen[e], frame_column[e],
+                       frame_column_last[e], frame_rank_last[e] - frame_rank[e] - 1));
+      end else if (frame_seen[e] != 1 || frame_pass[e] != 0) begin
+        fail($sformatf("frame %0d (column %0d, bin %0d) sent %0d times, last at pass %0d; once at pass 0 expected",
+                       e, frame_mem[8*e][15:0], frame_mem[8*e+1][7:0], frame_seen[e], frame_pass[e]));
+      end
+    end
+    if (status_last[1] + resent == 0)
+      fail("the rescan decoded no frame a second time");
+    if (frames_first_summary < 0)
+      fail("the long frame's job never ended");
+
+    // frames first sent within any 256 columns of ingest
+    crowd = 0;
+    for (int i = 0; i < frame_count; i++) begin
+      in_window = 0;
+      for (int j = 0; j < frame_count; j++)
+        if (frame_column[i] >= 0 && frame_column[j] >= frame_column[i] &&
+            frame_column[j] < frame_column[i] + WINDOW_COLUMNS)
+          in_window++;
+      if (in_window > crowd)
+        crowd = in_window;
+    end
+    note($sformatf("%0d copies decoded by the rescan, dup %0d, %0d sent again; at most %0d frames first sent within %0d columns, %0d records",
+                   status_last[1] + resent, status_last[1], resent, crowd, WINDOW_COLUMNS, send_columns.size()));
+  endtask
+
   task automatic test_config();
     power_on_reset();
     ready_pct = 80;
@@ -2973,6 +3086,7 @@ module unbrx_tb;
       "start":      return 1100000;
       "dedup":      return 1200000;
       "dedup_span": return 3000000;
+      "dedup_window": return 7000000;
       "handover":   return 900000;
       default:      return 700000;
     endcase
@@ -3054,6 +3168,7 @@ module unbrx_tb;
                       end
       "dedup":        test_dedup();
       "dedup_span":   test_dedup_span();
+      "dedup_window": test_dedup_window();
       "handover":     test_handover();
       "open_order":   test_open_order();
       "rescan_power": test_rescan_power();
