@@ -17,3 +17,4 @@
 0018-job-queue-wait.patch
 0019-scan-ports-for-more-chains.patch
 0020-burst-start-in-band.patch
+0021-dedup-clock-gate.patch
