@@ -116,17 +116,20 @@ def residual_bounds(result, tracked, seq, floor):
     """Low bound, high bound and ceiling of each bin of a rewritten column.
 
     The bounds span the ideal canceller and the re-tracked one, widened by
-    RESIDUAL_ALLOW. A bin from which the ideal canceller removes BURST_LEVEL
-    or more gets a ceiling BURST_DROP below its live level, others 255. The
-    bin must also lie at a level that search detects, because at low noise
-    the ideal residual of a plain noise bin can reach level 0.
+    RESIDUAL_ALLOW. A bin in which a burst stands BURST_LEVEL or more above
+    both the ideal canceller's residual and the noise floor gets a ceiling
+    BURST_DROP below its live level, others 255. The floor counts too,
+    because the ideal residual of a burst's skirt can fall far below the
+    noise where the rounding of several regenerated bursts happens to
+    cancel it, and the skirt would then be held to a few steps above the
+    noise.
     """
     live = result.live[seq].astype(int)
     ideal = result.final[seq].astype(int)
     other = tracked.final[seq].astype(int)
     low = np.clip(np.minimum(ideal, other) - RESIDUAL_ALLOW, 0, 255)
     high = np.clip(np.maximum(ideal, other) + RESIDUAL_ALLOW, 0, 255)
-    burst = (live - ideal >= BURST_LEVEL) & (live >= floor + cases.THRESHOLD)
+    burst = (live - np.maximum(ideal, floor) >= BURST_LEVEL) & (live >= floor + cases.THRESHOLD)
     ceiling = np.where(burst, live - BURST_DROP, 255)
     return [(int(c) << 16) | (int(h) << 8) | int(l) for l, h, c in zip(low, high, ceiling)]
 
@@ -327,10 +330,11 @@ Bits     Content
 
 The bounds span the level of the bin after the ideal canceller (true
 burst parameters) and after the model's re-tracked canceller, widened by
-24 log-power steps (9 dB) on each side. A bin from which the ideal
-canceller removes 64 steps or more, and whose live level search detects,
-gets a ceiling 24 steps below its live level, so the burst must drop by at
-least that much. A bin at level 0 counts as outside its bounds.
+24 log-power steps (9 dB) on each side. A bin whose live level search
+detects and stands 64 steps or more above both the ideal canceller's level
+and the case's noise floor gets a ceiling 24 steps below its live level,
+so the burst must drop by at least that much. A bin at level 0 counts as
+outside its bounds.
 
 A case may instead take up to 12 phase-flip columns of its bursts, those
 in which the ideal canceller with a start one sample early and one sample
