@@ -54,7 +54,7 @@ module unbrx_tb;
   localparam int WINDOW_SENT    = 400000;
   localparam int WINDOW_COLUMNS = 256;
   localparam int JOB_TIMEOUT    = 60000;
-  localparam int DRAIN_LIMIT    = 400000;
+  localparam int DRAIN_LIMIT    = 600000;
   localparam int FIRST_JOB_WAIT = 150000;
   localparam int INGEST_TIMEOUT = 60000;
   localparam int CLAMP_LEAD     = 12;
@@ -1631,7 +1631,9 @@ module unbrx_tb;
   // after ingest was held by a cancel job and took the last columns at once.
   // A frame found by the rescan after a long job can come over 60,000
   // cycles after the last trace record, so a case with missing frames
-  // waits 150,000 quiet cycles with or without trace records.
+  // waits 150,000 quiet cycles with or without trace records. The limit
+  // covers the longest chain of cancel jobs, the workload case's 547
+  // rewritten columns at 850 cycles each, and the decodes between them.
   task automatic drain(input longint limit = DRAIN_LIMIT);
     longint quiet;
     longint deadline;
