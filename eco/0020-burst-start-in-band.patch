@@ -25,8 +25,9 @@ the slice gave the burst's first sample in 2 of 16 noise draws before
 (start column 5 in 10), 15 of 16 now (one sample early in the other).
 With the symbols from one to three columns before the burst and the
 burst 20 to 100 samples into its column: 3 of 16 before, 15 of 16 now
-(the 16th is not decoded, before or now). Six bursts in bins 5 to 105:
-95 of 96 before, 96 of 96 now.
+(the 16th is not decoded, before or now). Six bursts in bins 5 to 105
+from sample 0 of column 3, amplitude 14, noise of sigma 1, one sample a
+cycle, over 40 noise draws: 237 of 240 jobs exact before, 239 of 240 now.
 
 --- a/rtl/burst_engine.sv
 +++ b/rtl/burst_engine.sv
