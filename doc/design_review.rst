@@ -18,7 +18,8 @@ S9. Cases S10 to S16 came from legal inputs worked through the signed-off
 RTL, and each was repaired by an ECO patch (specification, section 12). A
 measurement of crowds of bursts after those repairs added S17. Legal inputs
 worked through the layout of those repairs extended S3, S11 and S17, whose
-fixes came as further patches.
+fixes came as further patches, and inputs worked through the layout of
+run r40 extended S3 and S11 once more.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
@@ -139,15 +140,19 @@ by their +test argument.
        bin within two bins (modulo 128) match one of them. 64 covers the 16
        frames that the burst engine can send in 256 columns at the live FFT's
        pace (eco/0010-dedup-256-columns.patch,
-       eco/0017-dedup-holds-more-frames.patch). At slower feeds a copy
-       decoded after 64 other frames is sent again. Holding every frame of
-       256 columns at every feed needs about 224 entries (7,400 flops), which
-       the outline does not hold.
+       eco/0017-dedup-holds-more-frames.patch). The banks are clocked only
+       while a check runs or a write waits
+       (eco/0021-dedup-clock-gate.patch). At slower feeds a copy decoded
+       after 64 other frames is sent again, which is open. Holding every
+       frame of 256 columns at every feed needs about 224 entries (7,400
+       flops), while the top's netlist has about 1,000 logic cells left
+       under its sign-off size limit and every SRAM is in use.
      - +test=workload, +test=overlap (every frame exactly once),
        +test=collision (dedup case: a copy decoded 14 frames after its frame
        is discarded; dedup_span case: copies decoded 41 to 48 frames after
        theirs are discarded; dedup_late case: the same CRC 1,024 columns
-       later is sent)
+       later is sent), make check-dedup-window (fails: four copies decoded
+       64 to 66 frames after theirs are sent again)
    * - S4
      - A core reset alone leaves the host with a record without its last beat.
      - serious
@@ -223,10 +228,16 @@ by their +test argument.
        then start exactly, against 41 before. Bursts that start together a
        few bins apart shifted each other's start by 1 to 3 samples, so the
        start is refined at the symbol flips on the burst's own frequency
-       (eco/0015-burst-start-from-symbol-edges.patch).
-     - +test=config (start_inside, start_boundary, start_pair, start_six and
-       start_beside cases), +test=workload and +test=overlap (exact
-       rewritten columns)
+       (eco/0015-burst-start-from-symbol-edges.patch). A DBPSK signal three
+       bins away at 2.5 times the burst's amplitude then still moved the
+       start by up to 11 samples, because the 32-sample reference of each
+       flip held part of it at the same phase at every flip. The reference
+       is summed over the whole symbol before the flip, and a peak at the
+       end of the range is read again around the new start
+       (eco/0020-burst-start-in-band.patch).
+     - +test=config (start_inside, start_boundary, start_pair, start_six,
+       start_beside, start_strong and start_spread cases), +test=workload
+       and +test=overlap (exact rewritten columns)
    * - S12
      - A long job runs 255 columns behind ingest, and its rescan reads columns
        that newer samples have replaced, so a later frame is sent twice.

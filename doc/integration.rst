@@ -87,6 +87,11 @@ extraction rules, which are nominal only. The slow and fast SPEF files
 therefore scale every capacitance by 1.12 and 0.88 through their
 ``*C_UNIT`` line, the spread that sign-off applies to these rules, and each
 session times its model on its own corner's file. Resistance is not scaled.
+The layout flow reads the same spread. The top's repair on the routed
+database extracts with a copy of the rules whose capacitance is scaled by
+1.12 for setup, and then with one scaled by 0.88 for hold, and the final
+reports of both levels time each corner on its own scaled file. A long
+buffered wire is timed there as sign-off times it.
 
 The models describe the func mode (test_mode 0, scan_en 0) and are written
 from an SDC without set_driving_cell, so that the next level does not count

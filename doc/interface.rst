@@ -310,13 +310,18 @@ sample is interpolated from the window magnitudes at the four offsets, summed
 alike at both ends of the frame, and then refined on the ring samples at every
 flip of the decoded symbols among the first 48 symbol boundaries. There the
 samples, mixed at the increment found at the sync word, are projected onto the
-sum of the 32 samples that end 10 samples before the nominal boundary, and the
-first sample moves by up to 8 samples to where the running sum of the
-projections over all flips peaks (the earlier of equal peaks). Other signals
-enter the projections with the signs of their own symbols, so their weight
-falls with the number of flips. The start is exact beside a few bursts of
-similar level, can be one sample off in a crowd of them, and can be several
-samples off for a burst well below a neighbour a few bins away.
+sum of the 128 samples of the symbol before the flip, which ends 10 samples
+before the nominal boundary, and the first sample moves by up to 8 samples to
+where the running sum of the projections over all flips peaks (the earlier of
+equal peaks). A peak 8 samples out reads the flips again around the new
+start, at most twice, so the refinement reaches 24 samples. A whole-symbol
+reference holds nothing of a signal a whole number of bins away that keeps
+its sign over the symbol, so other signals enter only the projected samples,
+with the signs of their own symbols, and their weight falls with the number
+of flips. The start is the burst's first sample beside a signal three or
+more bins away, also one 2.5 times stronger than the burst, and in a crowd
+of bursts that start together, except in a few decodes in which it is one
+sample off.
 
 A decode whose CRC, start within two columns and bin within two bins match
 one of the last 64 frames sent is discarded and counted as a duplicate. The

@@ -95,7 +95,10 @@ clk_host    east           20 ns        frame FIFO read side and m_axis
 shift       both           40 ns        scan shift of every chain
 ==========  =============  ===========  =======================================
 
-The partition clock is clk_core behind a clock gate in pwr_ctrl. Crossings
+The partition clock is clk_core behind a clock gate in pwr_ctrl, and the
+banks of the duplicate filter take clk_core behind a gate of their own, which
+runs only while a check or a write needs them. Both gates take scan_en on
+their test pin. Crossings
 between the clocks pass two-stage synchronizers or the Gray-coded FIFO
 pointers, and are bounded by one clk_core period with no hold check. A reset
 reaches the other clock only as data through such a synchronizer, so every
@@ -420,6 +423,14 @@ Patch                                       Level        Reason
 0019-scan-ports-for-more-chains             top          eco/0015 to eco/0018 bring the always-on
                                                          clk_core flops to about 15,880, over 19
                                                          chains of 800
+0020-burst-start-in-band                    top          bench run config (start_strong,
+                                                         start_spread): a DBPSK signal three bins
+                                                         away at 2.5 times a burst's amplitude
+                                                         moved its job's first sample by up to 11
+                                                         samples (review case S11)
+0021-dedup-clock-gate                       top          sign-off ir of run r40: the duplicate
+                                                         filter's banks shifted in every cycle and
+                                                         took the top's VDD drop to 1.336%
 ==========================================  ===========  ===========================================
 
 

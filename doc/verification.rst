@@ -450,10 +450,14 @@ Plusargs                       Case         Covers                              
                                inside,      then bursts whose jobs must start at their
                                start\_      first sample, inside a column, on a column
                                boundary,    boundary, beside other bursts that start
-                               start_pair,  with them and beside a signal without a
-                               start_six,   frame (4.8)
+                               start_pair,  with them, beside a signal without a
+                               start_six,   frame, beside a stronger one three bins
+                               start\_      away, and six bursts fed one sample a
+                               beside,      cycle (4.8)
                                start\_
-                               beside
+                               strong,
+                               start\_
+                               spread
 +test=mbist +seed=1            carrier      memory BIST with VDD_SW on, with the            S1
                                             partition clock gated and a domain
                                             reset in mid-run, off and on again, two
@@ -789,6 +793,18 @@ flips. The generator refuses a jobs.txt whose first sample or start column
 differs from its burst's, so exact levels can only come from jobs that start
 at the first sample.
 
+start_strong holds one 48-bit burst in bin 51 from sample 1 of column 6
+(amplitude 21.2, sigma 2) and, three bins below it, random DBPSK symbols
+without a frame at 2.5 times its amplitude, from two columns after the
+burst's first column to past its end. Its rewritten columns are exact. Before
+eco/0020 its frame gave start column 5 and its job started 11 samples
+early. start_spread holds six 48-bit bursts 20 bins apart (bins 5 to 105)
+from sample 0 of column 3, amplitude 14, sigma 1, fed one sample a cycle, so
+that a job whose start is a column early finds that column already replaced.
+Before eco/0020 the frame in bin 105 gave start column 2. Both cases check
+the start column of every frame, the status of every job and the rewritten
+columns as start_pair does.
+
 The handover case holds twelve 48-bit bursts ten bins apart, all from sample
 0 of column 3 (amplitude 10, sigma 1, iteration limit 1), and four later
 bursts in other bins outside every job's columns. Every frame must be sent
@@ -801,6 +817,19 @@ short frames are sent, the bench pauses and raises the iteration limit to 1,
 so the long frame alone gets a job, whose rescan decodes the short bursts
 again. No frame may be sent twice, dup must count the copies, and more than
 32 frames must be sent before the rescan.
+
+The dedup_window case tests the duplicate rule over 256 columns and runs
+alone (``make check-dedup-window``), outside the sign-off runs, because the
+filter does not meet it. A 168-bit burst of amplitude 30 from column 3 is
+joined by 65 48-bit bursts of amplitude 12 in waves from columns 6 to 200,
+fed one sample every 128 cycles at iteration limit 0. After column 167 the
+bench pauses and raises the limit to 1, and right after the long frame it
+raises pwr_req with VDD_SW left on, so the long frame's job is saved while
+the later waves are sent, and resumes when pwr_req falls at column 257. Its
+rescan decodes the first waves again. No frame may be sent twice. The run
+fails: four short frames of column 6 are sent again 64 to 66 frames after
+their first record, and the bench finds at most 66 frames first sent within
+256 columns.
 
 5 Options
 =========
@@ -1001,26 +1030,28 @@ The bench has these known weaknesses:
 
 * The duplicate filter holds 64 frames. At the fastest feed the burst
   engine sends at most 16 in 256 columns, but at slower feeds more can be
-  sent, and a copy decoded after 64 other frames would be sent again. The
+  sent, and a copy decoded after 64 other frames is sent again, as the
+  dedup_window case shows (``make check-dedup-window`` fails). The
   dedup_span case decodes copies up to 48 frames after their frames. A copy
   that a rescan loses is neither sent nor counted, so the case checks that
   dup counts copies, not how many.
 * A job's first sample is refined at the symbol flips of the first 48
-  symbol boundaries (eco/0015). Two bursts ten bins apart start exactly in
-  16 of 16 jobs over eight noise draws (8 of 16 before), and six bursts 20
-  bins apart in 36 of 36. Crowds still move it. In the handover case 15 of
-  16 jobs start exactly and one a sample late, which the case does not
-  check. Over the start_crowd case of ``make sweep-crowd`` (twelve bursts
-  six bins apart, amplitudes 10 to 45, seeds 3000 to 3039), 374 of 480 jobs
-  start exactly, 59 are one sample off, 25 two or three and 22 four or more.
-  Every other burst enters the projection at each sample at full amplitude
-  and flips on the same boundaries, so the 17 to 27 flips of a 48-bit frame
-  reduce it only by the square root of their number, and a weak burst beside
-  neighbours two to four times stronger is swamped. A longer reference, a
-  wider window or a reference further from the boundary gained 5 to 7
-  points on these seeds, none of them in the handover case. The figures
-  come from descriptors printed by a copy of the RTL in the simulator, not
-  from the bench.
+  symbol boundaries, on a reference summed over the whole symbol before each
+  flip (eco/0015, eco/0020). Beside random DBPSK symbols three bins away at
+  2.5 times the amplitude of a 48-bit burst (amplitude 20 to 30, sigma 2),
+  15 of 16 noise draws start exactly and one a sample early (2 of 16 before
+  eco/0020). With those symbols starting before the burst, 15 of 16 start
+  exactly and the 16th frame is not decoded, before or after. Six bursts 20
+  bins apart fed one sample a cycle start exactly in 239 of 240 jobs over
+  40 draws (237 before). In the handover case 15 of 16 jobs start exactly
+  and the one in bin 48 a sample late, before and after eco/0020, which the
+  case does not check. The early one comes from a coarse start 6 samples
+  late that the refinement moved by 7, and the six-burst miss from the
+  first of the six to be decoded, moved by one sample where two were
+  needed. The figures come from descriptors printed by a copy of the RTL in
+  the simulator, not from the bench. The start_crowd figures of ``make
+  sweep-crowd`` (374 of 480 jobs exact) were measured before eco/0020 and
+  have not been taken again.
 * With many bursts at one start and cancellation on, the rescans of the
   bursts not yet cancelled still fill the candidate table with closed
   pass-1 tracks once the live tracks have left, and ts_drop reads 255 in the
