@@ -374,17 +374,17 @@ gives each macro in turn a stuck bit and requires that macro alone to fail
 9 Figures of the layout
 =======================
 
-The figures in this section come from run r40 (the layout of commit
-d6e2d0a), its hand-off views and its sign-off reports, except the supply
+The figures in this section come from run r41 (the layout of commit
+ed261d8), its hand-off views and its sign-off reports, except the supply
 currents of section 9.3, which come from run r38. The outline is the same
 as in run r15. The partition's cells and routes are those of run r20 with
 the decap cells of run r23, and the top was rebuilt from synthesis with
-eco/0015 to eco/0019 in runs r39 and r40.
+eco/0015 to eco/0021 in run r41.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r40 in um. Positions count from
+The next table gives the outlines of run r41 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -399,7 +399,7 @@ signal pins           133                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r40, in
+The next table gives the span and pitch of the slice's pins in run r41, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -476,28 +476,30 @@ the ideal joint: the flat analysis puts the slice's VSS drop at 1.11% to
 1.16%, and over both levels at 1.25% to 1.30% at peak and 1.56% to 1.63%
 at 1.25 times peak (section 11).
 
-On the layout of run r40 sign-off puts 119.0 mW on the slice's VDD, whose
-nine points carry 98.89 mA, and the slice drops 1.336% on VDD and 0.91% on
-VSS. Its VSS points were not balanced against the joint and are not listed.
+On the layout of run r41 sign-off puts 121.6 mW on the workload of the
+slice (both levels), and the slice drops 0.884% on VDD and 0.913% on VSS.
+The duplicate filter's banks are clocked only while they check or write
+(eco/0021), which took the VDD drop down from the 1.336% of run r40. Its
+supply points were not balanced against the joint and are not listed.
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r40 measured on its final netlists (build/checks_final) and in its bench.
+r41 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r40
+Figure                                      Run r41
 ==========================================  ===================================
-chains 0 to 20 (clk_core, VDD)              665 to 784 flops
+chains 0 to 20 (clk_core, VDD)              720 to 774 flops
 chains 21 to 24 (clk_core, VDD_SW)          509, 509, 509, 506 flops
 chain 25 (clk_host, VDD)                    66 flops
 memory BIST                                 no fail flag, mbist_done as in the
                                             interface datasheet, section 10
 power down, pwr_req to pwr_ack              618 cycles (a column drained)
-power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 45,142)
+power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 47,350)
 ring read to write-back                     7 edges in every lease word
-live FFT column                             578 cycles at most (limit 640)
+live FFT column                             560 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
 ==========================================  ===================================
 
@@ -506,21 +508,21 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r40 with both levels flat. The SRAMs are clocked
+the final netlists of run r41 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
-clk_core, top registers            3.358 to 3.493      1.329 to 1.461
-clk_core, partition registers      3.406 to 3.495      1.398 to 1.430
-clk_core, partition clock pin      2.478               0.989
-clk_core, top SRAMs                2.909 to 3.060      1.191 to 1.222
-clk_host, registers                0.566 to 0.571      0.231 to 0.233
+clk_core, top registers            3.498 to 3.633      1.392 to 1.505
+clk_core, partition registers      3.527 to 3.616      1.473 to 1.505
+clk_core, partition clock pin      2.648               1.078
+clk_core, top SRAMs                2.941 to 3.164      1.196 to 1.290
+clk_host, registers                0.613 to 0.621      0.248 to 0.252
 =================================  ==================  ==================
 
-The clk_core skew over the registers of both levels is 0.137 ns at the slow
-corner and 0.132 ns at the fast corner, inside the tree's target of 0.15 ns.
+The clk_core skew over the registers of both levels is 0.135 ns at the slow
+corner and 0.114 ns at the fast corner, inside the tree's target of 0.15 ns.
 
 10 Checks of the build
 ======================
@@ -611,7 +613,7 @@ default) and IR_FLAT_DIR the output folder (build/flow/ir_flat).
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r40:
+The following points are open on the layout of run r41:
 
 * The slice's IR-drop analysis takes the partition's abstract as one VSS
   terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
@@ -641,18 +643,13 @@ The following points are open on the layout of run r40:
   east of it inherits the loss. The metal is a continuous 0.44 um rail, so
   the drop there is that of run r20 (3.37 mV). Overlaps of 10 nm between
   ordinary cells cause the same error, estimated at up to 0.9 mV in run r20.
-* On the layout of run r40 the top misses setup at the slow corner by
-  0.172 ns on one memory BIST compare path, its static VDD drop is 1.336%
-  against its 1.2% share, and its utilization is 54.6% (signoff/pending).
-  The flow times the slow corner with nominal RC, where sign-off scales it
-  by 1.12, and the duplicate filter's banks shift in every cycle (about 9.8
-  mW). The layout is not signed off at the top.
-* In crowds of bursts that start together, a cancel job can start one or
-  more samples off its burst (374 of 480 jobs exact over forty crowd seeds,
-  verification document, section 6), and its residue then feeds the
-  rescans. The duplicate filter holds 64 frames, so below the live FFT's
-  pace a copy found after 64 other frames is sent again (interface
-  datasheet, 7.5).
+* The top's cells and macros cover 54.5% of its core against the 52% of
+  the specification, held to +-2 by the project's check (signoff/pending).
+* A cancel job can start one sample off its burst in a few decodes beside
+  other signals or in a crowd (verification document, section 6), and its
+  residue then feeds the rescans. The duplicate filter holds 64 frames, so
+  below the live FFT's pace a copy found after 64 other frames is sent again
+  (interface datasheet, 7.5, and ``make check-dedup-window``, which fails).
 * A frame whose job is to be queued waits for a free queue slot (interface
   datasheet, 8.4). While the partition is held in reset without a power
   request the queue does not drain, so the burst engine and then ingest

@@ -930,15 +930,24 @@ The bench has these known weaknesses:
   at the load and 13 - 2b times after it, when the group is written, and
   pack_low is read nowhere else. None of the 3,456 exact bins changed.
 * The top's mutation check, run on the RTL with the patches of eco/series,
-  catches 29 of 30 mutants over all modules and 18 of 20 in control logic
-  in runs r38 and r40. The survivor over all modules (mutant 7) takes the tie of
+  catches 28 of 30 mutants over all modules and 17 of 20 in control logic
+  in run r41 (29 and 18 in runs r38 and r40). One survivor over all
+  modules (mutant 6 in run r41, 7 before) takes the tie of
   equal levels out of the swap of search_link, so that a new detection no
   longer displaces one of equal level in a higher bin. No case of the bench
   holds two new detections of equal level that compete for the last
   entry, but ``make check-link`` catches it: on a copy of the RTL with the
-  mutation its runs 1:60 and 2:20 fail with 14 and 18 errors. The control
-  survivors (91 and 92 in runs r38 and r40) are the lost resets of input_first and
-  second_1 described below. The
+  mutation its runs 1:60 and 2:20 fail with 14 and 18 errors. The other
+  (16) leaves the kept entries of one bank of the duplicate filter without
+  reset. An entry is compared only once a frame was written to it, because
+  the match is gated by its age against the count of entries written since
+  reset, so the mutant changes nothing at the ports. Two control survivors
+  (91 and 92) are the lost resets of input_first and second_1 described
+  below. The third (95) inverts, for the retry count of the start
+  refinement alone, the condition under which DEC_SOLVE clears it. The
+  timing estimate takes at least four cycles after DEC_SOLVE is entered,
+  so the count is cleared in the cycles before the estimate is done in
+  either case, and the mutant changes nothing at the ports. The
   mutants named in the rest of this item by number are those of run r35,
   whose list was drawn over the RTL before eco/0007. There the check caught
   30 of 30 and 18 of 20. The fit sum of the decimator (mutant 20) and the carrier loop held in

@@ -531,3 +531,14 @@ are not yet measured (n/m).
      - n/m
      - 97,472
      - 1,832,070
+   * - r41
+     - ed261d8
+     - both
+     - eco/0020 (start on a whole-symbol reference), eco/0021 (filter bank clock gate), routed repair on sign-off's scaled capacitance, top rebuilt from synthesis; make signoff from a clean clone: PASS at both levels, own checks pass but utilization (54.5%)
+     - +0.393
+     - 0
+     - +0.103
+     - n/m
+     - 0
+     - 96,733
+     - 1,821,494
