@@ -2,7 +2,7 @@
 # cases.py : testbench case definitions and expected records
 # ============================================================================
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -24,6 +24,9 @@ WINDOW_WAVES = (6, 32, 58, 84, 110, 136, 162, 188)
 WINDOW_LAST_COLUMN = 200
 WINDOW_LAST_FRAMES = 6
 WINDOW_COLUMNS = 258
+HEADER_BINS = (5, 25, 45, 65, 85, 105)
+HEADER_PHASES = (0.8412, 0.8571, 2.8351, 0.1321, 2.2048, 5.7262)
+HEADER_COLUMNS = 383
 LATE_COLUMNS = 1024
 THRESHOLD = 32
 
@@ -52,12 +55,14 @@ class Case:
     count_drops: bool = False
     rewritten: tuple = ()
     flip_columns: bool = False
+    single_pass_check: bool = False
+    threshold: int = THRESHOLD
 
     def beats(self):
         rng = np.random.default_rng(self.seed + 7919)
         i_values, q_values = waveform.render(self.bursts + self.masked + self.copies + self.tones, 128 * self.columns, self.sigma, rng)
         head = [records.config_beat(records.FLOOR, self.floor),
-                records.config_beat(records.THRESHOLD, THRESHOLD),
+                records.config_beat(records.THRESHOLD, self.threshold),
                 records.config_beat(records.ITERATION, self.iteration_limit)]
         if self.trace:
             head.append(records.config_beat(records.TRACE, 1))
@@ -762,6 +767,29 @@ def start_spread(seed):
                             "and complete.")
 
 
+def start_header(seed):
+    """start_spread on the bin centres at fixed carrier phases, over 383 columns.
+
+    The seed draws the noise alone. The stimulus runs 127 columns past the
+    ring, so ingest reaches the overwrite guard while the jobs run, and a job
+    that starts a column early finds that column replaced.
+
+    At threshold 24 the rescans drop detections of the noise even after an
+    ideal cancel, so a draw is judged at single pass, where every frame must
+    be decoded at pass 0 and no detection dropped.
+    """
+    bursts = [waveform.Burst(start=3 * 128, payload=bytes([n + 1]), frequency=frequency(k, 0.0),
+                             amplitude=14.0, phase=phase)
+              for n, (k, phase) in enumerate(zip(HEADER_BINS, HEADER_PHASES))]
+    phases = ", ".join(f"{phase:.4f}" for phase in HEADER_PHASES)
+    return Case("start_header", seed, 1.0, HEADER_COLUMNS, 1, bursts, threshold=24, single_pass_check=True,
+                description=f"Six 48-bit frames (payload bytes 1 to 6) starting on the boundary of column 3 on the "
+                            f"centres of bins 5 to 105, 20 apart, at carrier phases {phases} rad, amplitude 14, "
+                            f"noise of sigma 1, one sample a cycle over {HEADER_COLUMNS} columns, threshold 24, "
+                            f"iteration limit 1. Every frame must start in column 3 and every cancel job must start "
+                            f"at sample 0 of column 3 and complete.")
+
+
 def handover(seed):
     """Twelve frames on the boundary of column 3, ten bins apart, then four later frames in other bins."""
     rng = np.random.default_rng(seed)
@@ -870,8 +898,8 @@ BUILDERS = {"single": single, "workload": workload, "collision": collision, "ove
             "open_order": open_order, "open_pair": open_pair, "link_run": link_run, "pair": pair,
             "start_inside": start_inside, "start_boundary": start_boundary, "start_pair": start_pair,
             "start_six": start_six, "start_beside": start_beside, "start_strong": start_strong,
-            "start_spread": start_spread, "handover": handover, "dedup_span": dedup_span,
-            "dedup_window": dedup_window}
+            "start_spread": start_spread, "start_header": start_header, "handover": handover,
+            "dedup_span": dedup_span, "dedup_window": dedup_window}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
@@ -881,8 +909,8 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "start_inside": 2085, "start_boundary": 2103, "start_crowd": 3000, "start_crowd_inside": 3000,
               "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000,
               "start_pair": 2201, "start_six": 2300, "start_beside": 2409,
-              "start_strong": 4101, "start_strong_before": 4200, "start_spread": 4336, "handover": 2500, "dedup_span": 2600,
-              "dedup_window": 2700}
+              "start_strong": 4101, "start_strong_before": 4200, "start_spread": 4336, "start_header": 4500,
+              "handover": 2500, "dedup_span": 2600, "dedup_window": 2700}
 
 # Written only for a given seed. The crowd fills the candidate table, so the
 # model's check rejects every seed, and a case is judged by its bench runs at
@@ -969,7 +997,7 @@ def bin_distance(a, b):
 
 def planned_detections(case, result):
     """Columns whose detections differ from the case's plan, up to its last planned column."""
-    finder = search.Search(threshold=THRESHOLD, floor=case.floor)
+    finder = search.Search(threshold=case.threshold, floor=case.floor)
     problems = []
     for seq in range(max(case.detections) + 1):
         levels = result.live[seq]
@@ -986,8 +1014,12 @@ def check(case, beats=None, variants=VARIANTS):
     A case with bin_slack accepts tracks that open that many bins beside
     their burst, and needs at least one such track in every variant. A case
     with planned detections is rejected first if the search does not make
-    exactly those.
+    exactly those. A case with single_pass_check is judged at iteration
+    limit 0.
     """
+    if case.single_pass_check and case.iteration_limit:
+        case = replace(case, iteration_limit=0)
+        beats = None
     beats = case.beats() if beats is None else beats
     problems = []
     if case.detections:

@@ -380,9 +380,14 @@ exactly the columns that its burst's first sample gives (8L + 41 columns
 from start_seq, one more when the first sample is not 0). start_beside
 reads phase-flip columns. start_strong has random DBPSK symbols three bins
 beside its frame at 2.5 times its amplitude, and start_spread six frames
-20 bins apart. start_six and start_spread have no jobs.txt, because the
-model pairs recorded jobs with its own in decode order, which the slice
-does not keep for six frames at one start.
+20 bins apart. start_header holds six frames in the bins of start_spread,
+on the bin centres and at fixed carrier phases, fed over 383 columns at
+threshold 24. It has no drops.hex, because its rescans drop detections of
+the noise, and no residual columns, because the ring no longer holds its
+jobs' columns at the end of the stimulus. start_six, start_spread and
+start_header have no jobs.txt, because the model pairs recorded jobs with
+its own in decode order, which the slice does not keep for six frames at
+one start.
 
 Every frame of the handover case owes a cancel job, which waits for a
 free slot in the job queue rather than being dropped, so the model runs
