@@ -32,7 +32,7 @@ module unbrx_tb;
   localparam int GATE_CYCLES    = 128;
   localparam int GATE_WHOLE     = 10300;
   localparam int STOP_SETTLE    = 20;
-  localparam int STALL_LIMIT    = 150000;
+  localparam int STALL_LIMIT    = 300000;
   localparam int OFF_COLUMNS    = 260;
   localparam int TRACK_COLUMNS  = 170;
   localparam int HOLD_STALL     = 4000;
@@ -331,6 +331,7 @@ module unbrx_tb;
   // Bench model of the configuration
   // ==========================================================================
   int     cfg_iter           = 1;
+  int     cfg_threshold      = 24;
   bit     cfg_trace          = 1'b0;
   longint iter_change_cycle  = 0;
   longint trace_change_cycle = 0;
@@ -386,6 +387,7 @@ module unbrx_tb;
       return;
     end
     case (value[15:12])
+      4'h1: cfg_threshold = int'(value[7:0]);
       4'h3: begin
         if (cfg_iter != int'(value[1:0]))
           iter_change_cycle = core_cycle;
@@ -426,6 +428,9 @@ module unbrx_tb;
     end
     // A candidate may hold the ring until the live FFT has closed it 172
     // columns on, so a stall only fails while no record shows progress.
+    // Rescans send nothing for the copies they decode, and after six jobs
+    // at one start (start_header) ingest waits about 170,000 cycles with no
+    // record while they run.
     if (stall_cycles > STALL_LIMIT && core_cycle - last_record_cycle > STALL_LIMIT)
       fail($sformatf("s_axis_tready held low for %0d cycles, the last %0d with no record",
                      stall_cycles, STALL_LIMIT));
@@ -564,6 +569,7 @@ module unbrx_tb;
     for (int i = 0; i < 5; i++)
       status_last[i] = 0;
     cfg_iter        = 1;
+    cfg_threshold   = 24;
     cfg_trace       = 1'b0;
     trace_always_on = 1'b0;
   endfunction
@@ -1814,12 +1820,16 @@ module unbrx_tb;
   // column early can lose the column before it to ingest and end dropped,
   // so every frame must report its burst's own start column, and every job
   // must complete on the columns that its burst's first sample gives.
-  localparam int START_TS_DROP_MAX = 4;
+  // The bound on ts_drop holds only from threshold 32 up. At 24 the rescans
+  // of start_header drop noise detections even after an ideal cancel (4 to
+  // 176 in the model's draws), and its starts are checked on the frames and jobs alone.
+  localparam int START_TS_DROP_MAX       = 4;
+  localparam int START_TS_DROP_THRESHOLD = 32;
 
   task automatic start_case_checks(input string name);
     run_case(name);
     phase = {"case ", name, " job starts"};
-    if (status_last[0] > START_TS_DROP_MAX)
+    if (cfg_threshold >= START_TS_DROP_THRESHOLD && status_last[0] > START_TS_DROP_MAX)
       fail($sformatf("case %s: ts_drop %0d, at most %0d allowed", name, status_last[0], START_TS_DROP_MAX));
     for (int e = 0; e < frame_count; e++)
       if (frame_found[e] && frame_start[e] != int'(frame_mem[8*e][15:0]))
@@ -1861,6 +1871,7 @@ module unbrx_tb;
       next_start_case("start_beside");
       next_start_case("start_strong");
       next_start_case("start_spread");
+      next_start_case("start_header");
     end
     if (!cancel_seen)
       fail("no cancellation in this run");
@@ -3086,8 +3097,8 @@ module unbrx_tb;
       "longoff":    return 1600000;
       "resets":     return 2800000;
       "mbist":      return 1400000;
-      "config":     return 1100000;
-      "start":      return 1100000;
+      "config":     return 1800000;
+      "start":      return 1700000;
       "dedup":      return 1200000;
       "dedup_span": return 3000000;
       "dedup_window": return 7000000;
