@@ -29,13 +29,15 @@ The bench is built from these parts:
 * a power handshake driver, reset drivers and a memory BIST sequence;
 * a watchdog that fails a run past its cycle budget (700,000 clk_core
   cycles, 900,000 for longoff, unless ``+budget`` is given) or with s_axis
-  stalled for 150,000 cycles while no record arrived.
+  stalled for 300,000 cycles while no record arrived.
 
 The stall limit follows from the overwrite guard. An open candidate holds
 its first column until it closes 170 columns later, and the live FFT needs
 up to 640 cycles a column, so ingest can legally wait 172 x 640 = 110,080
 cycles plus the decode with no record on m_axis. Once a job runs, its trace
-records show progress.
+records show progress. The rescans after the jobs send nothing for the
+copies they decode, and after the six jobs of start_header they keep ingest
+waiting about 170,000 cycles with no record, so the limit is 300,000.
 
 A run prints ``BENCH PASS`` as its last line when no check failed. The first
 failure prints ``BENCH FAIL`` with the cycle and the step of the run, and ends
@@ -452,12 +454,14 @@ Plusargs                       Case         Covers                              
                                boundary,    boundary, beside other bursts that start
                                start_pair,  with them, beside a signal without a
                                start_six,   frame, beside a stronger one three bins
-                               start\_      away, and six bursts fed one sample a
-                               beside,      cycle (4.8)
-                               start\_
+                               start\_      away, six bursts fed one sample a cycle,
+                               beside,      and six on their bin centres fed past the
+                               start\_      ring (4.8)
                                strong,
                                start\_
-                               spread
+                               spread,
+                               start\_
+                               header
 +test=mbist +seed=1            carrier      memory BIST with VDD_SW on, with the            S1
                                             partition clock gated and a domain
                                             reset in mid-run, off and on again, two
@@ -804,6 +808,13 @@ that a job whose start is a column early finds that column already replaced.
 Before eco/0020 the frame in bin 105 gave start column 2. Both cases check
 the start column of every frame, the status of every job and the rewritten
 columns as start_pair does.
+
+start_header holds six 48-bit bursts on the centres of bins 5 to 105 from
+sample 0 of column 3 at fixed carrier phases (amplitude 14, sigma 1), fed
+one sample a cycle over 383 columns at threshold 24, and its frames and
+jobs are checked as in start_spread, without the bound on ts_drop.
+``make check-start-header`` runs it over twelve noise draws from its base
+seed.
 
 The handover case holds twelve 48-bit bursts ten bins apart, all from sample
 0 of column 3 (amplitude 10, sigma 1, iteration limit 1), and four later
