@@ -22,9 +22,11 @@ TEST_PORTS = {"test_mode"}
 # registers inside it, so it is checked as one more clear pin of clk_core.
 BLOCK_CLEARS = {"unbrx_cancel": {"rst_n": "clk_core"}}
 
-# The enable latches of the partition's clock gate and the duplicate
-# filter's bank gate are the only latches allowed.
-ALLOWED_LATCHES = {"u_power.u_partition_gate.enable_latch", "u_burst.u_dedup.u_bank_gate.enable_latch"}
+# The enable latches of the partition's clock gate, the duplicate filter's
+# bank gate and the burst engine's gate of earlier samples are the only
+# latches allowed.
+ALLOWED_LATCHES = {"u_power.u_partition_gate.enable_latch", "u_burst.u_dedup.u_bank_gate.enable_latch",
+                   "u_burst.u_earlier_gate.enable_latch"}
 
 # A cone with more leaves than this is judged by structure alone.
 MAX_LEAVES = 14

@@ -74,8 +74,8 @@ sources.VDD_SW = [["TopMetal1", 2066.43, 824.04], ["TopMetal1", 2889.93, 824.04]
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
-names  = ["u_power.u_partition_gate.enable_latch", "u_burst.u_dedup.u_bank_gate.enable_latch"]
-reason = "the enable latches of the clock gates of the partition and of the duplicate filter's banks, which hold the enable while clk_core is high"
+names  = ["u_power.u_partition_gate.enable_latch", "u_burst.u_dedup.u_bank_gate.enable_latch", "u_burst.u_earlier_gate.enable_latch"]
+reason = "the enable latches of the clock gates of the partition, of the duplicate filter's banks and of the burst engine's earlier samples, which hold the enable while clk_core is high"
 
 # ---------------------------------------------------------------- clock-domain crossings
 # Test modes come first: with test_mode high the reset synchronizers are
