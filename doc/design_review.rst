@@ -18,8 +18,8 @@ S9. Cases S10 to S16 came from legal inputs worked through the signed-off
 RTL, and each was repaired by an ECO patch (specification, section 12). A
 measurement of crowds of bursts after those repairs added S17. Legal inputs
 worked through the layout of those repairs extended S3, S11 and S17, whose
-fixes came as further patches, and inputs worked through the layout of
-run r40 extended S3 and S11 once more.
+fixes came as further patches, and inputs worked through the layouts of
+runs r40 and r41 extended S3 and S11 once more.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are testbench runs of tb/unbrx_tb.sv named
@@ -220,24 +220,26 @@ by their +test argument.
        descriptor starts at sample 84, because the decode pass sums the
        windows before the reference symbol and not their counterparts after
        the last symbol, so the residue holds a pulse at every phase flip and
-       the rescans detect it.
+       the rescans detect it. Six bursts on bin centres 20 apart from
+       sample 0 of column 3: the sync word's common flips move the start of
+       some of them one to three samples, and a job that starts a column
+       early is dropped.
      - serious
      - A pass that starts before the reference symbol also sums the three
        windows that start inside the last symbol
-       (eco/0008-burst-timing-frame-windows.patch). 256 of 256 lone bursts
-       then start exactly, against 41 before. Bursts that start together a
-       few bins apart shifted each other's start by 1 to 3 samples, so the
-       start is refined at the symbol flips on the burst's own frequency
-       (eco/0015-burst-start-from-symbol-edges.patch). A DBPSK signal three
-       bins away at 2.5 times the burst's amplitude then still moved the
-       start by up to 11 samples, because the 32-sample reference of each
-       flip held part of it at the same phase at every flip. The reference
-       is summed over the whole symbol before the flip, and a peak at the
-       end of the range is read again around the new start
-       (eco/0020-burst-start-in-band.patch).
+       (eco/0008-burst-timing-frame-windows.patch). The start is then
+       refined around the symbol boundaries: over the sync word by products
+       with the samples one symbol earlier, which bursts that flip together
+       cannot move, where their signs agree with one edge, and otherwise by
+       projections of every flip onto a whole-symbol reference, which a
+       signal with symbols of its own cannot move
+       (eco/0015-burst-start-from-symbol-edges.patch,
+       eco/0020-burst-start-in-band.patch,
+       eco/0022-burst-start-header-products.patch).
      - +test=config (start_inside, start_boundary, start_pair, start_six,
-       start_beside, start_strong and start_spread cases), +test=workload
-       and +test=overlap (exact rewritten columns)
+       start_beside, start_strong, start_spread and start_header cases),
+       make check-start-header, +test=workload and +test=overlap (exact
+       rewritten columns)
    * - S12
      - A long job runs 255 columns behind ingest, and its rescan reads columns
        that newer samples have replaced, so a later frame is sent twice.

@@ -307,21 +307,26 @@ the symbols, tracks the carrier. The job descriptor holds the start column,
 the first sample of the reference symbol in it, the symbol count, the symbol
 phases, the NCO increment and phase at the start, and the amplitude. The first
 sample is interpolated from the window magnitudes at the four offsets, summed
-alike at both ends of the frame, and then refined on the ring samples at every
-flip of the decoded symbols among the first 48 symbol boundaries. There the
-samples, mixed at the increment found at the sync word, are projected onto the
-sum of the 128 samples of the symbol before the flip, which ends 10 samples
-before the nominal boundary, and the first sample moves by up to 8 samples to
-where the running sum of the projections over all flips peaks (the earlier of
-equal peaks). A peak 8 samples out reads the flips again around the new
-start, at most twice, so the refinement reaches 24 samples. A whole-symbol
-reference holds nothing of a signal a whole number of bins away that keeps
-its sign over the symbol, so other signals enter only the projected samples,
-with the signs of their own symbols, and their weight falls with the number
-of flips. The start is the burst's first sample beside a signal three or
-more bins away, also one 2.5 times stronger than the burst, and in a crowd
-of bursts that start together, except in a few decodes in which it is one
-sample off.
+alike at both ends of the frame, and then refined on the ring samples around
+the symbol boundaries, mixed at the increment found at the sync word. The
+refinement first reads the sync word's boundaries at which the flip differs
+from the one before (boundaries 4, 6, 7, 8, 9, 11 and 13) and multiplies
+each of the 8 samples before and after the nominal boundary by the sample
+one symbol earlier, cut to four bits. Bursts that start together flip together over the sync
+word, so each product has one sign before the edge and the other after
+it, at any carrier phases. The
+products are kept when the four outer samples at each end carry the
+expected sign for at least 7/8 of their sum. Otherwise every flip of the
+decoded symbols among the first 48 boundaries is read, and its samples are
+projected onto the sum of the 128 samples of the symbol before the flip,
+which ends 10 samples before the nominal boundary. The first sample then
+moves by up to 8 samples to where the running sum over the boundaries peaks
+(the earlier of equal peaks). A peak 8 samples out reads the boundaries
+again around the new start, at most twice, so the refinement reaches 24
+samples. The start is the burst's first sample in a crowd of bursts that
+start together, at any carrier phases, and beside a signal three or more
+bins away, also one 2.5 times stronger than the burst, except in a few
+decodes beside such a signal in which it is one sample off.
 
 A decode whose CRC, start within two columns and bin within two bins match
 one of the last 64 frames sent is discarded and counted as a duplicate. The

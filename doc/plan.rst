@@ -95,10 +95,11 @@ clk_host    east           20 ns        frame FIFO read side and m_axis
 shift       both           40 ns        scan shift of every chain
 ==========  =============  ===========  =======================================
 
-The partition clock is clk_core behind a clock gate in pwr_ctrl, and the
-banks of the duplicate filter take clk_core behind a gate of their own, which
-runs only while a check or a write needs them. Both gates take scan_en on
-their test pin. Crossings
+The partition clock is clk_core behind a clock gate in pwr_ctrl. The banks
+of the duplicate filter take clk_core behind a gate of their own, which runs
+only while a check or a write needs them, and so do the burst engine's 16
+earlier samples of the start refinement, only while they are stored or read.
+All three gates take scan_en on their test pin. Crossings
 between the clocks pass two-stage synchronizers or the Gray-coded FIFO
 pointers, and are bounded by one clk_core period with no hold check. A reset
 reaches the other clock only as data through such a synchronizer, so every
@@ -431,6 +432,12 @@ Patch                                       Level        Reason
 0021-dedup-clock-gate                       top          sign-off ir of run r40: the duplicate
                                                          filter's banks shifted in every cycle and
                                                          took the top's VDD drop to 1.336%
+0022-burst-start-header-products            top          bench run config (start_header): six
+                                                         bursts on bin centres that start
+                                                         together moved each other's first sample
+                                                         over the common sync word, and jobs that
+                                                         started a column early were dropped
+                                                         (review case S11)
 ==========================================  ===========  ===========================================
 
 

@@ -800,12 +800,9 @@ at the first sample.
 start_strong holds one 48-bit burst in bin 51 from sample 1 of column 6
 (amplitude 21.2, sigma 2) and, three bins below it, random DBPSK symbols
 without a frame at 2.5 times its amplitude, from two columns after the
-burst's first column to past its end. Its rewritten columns are exact. Before
-eco/0020 its frame gave start column 5 and its job started 11 samples
-early. start_spread holds six 48-bit bursts 20 bins apart (bins 5 to 105)
+burst's first column to past its end. Its rewritten columns are exact. start_spread holds six 48-bit bursts 20 bins apart (bins 5 to 105)
 from sample 0 of column 3, amplitude 14, sigma 1, fed one sample a cycle, so
-that a job whose start is a column early finds that column already replaced.
-Before eco/0020 the frame in bin 105 gave start column 2. Both cases check
+that a job whose start is a column early finds that column already replaced. Both cases check
 the start column of every frame, the status of every job and the rewritten
 columns as start_pair does.
 
@@ -814,7 +811,10 @@ sample 0 of column 3 at fixed carrier phases (amplitude 14, sigma 1), fed
 one sample a cycle over 383 columns at threshold 24, and its frames and
 jobs are checked as in start_spread, without the bound on ts_drop.
 ``make check-start-header`` runs it over twelve noise draws from its base
-seed.
+seed, and ``make check-start-header HEADER_NAME=start_header_phases
+HEADER_DRAWS=24`` over draws whose carrier phases are drawn from the seed
+as well. The second fails in one draw of 24 (seed 4604) for a reason other
+than the start (section 6).
 
 The handover case holds twelve 48-bit bursts ten bins apart, all from sample
 0 of column 3 (amplitude 10, sigma 1, iteration limit 1), and four later
@@ -866,6 +866,15 @@ Plusarg           Meaning
 ==================
 
 The bench has these known weaknesses:
+
+* In draw 4604 of start_header_phases a rescan at pass 1 on the cancelled
+  burst of bin 25 sends the frame of the burst in bin 85 (its CRC, start
+  column 3) as a frame of bin 25, which the duplicate filter does not match
+  because the bins differ. Its cause is not established. Bin 85 lies 60
+  bins from bin 25, a multiple of the 4 bins over which the burst engine's
+  32-sample block sums alias. The same was seen once before the sync-word
+  refinement (start_header, seed 4509). The design is unchanged for it, and
+  the draw stays a failing one.
 
 * A column count that is off by less than the issue latency (too high by up
   to 3 cycles) or too low by up to about 20 cycles is not caught, and the
