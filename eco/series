@@ -18,3 +18,4 @@
 0019-scan-ports-for-more-chains.patch
 0020-burst-start-in-band.patch
 0021-dedup-clock-gate.patch
+0022-burst-start-header-products.patch

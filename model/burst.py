@@ -12,6 +12,7 @@ OFFSETS = 4
 SMOOTHING = 9
 EDGE_SIDE = 8
 EDGE_SPAN = 48
+EDGE_HEADER = 16
 EDGE_REFERENCE = 128
 EDGE_AGAIN = 2
 EDGE_LEAD = EDGE_REFERENCE + 2 + EDGE_SIDE
@@ -125,31 +126,83 @@ def locate(tuned, strength, estimate, span):
     return estimate
 
 
-def edge_shift(samples, start, states, bin_number, step):
-    """Correction of the reference symbol's start from the symbol flips, by the burst engine's rule.
-
-    Around each flip among the first EDGE_SPAN boundaries, the samples are
-    mixed to the burst's own frequency and projected onto a reference summed
-    over the 128 samples, a whole symbol, that end EDGE_SIDE + 2 before the
-    nominal boundary, so that a signal two or more bins away adds no term
-    that every flip repeats. The projections are summed over the flips, and
-    the edge lies where the running sum of the profile peaks, the earliest
-    of equal sums.
-    """
-    profile = np.zeros(2 * EDGE_SIDE)
-    for k in range(1, EDGE_SPAN + 1):
-        if states[k] == states[k - 1]:
-            continue
+def edge_windows(samples, start, bin_number, step):
+    """Window reader of the edge refinement: the mixed samples from EDGE_LEAD before boundary k."""
+    def window_of(k):
         first = start + 128 * k - EDGE_LEAD
         last = first + EDGE_LEAD + EDGE_SIDE
         if first < 0 or last > len(samples):
-            continue
+            return None
         n = np.arange(last - first)
         phase = (512 * bin_number * n) & 0xFFFF
-        window = samples[first:last] * np.exp(-2j * np.pi * phase / 65536.0 - 1j * step * n / BLOCK)
-        reference = window[:EDGE_REFERENCE].sum()
-        profile += np.real(window[EDGE_LEAD - EDGE_SIDE:] * np.conj(reference))
-    running = np.concatenate(([0.0], np.cumsum(profile)))
+        mixed = samples[first:last] * np.exp(-2j * np.pi * phase / 65536.0 - 1j * step * n / BLOCK)
+        return np.floor(mixed.real).astype(np.int64), np.floor(mixed.imag).astype(np.int64)
+    return window_of
+
+
+def reference_shift(z_re, z_im):
+    """Shift that cuts the whole-symbol reference to four bits."""
+    reference_re, reference_im = int(z_re[:EDGE_REFERENCE].sum()), int(z_im[:EDGE_REFERENCE].sum())
+    size = (reference_re ^ (reference_re >> 63)) | (reference_im ^ (reference_im >> 63))
+    shift = max([b - 2 for b in range(3, 16) if (size >> b) & 1], default=0)
+    return reference_re, reference_im, shift
+
+
+def header_profile(window_of, states):
+    """Products of the sync word's windows with the samples one symbol earlier.
+
+    A window is read at every boundary whose flip differs from the one
+    before. Its products are signed to be positive before the edge and
+    scaled by 2^(6 - shift). Returns the profile and the sums of the outer
+    samples with their expected sign and without it.
+    """
+    profile = np.zeros(2 * EDGE_SIDE, dtype=np.int64)
+    agree = spread = 0
+    earlier = slice(EDGE_LEAD - EDGE_SIDE - 128, EDGE_LEAD + EDGE_SIDE - 128)
+    for k in range(2, EDGE_HEADER + 1):
+        flip, flip_before = states[k] != states[k - 1], states[k - 1] != states[k - 2]
+        window = window_of(k) if flip != flip_before else None
+        if window is None:
+            continue
+        z_re, z_im = window
+        _, _, shift = reference_shift(z_re, z_im)
+        near_re, near_im = z_re[EDGE_LEAD - EDGE_SIDE:], z_im[EDGE_LEAD - EDGE_SIDE:]
+        product = near_re * np.clip(z_re[earlier], -128, 127) + near_im * np.clip(z_im[earlier], -128, 127)
+        values = np.clip(((-product if flip_before else product) * 64) >> shift, -2048, 2047)
+        agree += int(values[:4].sum() - values[-4:].sum())
+        spread += int(np.abs(values[:4]).sum() + np.abs(values[-4:]).sum())
+        profile += values
+    return profile, agree, spread
+
+
+def flip_profile(window_of, states):
+    """Projections around every flip onto the whole-symbol reference cut to four bits."""
+    profile = np.zeros(2 * EDGE_SIDE, dtype=np.int64)
+    for k in range(1, EDGE_SPAN + 1):
+        window = window_of(k) if states[k] != states[k - 1] else None
+        if window is None:
+            continue
+        z_re, z_im = window
+        reference_re, reference_im, shift = reference_shift(z_re, z_im)
+        unit_re = int(np.clip(reference_re >> shift, -8, 7))
+        unit_im = int(np.clip(reference_im >> shift, -8, 7))
+        profile += (z_re[EDGE_LEAD - EDGE_SIDE:] * unit_re + z_im[EDGE_LEAD - EDGE_SIDE:] * unit_im) >> 2
+    return profile
+
+
+def edge_shift(samples, start, states, bin_number, step):
+    """Correction of the reference symbol's start from the symbol flips, by the burst engine's rule.
+
+    The sync word's products are kept where their outer samples carry the
+    expected sign for 7/8 of their sum, and every flip is projected
+    otherwise. The edge lies where the running sum of the profile peaks,
+    the earliest of equal sums.
+    """
+    window_of = edge_windows(samples, start, bin_number, step)
+    profile, agree, spread = header_profile(window_of, states)
+    if not (spread > 0 and 8 * agree >= 7 * spread):
+        profile = flip_profile(window_of, states)
+    running = np.concatenate(([0], np.cumsum(profile)))
     return int(np.argmax(running)) - EDGE_SIDE
 
 
