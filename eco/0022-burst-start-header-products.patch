@@ -1,5 +1,33 @@
 burst_engine: reference symbol start over the sync word from products with the symbol before
 
+Reason: the refinement of 0020 projected the samples around each flip
+onto a reference of the burst's own symbol. Every frame opens with the
+sync word 0x1ACF, so bursts that start together flip together over it,
+and a burst a whole number of bins away adds the same term at each of
+those flips. Filtering the samples to the burst's band does not help: in
+the band, a flip of another burst at the same instant looks like an
+impulse at the edge, which is what a shifted edge looks like as well.
+The sync word's boundaries are now read first, at each boundary whose
+flip differs from the one before (boundaries 4, 6, 7, 8, 9, 11 and 13),
+and each sample around the boundary is multiplied by the sample one
+symbol earlier, which the same window holds from its third sample. For
+all bursts that share the flips the product is the squared magnitude of
+their sum, of one sign before the edge and the other after it, whatever
+their phases. These products are kept where the four outer samples at
+each end carry the expected sign for at least 7/8 of their sum. Otherwise
+the profile is cleared and the flips are projected as before, which a
+signal with symbols of its own (start_strong) and a weak burst need,
+because there the products follow the other signal's edges or the noise.
+The header pass reads 7 windows of 146 samples in place of about 22, so a
+decode that keeps it is about 2,400 cycles shorter, and one that falls
+back reads the 7 windows more.
+Six 48-bit bursts on the centres of bins 5 to 105 from sample 0 of column
+3, amplitude 14, noise of sigma 1, one sample a cycle, threshold 24:
+at the phases of start_header, 10 of 12 noise draws failed before (17
+jobs off their first sample or dropped) and none now; at random phases
+(start_header_phases), 24 of 24 draws failed before (32 frames a column
+early, 54 jobs off) and none now.
+
 --- a/rtl/burst_engine.sv
 +++ b/rtl/burst_engine.sv
 @@ -55,6 +55,7 @@

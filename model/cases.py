@@ -767,10 +767,11 @@ def start_spread(seed):
                             "and complete.")
 
 
-def start_header(seed):
+def start_header(seed, name="start_header", random_phases=False):
     """start_spread on the bin centres at fixed carrier phases, over 383 columns.
 
-    The seed draws the noise alone. The stimulus runs 127 columns past the
+    The seed draws the noise alone, or with random_phases the carrier phases
+    as well. The stimulus runs 127 columns past the
     ring, so ingest reaches the overwrite guard while the jobs run, and a job
     that starts a column early finds that column replaced.
 
@@ -778,11 +779,15 @@ def start_header(seed):
     ideal cancel, so a draw is judged at single pass, where every frame must
     be decoded at pass 0 and no detection dropped.
     """
+    chosen = HEADER_PHASES
+    if random_phases:
+        rng = np.random.default_rng(seed)
+        chosen = [float(phase) for phase in rng.uniform(0, 2 * math.pi, len(HEADER_BINS))]
     bursts = [waveform.Burst(start=3 * 128, payload=bytes([n + 1]), frequency=frequency(k, 0.0),
                              amplitude=14.0, phase=phase)
-              for n, (k, phase) in enumerate(zip(HEADER_BINS, HEADER_PHASES))]
-    phases = ", ".join(f"{phase:.4f}" for phase in HEADER_PHASES)
-    return Case("start_header", seed, 1.0, HEADER_COLUMNS, 1, bursts, threshold=24, single_pass_check=True,
+              for n, (k, phase) in enumerate(zip(HEADER_BINS, chosen))]
+    phases = ", ".join(f"{phase:.4f}" for phase in chosen)
+    return Case(name, seed, 1.0, HEADER_COLUMNS, 1, bursts, threshold=24, single_pass_check=True,
                 description=f"Six 48-bit frames (payload bytes 1 to 6) starting on the boundary of column 3 on the "
                             f"centres of bins 5 to 105, 20 apart, at carrier phases {phases} rad, amplitude 14, "
                             f"noise of sigma 1, one sample a cycle over {HEADER_COLUMNS} columns, threshold 24, "
@@ -909,13 +914,14 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "start_inside": 2085, "start_boundary": 2103, "start_crowd": 3000, "start_crowd_inside": 3000,
               "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000,
               "start_pair": 2201, "start_six": 2300, "start_beside": 2409,
-              "start_strong": 4101, "start_strong_before": 4200, "start_spread": 4336, "start_header": 4500,
+              "start_strong": 4101, "start_strong_before": 4200, "start_spread": 4336, "start_header": 4500, "start_header_phases": 4600,
               "handover": 2500, "dedup_span": 2600, "dedup_window": 2700}
 
 # Written only for a given seed. The crowd fills the candidate table, so the
 # model's check rejects every seed, and a case is judged by its bench runs at
 # iteration limits 0 and 1 (model/sweep_crowd.py).
 ON_REQUEST = {"start_crowd": start_crowd,
+              "start_header_phases": lambda seed: start_header(seed, "start_header_phases", random_phases=True),
               "start_strong_before": lambda seed: start_strong(seed, "start_strong_before", before=True),
               "start_crowd_inside": lambda seed: start_crowd(seed, "start_crowd_inside", inside=True),
               "start_four": lambda seed: start_crowd(seed, "start_four", count=4),

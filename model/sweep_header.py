@@ -12,7 +12,7 @@ if __package__ in (None, ""):
 
 from model import cases, gen_cases  # noqa: E402
 
-NAME = "start_header"
+NAMES = ["start_header", "start_header_phases"]
 
 FRAME_OFF = re.compile(r"frame (\d+) \(bin (\d+)\) sent with start column (\d+)")
 JOB_STATUS = re.compile(r"job (\d+) ends with status (\d+)")
@@ -20,16 +20,16 @@ JOB_COLUMNS = re.compile(r"job (\d+) rewrote columns (\d+) to (\d+)")
 FAILURE = re.compile(r"BENCH FAIL at [^:]*: (.*)")
 
 
-def label(seed):
-    return f"{NAME}_{seed}"
+def label(name, seed):
+    return f"{name}_{seed}"
 
 
 # ---------------------------------------------------------------- cases
-def write(root, draws):
+def write(root, draws, name):
     folder = Path(root) / "tests" / "cases"
-    base = cases.BASE_SEEDS[NAME]
+    base = cases.BASE_SEEDS[name]
     for seed in range(base, base + draws):
-        gen_cases.generate(NAME, folder, seed=seed, folder_name=label(seed))
+        gen_cases.generate(name, folder, seed=seed, folder_name=label(name, seed))
 
 
 # ---------------------------------------------------------------- tally
@@ -51,8 +51,8 @@ def outcome(log):
     return {"frames": frames, "jobs": jobs, "others": others, "passed": "BENCH PASS" in text}
 
 
-def tally(root, draws):
-    base = cases.BASE_SEEDS[NAME]
+def tally(root, draws, name):
+    base = cases.BASE_SEEDS[name]
     failed = 0
     started_off = 0
     frame_count = 0
@@ -60,7 +60,7 @@ def tally(root, draws):
     by_bin = {}
     print(f"{'seed':>5}  {'verdict':<7}  frames or jobs off")
     for seed in range(base, base + draws):
-        result = outcome(Path(root) / "logs" / f"{label(seed)}.log")
+        result = outcome(Path(root) / "logs" / f"{label(name, seed)}.log")
         if result is None:
             failed += 1
             print(f"{seed:5d}  {'none':<7}  no verdict")
@@ -84,11 +84,12 @@ def main():
     parser.add_argument("action", choices=["write", "tally"])
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--draws", type=int, default=12)
+    parser.add_argument("--name", choices=NAMES, default=NAMES[0])
     arguments = parser.parse_args()
     if arguments.action == "write":
-        write(arguments.root, arguments.draws)
+        write(arguments.root, arguments.draws, arguments.name)
         return 0
-    return tally(arguments.root, arguments.draws)
+    return tally(arguments.root, arguments.draws, arguments.name)
 
 
 if __name__ == "__main__":
