@@ -28,6 +28,8 @@ HEADER_BINS = (5, 25, 45, 65, 85, 105)
 HEADER_PHASES = (0.8412, 0.8571, 2.8351, 0.1321, 2.2048, 5.7262)
 HEADER_COLUMNS = 383
 LATE_COLUMNS = 1024
+DECODE_AMPLITUDE = 20.0
+DECODE_COLUMNS = 56
 THRESHOLD = 32
 
 
@@ -895,6 +897,20 @@ def dedup_window(seed):
                             f"frames sent up to about 200 columns and more than 64 frames earlier, and every such "
                             f"copy must be discarded as a duplicate.")
 
+
+def decode(seed):
+    """One 48-bit frame from sample 0 of column 2, whose decode time the testbench measures."""
+    rng = np.random.default_rng(seed)
+    k = pick_bin(rng, [])
+    offset = float(rng.uniform(0.05, 0.15)) * (1 if rng.integers(0, 2) else -1)
+    bursts = [waveform.Burst(start=2 * 128, payload=payload(rng, 1), frequency=frequency(k, offset),
+                             amplitude=DECODE_AMPLITUDE, phase=float(rng.uniform(0, 2 * math.pi)))]
+    return Case("decode", seed, 1.0, DECODE_COLUMNS, 0, bursts,
+                description=f"One 48-bit frame in bin {k} from sample 0 of column 2, amplitude "
+                            f"{DECODE_AMPLITUDE:.0f}, noise of sigma 1, iteration limit 0, over "
+                            f"{DECODE_COLUMNS} columns. The testbench feeds one sample every five cycles "
+                            f"and reports the frame's decode time.")
+
 BUILDERS = {"single": single, "workload": workload, "collision": collision, "overlap": overlap,
             "power": power_cycle, "longoff": longoff, "midcol": midcol, "config": config, "noise": noise, "carrier": carrier,
             "collision_residue": collision_residue, "late": late, "late_link": late_link,
@@ -904,7 +920,7 @@ BUILDERS = {"single": single, "workload": workload, "collision": collision, "ove
             "start_inside": start_inside, "start_boundary": start_boundary, "start_pair": start_pair,
             "start_six": start_six, "start_beside": start_beside, "start_strong": start_strong,
             "start_spread": start_spread, "start_header": start_header, "handover": handover,
-            "dedup_span": dedup_span, "dedup_window": dedup_window}
+            "dedup_span": dedup_span, "dedup_window": dedup_window, "decode": decode}
 BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, "power": 505,
               "longoff": 606, "midcol": 707, "config": 808, "noise": 909, "carrier": 1010, "collision_residue": 307,
               "late": 1176, "late_link": 1122, "masked": 1313,
@@ -915,7 +931,7 @@ BASE_SEEDS = {"single": 101, "workload": 202, "collision": 303, "overlap": 404, 
               "start_four": 3000, "start_four_inside": 3000, "start_crowd_long": 3000,
               "start_pair": 2201, "start_six": 2300, "start_beside": 2409,
               "start_strong": 4101, "start_strong_before": 4200, "start_spread": 4336, "start_header": 4500, "start_header_phases": 4600,
-              "handover": 2500, "dedup_span": 2600, "dedup_window": 2700}
+              "handover": 2500, "dedup_span": 2600, "dedup_window": 2700, "decode": 4700}
 
 # Written only for a given seed. The crowd fills the candidate table, so the
 # model's check rejects every seed, and a case is judged by its bench runs at
