@@ -53,6 +53,8 @@ module unbrx_tb;
   localparam int WINDOW_RESUME  = 180;
   localparam int WINDOW_SENT    = 400000;
   localparam int WINDOW_COLUMNS = 256;
+  localparam int DECODE_GAP     = 5;
+  localparam int COLUMN_SLOTS   = STIM_MAX / 128;
   localparam int JOB_TIMEOUT    = 60000;
   localparam int DRAIN_LIMIT    = 600000;
   localparam int FIRST_JOB_WAIT = 150000;
@@ -357,6 +359,7 @@ module unbrx_tb;
   int          feed_limit        = STIM_MAX;
   int          feed_gap          = 0;
   longint      feed_next         = 0;
+  longint      column_taken      [0:COLUMN_SLOTS-1];
   int          status_issued     = 0;
   int          column_issued     = 0;
 
@@ -382,8 +385,11 @@ module unbrx_tb;
     last_take_cycle = core_cycle;
     if (!value[16]) begin
       samples_taken++;
-      if (samples_taken % 128 == 0)
+      if (samples_taken % 128 == 0) begin
         live_caught_up = ((live_caught_up > core_cycle) ? live_caught_up : core_cycle) + LIVE_CYCLES;
+        if (samples_taken <= 128 * longint'(COLUMN_SLOTS))
+          column_taken[int'(samples_taken / 128) - 1] = core_cycle;
+      end
       return;
     end
     case (value[15:12])
@@ -452,6 +458,65 @@ module unbrx_tb;
     s_axis_tdata  <= beat_value[15:0];
     s_axis_tuser  <= beat_value[16];
   end
+
+  // ==========================================================================
+  // Decode time
+  // ==========================================================================
+  bit     decode_figures  = 1'b0;
+  int     decode_reported = 0;
+  int     refine_cycles   = 0;
+  bit     refine_queued   = 1'b0;
+  int     refine_queue    [$];
+
+  // The refinement is read from the burst engine's sequencer, because no
+  // port shows it. The count restarts at each track's LOAD and is queued
+  // when the frame is sent, so that it meets its record in order.
+  always @(posedge clk_core) begin
+    if (decode_figures) begin
+      case (dut.u_burst.state.name())
+        "LOAD": begin
+          refine_cycles = 0;
+          refine_queued = 1'b0;
+        end
+        "EDGE_START", "EDGE_RUN":
+          refine_cycles++;
+        "SEND":
+          if (!refine_queued) begin
+            refine_queue.push_back(refine_cycles);
+            refine_queued = 1'b1;
+          end
+        default: ;
+      endcase
+    end
+  end
+
+  // A burst of L bytes spans 8L + 41 symbols of 128 samples, and its track
+  // cannot close before the column after its last one has been taken.
+  function automatic void report_decode(input int e, input longint cycle);
+    int first;
+    int after;
+    int refine;
+    if (refine_queue.size() == 0) begin
+      fail("frame record without a refinement count from the burst engine");
+      return;
+    end
+    refine = refine_queue.pop_front();
+    if (e < 0)
+      return;
+    first = 128 * int'(frame_mem[8*e][15:0]) + int'(frame_mem[8*e+1][22:16]);
+    after = (first + 128 * (8 * int'(frame_mem[8*e][23:16]) + 41) - 1) / 128 + 1;
+    if (after >= COLUMN_SLOTS || samples_taken < 128 * longint'(after) + 128) begin
+      fail($sformatf("frame %0d sent before column %0d, the one after its burst, was taken", e, after));
+      return;
+    end
+    if (finished)
+      return;
+    decode_reported++;
+    note($sformatf("frame %0d: column %0d taken at cycle %0d, record at cycle %0d", e, after,
+                   column_taken[after], cycle));
+    $display("FIGURE decode_cycles %0d", cycle - column_taken[after]);
+    $display("FIGURE refine_cycles %0d", refine);
+  endfunction
 
   // ==========================================================================
   // Reset and power event log
@@ -793,6 +858,8 @@ module unbrx_tb;
                    length, pass, crc_rx,
                    (match >= 0) ? $sformatf(" = expected frame %0d, increment %0d from the burst", match,
                                             increment_error) : ""));
+    if (decode_figures)
+      report_decode(match, record_cycle);
 
     // cancel jobs owed for this decode
     uncertain = pwr_req || vdd_off || (core_cycle - power_event_cycle < POWER_SETTLE) ||
@@ -2670,6 +2737,24 @@ module unbrx_tb;
                    status_last[1] + resent, status_last[1], resent, crowd, WINDOW_COLUMNS, send_columns.size()));
   endtask
 
+  // One burst fed at five cycles a sample, 640 a column, which is the live
+  // FFT's budget, so ingest never runs ahead of the transform and the decode
+  // time counts from the moment the track can close.
+  task automatic test_decode();
+    power_on_reset();
+    ready_mode      = READY_HIGH;
+    feed_gap        = DECODE_GAP;
+    decode_figures  = 1'b1;
+    decode_reported = 0;
+    refine_queue.delete();
+    run_case(case_for("decode"));
+    feed_gap       = 0;
+    decode_figures = 1'b0;
+    phase = {"case ", case_loaded, " decode time"};
+    if (decode_reported == 0)
+      fail("no decode time reported");
+  endtask
+
   task automatic test_config();
     power_on_reset();
     ready_pct = 80;
@@ -3185,6 +3270,7 @@ module unbrx_tb;
       "dedup_span":   test_dedup_span();
       "dedup_window": test_dedup_window();
       "handover":     test_handover();
+      "decode":       test_decode();
       "open_order":   test_open_order();
       "rescan_power": test_rescan_power();
       "rescan_lap":   test_rescan_lap();
