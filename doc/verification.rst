@@ -816,6 +816,15 @@ jobs are checked as in start_spread, without the bound on ts_drop.
 ``make check-start-header`` runs it over twelve noise draws from its base
 seed.
 
+``make check-decode-time`` runs the decode case (one 48-bit burst of
+amplitude 20 from sample 0 of column 2, sigma 1, iteration limit 0, fed one
+sample every five cycles) over eight noise draws with +test=decode. For
+each draw it reports the cycles from the last sample of the column after
+the burst to the frame's record at the host port, and the cycles that the
+burst engine's sequencer spends in EDGE_START and EDGE_RUN to refine the
+first sample, and it fails when a draw is not decoded or a figure is
+missing.
+
 The handover case holds twelve 48-bit bursts ten bins apart, all from sample
 0 of column 3 (amplitude 10, sigma 1, iteration limit 1), and four later
 bursts in other bins outside every job's columns. Every frame must be sent
