@@ -847,7 +847,7 @@ bench pauses and raises the limit to 1, and right after the long frame it
 raises pwr_req with VDD_SW left on, so the long frame's job is saved while
 the later waves are sent, and resumes when pwr_req falls at column 257. Its
 rescan decodes the first waves again. No frame may be sent twice. The run
-fails: four short frames of column 6 are sent again 64 to 66 frames after
+fails: three short frames of column 6 are sent again 64 to 66 frames after
 their first record, and the bench finds at most 66 frames first sent within
 256 columns.
 
