@@ -822,7 +822,8 @@ sample every five cycles) over eight noise draws with +test=decode. For
 each draw it reports the cycles from the last sample of the column after
 the burst to the frame's record at the host port, and the cycles that the
 burst engine's sequencer spends in EDGE_START and EDGE_RUN to refine the
-first sample, and it fails when a draw is not decoded or a figure is
+first sample, which a probe bound into the burst engine counts
+(tests/refine_probe.sv, compiled by this check alone), and it fails when a draw is not decoded or a figure is
 missing.
 
 The handover case holds twelve 48-bit bursts ten bins apart, all from sample

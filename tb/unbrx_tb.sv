@@ -464,43 +464,12 @@ module unbrx_tb;
   // ==========================================================================
   bit     decode_figures  = 1'b0;
   int     decode_reported = 0;
-  int     refine_cycles   = 0;
-  bit     refine_queued   = 1'b0;
-  int     refine_queue    [$];
-
-  // The refinement is read from the burst engine's sequencer, because no
-  // port shows it. The count restarts at each track's LOAD and is queued
-  // when the frame is sent, so that it meets its record in order.
-  always @(posedge clk_core) begin
-    if (decode_figures) begin
-      case (dut.u_burst.state.name())
-        "LOAD": begin
-          refine_cycles = 0;
-          refine_queued = 1'b0;
-        end
-        "EDGE_START", "EDGE_RUN":
-          refine_cycles++;
-        "SEND":
-          if (!refine_queued) begin
-            refine_queue.push_back(refine_cycles);
-            refine_queued = 1'b1;
-          end
-        default: ;
-      endcase
-    end
-  end
 
   // A burst of L bytes spans 8L + 41 symbols of 128 samples, and its track
   // cannot close before the column after its last one has been taken.
   function automatic void report_decode(input int e, input longint cycle);
     int first;
     int after;
-    int refine;
-    if (refine_queue.size() == 0) begin
-      fail("frame record without a refinement count from the burst engine");
-      return;
-    end
-    refine = refine_queue.pop_front();
     if (e < 0)
       return;
     first = 128 * int'(frame_mem[8*e][15:0]) + int'(frame_mem[8*e+1][22:16]);
@@ -515,7 +484,6 @@ module unbrx_tb;
     note($sformatf("frame %0d: column %0d taken at cycle %0d, record at cycle %0d", e, after,
                    column_taken[after], cycle));
     $display("FIGURE decode_cycles %0d", cycle - column_taken[after]);
-    $display("FIGURE refine_cycles %0d", refine);
   endfunction
 
   // ==========================================================================
@@ -2746,7 +2714,6 @@ module unbrx_tb;
     feed_gap        = DECODE_GAP;
     decode_figures  = 1'b1;
     decode_reported = 0;
-    refine_queue.delete();
     run_case(case_for("decode"));
     feed_gap       = 0;
     decode_figures = 1'b0;
