@@ -814,7 +814,8 @@ jobs are checked as in start_spread, without the bound on ts_drop.
 seed, and ``make check-start-header HEADER_NAME=start_header_phases
 HEADER_DRAWS=24`` over draws whose carrier phases are drawn from the seed
 as well. The second fails in one draw of 24 (seed 4604) for a reason other
-than the start (section 6).
+than the start (section 6). HEADER_NAME also takes start_strong,
+start_strong_before and start_spread, whose draws run the same checks.
 
 ``make check-decode-time`` runs the decode case (one 48-bit burst of
 amplitude 20 from sample 0 of column 2, sigma 1, iteration limit 0, fed one
@@ -877,6 +878,14 @@ Plusarg           Meaning
 
 The bench has these known weaknesses:
 
+* Over 16 draws each, start_spread passes in all, and start_strong in all
+  but 4111, whose job starts one sample off. start_strong_before gives
+  every decoded frame and job its burst's start, but 4 of its 16 draws fail
+  other checks of the start cases: 4201 is not decoded, 4204, 4206 and 4213
+  drop 6 to 14 detections against the bound of 4, and a rewritten column of
+  4213 differs from the ideal canceller's. The design without
+  eco/0022-burst-start-header-products.patch fails the same draws in the
+  same way.
 * In draw 4604 of start_header_phases a rescan at pass 1 on the cancelled
   burst of bin 25 sends the frame of the burst in bin 85 (its CRC, start
   column 3) as a frame of bin 25, which the duplicate filter does not match

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# sweep_header.py : start_header case over noise draws
+# sweep_header.py : start cases over noise draws
 # ============================================================================
 import argparse
 import re
@@ -12,7 +12,7 @@ if __package__ in (None, ""):
 
 from model import cases, gen_cases  # noqa: E402
 
-NAMES = ["start_header", "start_header_phases"]
+NAMES = ["start_header", "start_header_phases", "start_strong", "start_strong_before", "start_spread"]
 
 FRAME_OFF = re.compile(r"frame (\d+) \(bin (\d+)\) sent with start column (\d+)")
 JOB_STATUS = re.compile(r"job (\d+) ends with status (\d+)")
