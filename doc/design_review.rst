@@ -104,10 +104,11 @@ by their +test argument.
    * - R10
      - The power-cycling timeline assumed 3,000 decode cycles and no lead-in.
      - minor
-     - Floor preset by configuration; timeline recomputed (resume near cycle
-       45,100).
-     - make check-power (cancellation resumes at cycle 45,142, limit
-       50,000)
+     - Floor preset by configuration; timeline recomputed (in run r42
+       cancellation resumes at cycle 44,870 and the simulation ends at cycle
+       46,908).
+     - make check-power (run r42: cancellation resumes at cycle 44,870, end
+       at cycle 46,908, limit 50,000)
    * - R11
      - Live FFT and log power left out buffer cycles, giving 672 to 743 cycles
        a column.

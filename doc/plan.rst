@@ -197,12 +197,14 @@ into log power 64, drain about 32 and a lease wait of 71 give 615. Search
 takes about 128/SEARCH_LANES cycles a column plus its linking, and the burst
 engine mixes one sample a cycle (6,272 cycles for a 48-bit frame).
 
-The power-cycling simulation fits in 50,000 cycles. A 48-bit frame with two
-lead-in columns (53 columns) is fed in about 34,000 cycles and decoded in
-about 7,700, of which about 1,400 refine the first sample at the symbol
-flips. VDD_SW goes off after two cancelled columns and the drained third
-(2,000 cycles), stays off for 2,000 and powers up in about 100. Cancellation
-resumes near cycle 45,100 and two more columns complete by about 47,200.
+The power-cycling simulation fits in 50,000 cycles. A lone 48-bit frame of
+amplitude 20, fed one sample every five cycles, reaches the host port
+13,201 to 13,222 cycles after the last sample of the column that follows
+it, of which 1,178 or 1,179 refine the first sample over the sync word
+(make check-decode-time, eight noise draws). VDD_SW goes off after two
+cancelled columns and the drained third (2,000 cycles), stays off for 2,000
+and powers up in about 100. In run r42, on the final netlists, cancellation
+resumes at cycle 44,870 and the simulation ends at cycle 46,908.
 
 8 Power domains
 ===============
