@@ -374,17 +374,17 @@ gives each macro in turn a stuck bit and requires that macro alone to fail
 9 Figures of the layout
 =======================
 
-The figures in this section come from run r41 (the layout of commit
-ed261d8), its hand-off views and its sign-off reports, except the supply
+The figures in this section come from run r42 (the layout of commit
+334d908), its hand-off views and its sign-off reports, except the supply
 currents of section 9.3, which come from run r38. The outline is the same
 as in run r15. The partition's cells and routes are those of run r20 with
 the decap cells of run r23, and the top was rebuilt from synthesis with
-eco/0015 to eco/0021 in run r41.
+eco/0015 to eco/0022 in run r42.
 
 9.1 Outline
 -----------
 
-The next table gives the outlines of run r41 in um. Positions count from
+The next table gives the outlines of run r42 in um. Positions count from
 the die's south-west corner.
 
 ====================  ======================  =============================
@@ -399,7 +399,7 @@ signal pins           133                     390
 9.2 Pin positions
 -----------------
 
-The next table gives the span and pitch of the slice's pins in run r41, in
+The next table gives the span and pitch of the slice's pins in run r42, in
 um along each edge.
 
 =====  ======  ===================  ==================  ===============
@@ -476,28 +476,28 @@ the ideal joint: the flat analysis puts the slice's VSS drop at 1.11% to
 1.16%, and over both levels at 1.25% to 1.30% at peak and 1.56% to 1.63%
 at 1.25 times peak (section 11).
 
-On the layout of run r41 sign-off puts 121.6 mW on the workload of the
-slice (both levels), and the slice drops 0.884% on VDD and 0.913% on VSS.
-The duplicate filter's banks are clocked only while they check or write
-(eco/0021), which took the VDD drop down from the 1.336% of run r40. Its
-supply points were not balanced against the joint and are not listed.
+On the layout of run r42 sign-off puts 118.6 mW on the workload of the
+slice (both levels), and the slice drops 0.885% on VDD and 1.019% on VSS.
+The duplicate filter's banks and the start refinement's earlier samples are
+clocked only while they are used. Its supply points were not balanced
+against the joint and are not listed.
 
 9.4 Test and sequencing
 -----------------------
 
 The next table gives the figures of the test and power procedures that run
-r41 measured on its final netlists (build/checks_final) and in its bench.
+r42 measured on its final netlists (build/checks_final) and in its bench.
 
 ==========================================  ===================================
-Figure                                      Run r41
+Figure                                      Run r42
 ==========================================  ===================================
-chains 0 to 20 (clk_core, VDD)              720 to 774 flops
+chains 0 to 20 (clk_core, VDD)              688 to 792 flops
 chains 21 to 24 (clk_core, VDD_SW)          509, 509, 509, 506 flops
 chain 25 (clk_host, VDD)                    66 flops
 memory BIST                                 no fail flag, mbist_done as in the
                                             interface datasheet, section 10
 power down, pwr_req to pwr_ack              618 cycles (a column drained)
-power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 47,350)
+power up, VDD_SW on to the job's resume     27 cycles (resumed at cycle 44,870)
 ring read to write-back                     7 edges in every lease word
 live FFT column                             560 cycles at most (limit 640)
 largest column of cancellation (bench)      649 cycles (limit 850)
@@ -508,21 +508,21 @@ largest column of cancellation (bench)      649 cycles (limit 850)
 
 The next table gives the late arrival at the clock pins of each group, from
 the clock port, derates included, as ``make check-clock`` measured it on
-the final netlists of run r41 with both levels flat. The SRAMs are clocked
+the final netlists of run r42 with both levels flat. The SRAMs are clocked
 ahead of their capture registers on purpose.
 
 =================================  ==================  ==================
 Sinks                              Slow (ns)           Fast (ns)
 =================================  ==================  ==================
-clk_core, top registers            3.498 to 3.633      1.392 to 1.505
-clk_core, partition registers      3.527 to 3.616      1.473 to 1.505
-clk_core, partition clock pin      2.648               1.078
-clk_core, top SRAMs                2.941 to 3.164      1.196 to 1.290
-clk_host, registers                0.613 to 0.621      0.248 to 0.252
+clk_core, top registers            3.682 to 3.761      1.486 to 1.590
+clk_core, partition registers      3.700 to 3.788      1.570 to 1.603
+clk_core, partition clock pin      2.821               1.175
+clk_core, top SRAMs                3.162 to 3.356      1.323 to 1.382
+clk_host, registers                0.682 to 0.704      0.275 to 0.284
 =================================  ==================  ==================
 
-The clk_core skew over the registers of both levels is 0.135 ns at the slow
-corner and 0.114 ns at the fast corner, inside the tree's target of 0.15 ns.
+The clk_core skew over the registers of both levels is 0.106 ns at the slow
+corner and 0.117 ns at the fast corner, inside the tree's target of 0.15 ns.
 
 10 Checks of the build
 ======================
@@ -613,7 +613,7 @@ default) and IR_FLAT_DIR the output folder (build/flow/ir_flat).
 11 Known weaknesses and open items
 ==================================
 
-The following points are open on the layout of run r41:
+The following points are open on the layout of run r42:
 
 * The slice's IR-drop analysis takes the partition's abstract as one VSS
   terminal, joined at y 822.34 um to each of its 11 TopMetal1 VSS pins
@@ -643,13 +643,21 @@ The following points are open on the layout of run r41:
   east of it inherits the loss. The metal is a continuous 0.44 um rail, so
   the drop there is that of run r20 (3.37 mV). Overlaps of 10 nm between
   ordinary cells cause the same error, estimated at up to 0.9 mV in run r20.
-* The top's cells and macros cover 54.5% of its core against the 52% of
+* The top's cells and macros cover 54.8% of its core against the 52% of
   the specification, held to +-2 by the project's check (signoff/pending).
-* A cancel job can start one sample off its burst in a few decodes beside
-  other signals or in a crowd (verification document, section 6), and its
-  residue then feeds the rescans. The duplicate filter holds 64 frames, so
-  below the live FFT's pace a copy found after 64 other frames is sent again
-  (interface datasheet, 7.5, and ``make check-dedup-window``, which fails).
+* A cancel job can start one sample off its burst in a few decodes beside a
+  strong signal with symbols of its own (verification document, section
+  6), and its residue then feeds the rescans.
+* The duplicate filter holds 64 frames, so below the live FFT's pace a copy
+  found after 64 other frames is sent again, against the rule of 256
+  columns (interface datasheet, 7.5, ``make check-dedup-window``, which
+  fails, and signoff/pending). Holding every frame of 256 columns needs
+  about 224 entries, some 7,400 flops, while the top has 245 logic cells
+  left under sign-off's size limit and every SRAM is in use.
+* In one of 24 crowd draws a rescan sent another burst's frame as a frame
+  of the cancelled burst's bin, 60 bins away, which the duplicate filter
+  does not match (verification document, section 6). The cause is not
+  established.
 * A frame whose job is to be queued waits for a free queue slot (interface
   datasheet, 8.4). While the partition is held in reset without a power
   request the queue does not drain, so the burst engine and then ingest

@@ -542,3 +542,14 @@ are not yet measured (n/m).
      - 0
      - 96,733
      - 1,821,494
+   * - r42
+     - 334d908
+     - both
+     - eco/0022 (start over the sync word from products with the symbol before), top rebuilt from synthesis; make signoff from a clean clone: PASS at both levels, own checks pass but utilization (54.8%)
+     - +0.509
+     - 0
+     - +0.100
+     - n/m
+     - 0
+     - 97,640
+     - 1,848,845

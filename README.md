@@ -12,89 +12,94 @@ its waterfall columns, so that search finds weaker bursts hidden under it.
 clk_core runs at 102.4 MHz. The design is signed off at two levels,
 unbrx_slice (the top) and unbrx_cancel (the partition).
 
-![Routed slice of run r41: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r41.png)
+![Routed slice of run r42: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r42.png)
 
 ## Status: both levels signed off; utilization and the duplicate rule open
 
-The figures below come from run r41 (runs/r41_signoff.rst), `make signoff`
-on commit ed261d8 in a clean clone with an empty home folder. Both levels
+The figures below come from run r42 (runs/r42_signoff.rst), `make signoff`
+on commit 334d908 in a clean clone with an empty home folder. Both levels
 gave **SIGNOFF PASS** (the partition 28 checks, the top 31), and the
 project's own checks passed on the final netlists and failed on their bad
 inputs, except the clock report, which fails on the top's utilization,
-54.5% against 52% +-2 (signoff/pending). CI passed on the same commit.
-Commits after ed261d8 change documents and run records only.
+54.8% against 52% +-2 (signoff/pending). Commits after 334d908 add the
+decode-time measurement (a testbench test, a probe bound into the burst
+engine and a make target, none of them in the sign-off runs) and sweeps of
+the start cases, and change documents and run records. CI passed on
+commit f917885, which holds the same design and flow.
 
-Run r41 lays out three repairs. A cancel job's first sample is refined on
-a reference summed over the whole symbol before each flip (eco/0020), so a
-DBPSK signal three bins away at 2.5 times the burst's amplitude no longer
-moves it (cases start_strong and start_spread, which fail without the
-patch). The duplicate filter's banks are clocked only while a check or a
-write needs them (eco/0021), which brought the top's VDD drop from 1.336% to
-0.884%. The top's routed repair extracts with sign-off's capacitance
-scaling (1.12 at the slow corner for setup, 0.88 at the fast one for hold),
-which closed the BIST compare path that missed setup by 0.172 ns in run
-r40. The top was rebuilt from synthesis (final DEF md5 df27f107a3c0), and
-the partition's netlist and layout are unchanged (final DEF md5
-2f02f0806bb4). The RTL is frozen at commit 6a64612 (doc/plan.rst, section
-12), and the flow, the checks and sign-off read a copy with the twenty ECO
-patches that eco/series lists. The outline is fixed at 6,603.36 x 1,648.08
-um. No ECO script or metal change of an earlier layout is needed by this
-one.
+Run r42 lays out one repair. Bursts that start together flip together over
+the common sync word, which moved each other's first sample when it was
+refined by projections onto each burst's own reference. The refinement now
+reads the sync word's boundaries first and multiplies the samples around
+each by those one symbol earlier, so that such a crowd adds products of the
+edge's own sign, and falls back to the projections where those products do
+not agree with one edge (eco/0022). Six bursts on bin centres 20 apart from
+one sample give every frame and job its burst's start in 12 of 12 noise
+draws and in 24 of 24 draws at random carrier phases (`make
+check-start-header`), where 10 of 12 and 24 of 24 draws failed before. The
+top was rebuilt from synthesis (final DEF md5 0c9fd35f2094), and the
+partition's netlist and layout are unchanged (final DEF md5 2f02f0806bb4).
+The RTL is frozen at commit 6a64612 (doc/plan.rst, section 12), and the
+flow, the checks and sign-off read a copy with the 21 ECO patches that
+eco/series lists. The outline is fixed at 6,603.36 x 1,648.08 um. No ECO
+script or metal change of an earlier layout is needed by this one.
 
 Two items are open. The duplicate filter holds the last 64 frames, so at
 feeds below the live FFT's pace a copy found after 64 other frames is sent
 again, against the rule of 256 columns: `make check-dedup-window` shows it
-(four copies sent 64 to 66 frames after their first record) and fails.
+(three copies sent 64 to 66 frames after their first record) and fails.
 Holding every frame of 256 columns needs about 224 entries (some 7,400
-flops), while the top's netlist has about 1,000 logic cells left under its
-sign-off size limit and every SRAM is in use. The top's utilization is
-54.5% against 52% +-2, because eco/0015 to eco/0021 added about 1,400 flops
-and their buffers to a fixed outline.
+flops), while the top's netlist has 245 logic cells left under its sign-off
+size limit and every SRAM is in use. The top's utilization is 54.8% against
+52% +-2, because eco/0015 to eco/0022 added about 1,600 flops and their
+buffers to a fixed outline, and the routed clock balance adds about 2,300
+delay buffers.
 
 Known weaknesses stand in doc/integration.rst (section 11),
 doc/verification.rst (section 6) and doc/plan.rst (section 15). A cancel
-job's first sample is still one sample off in a few decodes: 15 of 16
-noise draws are exact beside a signal three bins away at 2.5 times the
-burst's amplitude, 239 of 240 jobs for six bursts 20 bins apart, and 15 of
-16 in the handover crowd. A column with a long rising run of detections
-needs more linking cycles than a column lasts at the fastest feed. Frames
-that start 104 samples or more into a column 0.3 to 0.45 bin off a bin
-centre are still missed most often (338 to 375 of 400 decoded before
-eco/0007), the noise floor settles slowly from far below the noise, so the
-host should preset it after a reset, and an older track can capture a burst
-two bins beside it (review cases S8 and S9). Sign-off's VSS drop at the top
-is too low, because its analysis joins the partition's VSS straps without
-resistance (`make ir-flat`, doc/integration.rst section 11; not run on
-r41). The GDS holds no fill and is below the kit's density minima on every
-metal (measured on the hand-off GDS of r38), and the dynamic drop is not
-analysed. The power-cycling check ends at cycle 49,388 of its 50,000. One
-mutant of the top over all modules (the tie of equal levels in the linker's
-swap, caught by `make check-link` but by no bench run) and one that only
-removes a reset of the filter's unread entries, three control mutants of
-the top (lost resets in the partition and the refinement's retry count
-cleared on the inverted condition) and three of the partition survive,
-each argued in doc/verification.rst (section 6).
+job's first sample is still one sample off in a few decodes beside a strong
+signal with symbols of its own (15 of 16 noise draws exact three bins away
+at 2.5 times the burst's amplitude). In one of 24 crowd draws a rescan sent
+another burst's frame as a frame of the cancelled burst's bin, 60 bins
+away, whose cause is not established. A column with a long rising run of
+detections needs more linking cycles than a column lasts at the fastest
+feed. Frames that start 104 samples or more into a column 0.3 to 0.45 bin
+off a bin centre are still missed most often (338 to 375 of 400 decoded
+before eco/0007), the noise floor settles slowly from far below the noise,
+so the host should preset it after a reset, and an older track can capture
+a burst two bins beside it (review cases S8 and S9). Sign-off's VSS drop at
+the top is too low, because its analysis joins the partition's VSS straps
+without resistance (`make ir-flat`, doc/integration.rst section 11; not run
+on r42). The GDS holds no fill and is below the kit's density minima on
+every metal (measured on the hand-off GDS of r38), and the dynamic drop is
+not analysed. One mutant of the top over all modules (the tie of equal
+levels in the linker's swap, caught by `make check-link` but by no bench
+run) and one that only removes a reset of the filter's unread entries,
+three control mutants of the top (lost resets in the partition and the
+refinement's retry count cleared on the inverted condition) and three of
+the partition survive, each argued in doc/verification.rst (section 6).
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.393 ns setup, +0.103 ns hold | sign-off, r41 |
-| Flat timing across both levels | setup and hold in every mode and corner | setup +0.177 ns (slow), hold +0.040 ns (fast), on sign-off's capacitance scaling | make check-flat, r41 |
+| clk_core, every mode | 9.765625 ns, setup and hold at the slow and fast corners | partition +0.888 ns setup, +0.073 ns hold; top +0.509 ns setup, +0.100 ns hold | sign-off, r42 |
+| Flat timing across both levels | setup and hold in every mode and corner | setup +0.444 ns (slow), hold +0.040 ns (fast), on sign-off's capacitance scaling | make check-flat, r42 |
 | Column subtracted and re-transformed | at most 850 cycles | 649 cycles, largest over all runs | bench, FIGURE cancel_column_cycles |
-| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r41 |
-| Live FFT column | at most 640 cycles | 560 cycles at most | make check-column, final netlist, r41 |
+| Sample-ring read to write-back | at most 7 cycles | 7 edges in every lease word | make check-ring, final netlist, r42 |
+| Live FFT column | at most 640 cycles | 560 cycles at most | make check-column, final netlist, r42 |
 | Outline | 4:1, die at most 10,920,000 um2 | die 6,603.36 x 1,648.08 um, 10,882,866 um2 (4.01:1) | make check-placed, sign-off goals |
-| Utilization (cells and macros over core) | 52% | **top 54.5% (open, signoff/pending)**, partition 52.0% (routed, decap and fill cells not counted; the floorplan allows 52% +-2) | make check-clock, r41 |
-| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.884%, VSS 0.913%; partition VDD_SW 0.384%, VSS 0.138% | sign-off ir, r41 |
-| MBIST on the final netlist | all 15 macros pass | 15 pass, mbist_done 10,249 cycles after the check first drives mbist_run; each corrupted macro fails alone | make check-mbist, r41 |
-| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 47,350, end at 49,388, no unknown | make check-power, r41 |
-| Scan | switched flops on their own chains, none over 800 flops | 26 chains shift (720 to 774 flops on clk_core, 66 on clk_host), 4 of them in the partition (506 to 509) | make check-scan, r41 |
-| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.135 ns slow, 0.114 ns fast | make check-clock, r41 |
-| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 96,733, partition 21,036 (routed, without fill and decap cells); the top's 62,856 logic cells pass sign-off's size limit of 63,900 | r41 |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run passes at both levels; partition 29 of 30 and 18 of 20 mutants, top 28 of 30 and 17 of 20 | sign-off, r41 |
-| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r41 |
-| Duplicate frames over 256 columns (interface datasheet, 7.5) | a copy of a frame sent in the last 256 columns is discarded | **four copies sent again 64 to 66 frames after their frames (open)** | make check-dedup-window, r41 RTL |
+| Utilization (cells and macros over core) | 52% | **top 54.8% (open, signoff/pending)**, partition 52.0% (routed, decap and fill cells not counted; the floorplan allows 52% +-2) | make check-clock, r42 |
+| Static IR drop at peak | 1.2% top, 0.4% partition | top VDD 0.885%, VSS 1.019%; partition VDD_SW 0.384%, VSS 0.138% | sign-off ir, r42 |
+| MBIST on the final netlist | all 15 macros pass | 15 pass, mbist_done 10,249 cycles after the check first drives mbist_run; each corrupted macro fails alone | make check-mbist, r42 |
+| Power cycling on the final netlist | at most 50,000 cycles, no unknown past a clamp | cancellation resumed at cycle 44,870, end at 46,908, no unknown | make check-power, r42 |
+| Scan | switched flops on their own chains, none over 800 flops | 26 chains shift (688 to 792 flops on clk_core, 66 on clk_host), 4 of them in the partition (506 to 509) | make check-scan, r42 |
+| Clock skew over the registers of both levels (tree target, no limit of the specification) | 0.15 ns | 0.106 ns slow, 0.117 ns fast | make check-clock, r42 |
+| Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 97,640, partition 21,036 (routed, without fill and decap cells); the top's 63,655 logic cells pass sign-off's size limit of 63,900 | r42 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run passes at both levels, on the RTL and the final netlists; partition 29 of 30 and 18 of 20 mutants, top 28 of 30 and 17 of 20 | sign-off, r42 |
+| DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r42 |
+| Burst start in a crowd that starts together (interface datasheet, 7.5) | every frame and job at its burst's first sample | 12 of 12 draws exact, and 24 of 24 at random carrier phases (one of these fails on a rescan frame of another bin) | make check-start-header, commit 2cba858 |
+| Duplicate frames over 256 columns (interface datasheet, 7.5) | a copy of a frame sent in the last 256 columns is discarded | **three copies sent again 64 to 66 frames after their frames (open, signoff/pending)** | make check-dedup-window, RTL of 334d908 |
 | Frames of the start-offset sweep (no limit of the specification) | | 13,266 of 13,440 decoded (model 13,374), before eco/0007 | make sweep-offset, r34 |
 
 runs/runs.rst has the run table and a record of each run that decided
@@ -128,7 +133,11 @@ both levels to GDS in about 6 minutes on 4 threads, `make picture` draws
 the layout, `make sweep-offset` measures the decode rate against the start
 offset in a column (7 minutes with SWEEP_JOBS=6), `make sweep-crowd`
 compares single pass with cancellation on twelve bursts that start
-together (about 2 minutes), `make check-dedup-window` runs the test of the
+together (about 2 minutes), `make check-start-header` runs the crowd of
+six bursts that start together over twelve noise draws (HEADER_NAME and
+HEADER_DRAWS select other start cases and counts), `make
+check-decode-time` measures the decode time of one frame and its start
+refinement over eight draws, `make check-dedup-window` runs the test of the
 256-column duplicate rule, which the design fails (section Status), `make
 ir-flat` solves the
 slice's VSS drop with the partition's own grid after a `make signoff`
