@@ -970,8 +970,8 @@ The bench has these known weaknesses:
   pack_low is read nowhere else. None of the 3,456 exact bins changed.
 * The top's mutation check, run on the RTL with the patches of eco/series,
   catches 28 of 30 mutants over all modules and 17 of 20 in control logic
-  in run r41 (29 and 18 in runs r38 and r40). One survivor over all
-  modules (mutant 6 in run r41, 7 before) takes the tie of
+  in runs r41 and r42 (29 and 18 in runs r38 and r40). One survivor over
+  all modules (mutant 6 in runs r41 and r42, 7 before) takes the tie of
   equal levels out of the swap of search_link, so that a new detection no
   longer displaces one of equal level in a higher bin. No case of the bench
   holds two new detections of equal level that compete for the last
