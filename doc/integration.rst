@@ -646,8 +646,9 @@ The following points are open on the layout of run r42:
 * The top's cells and macros cover 54.8% of its core against the 52% of
   the specification, held to +-2 by the project's check (signoff/pending).
 * A cancel job can start one sample off its burst in a few decodes beside a
-  strong signal with symbols of its own (verification document, section
-  6), and its residue then feeds the rescans.
+  strong signal with symbols of its own, and up to a column early in a
+  crowd of bursts that lie a tenth of a bin or more off their centres
+  (verification document, section 6). Its residue then feeds the rescans.
 * The duplicate filter holds 64 frames, so below the live FFT's pace a copy
   found after 64 other frames is sent again, against the rule of 256
   columns (interface datasheet, 7.5, ``make check-dedup-window``, which

@@ -323,10 +323,12 @@ which ends 10 samples before the nominal boundary. The first sample then
 moves by up to 8 samples to where the running sum over the boundaries peaks
 (the earlier of equal peaks). A peak 8 samples out reads the boundaries
 again around the new start, at most twice, so the refinement reaches 24
-samples. The start is the burst's first sample in a crowd of bursts that
-start together, at any carrier phases, and beside a signal three or more
-bins away, also one 2.5 times stronger than the burst, except in a few
-decodes beside such a signal in which it is one sample off.
+samples. The start is the burst's first sample in a crowd of bursts on bin
+centres that start together, at any carrier phases, and beside a signal
+three or more bins away, also one 2.5 times stronger than the burst, except
+in a few decodes beside such a signal in which it is one sample off. In a
+crowd whose bursts lie a tenth of a bin or more off their centres, in
+different directions, a burst can still start up to one column early.
 
 A decode whose CRC, start within two columns and bin within two bins match
 one of the last 64 frames sent is discarded and counted as a duplicate. The

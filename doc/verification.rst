@@ -815,7 +815,10 @@ seed, and ``make check-start-header HEADER_NAME=start_header_phases
 HEADER_DRAWS=24`` over draws whose carrier phases are drawn from the seed
 as well. The second fails in one draw of 24 (seed 4604) for a reason other
 than the start (section 6). HEADER_NAME also takes start_strong,
-start_strong_before and start_spread, whose draws run the same checks.
+start_strong_before, start_spread, start_six, start_pair and handover,
+whose draws run the same checks. Every handover draw fails the bound of 4
+on ts_drop, which the handover run itself does not apply, so only its
+starts count there.
 
 ``make check-decode-time`` runs the decode case (one 48-bit burst of
 amplitude 20 from sample 0 of column 2, sigma 1, iteration limit 0, fed one
@@ -878,8 +881,14 @@ Plusarg           Meaning
 
 The bench has these known weaknesses:
 
-* Over 16 draws each, start_spread passes in all, and start_strong in all
-  but 4111, whose job starts one sample off. start_strong_before gives
+* Over 16 draws each, start_spread, start_six and start_pair pass in all,
+  and start_strong in all but 4111, whose job starts one sample off. Over 8
+  draws of handover, whose twelve bursts lie 0.05 to 0.15 bin off their
+  centres in either direction, 2 draws hold a frame that starts a column
+  early with its job (5 draws and 8 jobs without eco/0022). The products
+  over the sync word are squares only for bursts whose carriers turn alike
+  from one symbol to the next, and a tenth of a bin turns a burst by 36
+  degrees a symbol. start_strong_before gives
   every decoded frame and job its burst's start, but 4 of its 16 draws fail
   other checks of the start cases: 4201 is not decoded, 4204, 4206 and 4213
   drop 6 to 14 detections against the bound of 4, and a rewritten column of

@@ -12,7 +12,7 @@ if __package__ in (None, ""):
 
 from model import cases, gen_cases  # noqa: E402
 
-NAMES = ["start_header", "start_header_phases", "start_strong", "start_strong_before", "start_spread"]
+NAMES = ["start_header", "start_header_phases", "start_strong", "start_strong_before", "start_spread", "start_six", "start_pair", "handover"]
 
 FRAME_OFF = re.compile(r"frame (\d+) \(bin (\d+)\) sent with start column (\d+)")
 JOB_STATUS = re.compile(r"job (\d+) ends with status (\d+)")

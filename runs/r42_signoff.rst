@@ -116,7 +116,17 @@ start_header_phases, 24      24 fail (32 frames a       1 fails, on a rescan
 start_strong, 16             1 fails (4111)             1 fails (4111)
 start_strong_before, 16      4 fail, none on a start    the same 4
 start_spread, 16             not run                    none fail
+start_six, 16                2 fail (1 frame, 2 jobs)   none fail
+start_pair, 16               none fail                  none fail
+handover, 8 (starts only)    5 with starts off (3       2 with starts off (2
+                             frames, 8 jobs)            frames, 2 jobs)
 ===========================  =========================  =========================
+
+The handover crowd's twelve bursts lie 0.05 to 0.15 bin off their centres
+in either direction, so their carriers turn by up to about 110 degrees
+against each other from one symbol to the next, and the products over the
+sync word are no longer squares for every pair. The crowd item stays open
+for such bursts.
 
 In draw 4604 a rescan at pass 1 on the cancelled burst of bin 25 sent the
 frame of bin 85 as a frame of bin 25, which the duplicate filter does not

@@ -14,7 +14,7 @@ unbrx_slice (the top) and unbrx_cancel (the partition).
 
 ![Routed slice of run r42: macro strips north and south, the partition in the middle band, cell density in blue (decap and fill cells not counted), fenced SRAM-pin registers in green, pins in red](runs/unbrx_slice_r42.png)
 
-## Status: both levels signed off; utilization and the duplicate rule open
+## Status: both levels signed off; utilization, the duplicate rule and starts in crowds off bin centres open
 
 The figures below come from run r42 (runs/r42_signoff.rst), `make signoff`
 on commit 334d908 in a clean clone with an empty home folder. Both levels
@@ -44,7 +44,11 @@ flow, the checks and sign-off read a copy with the 21 ECO patches that
 eco/series lists. The outline is fixed at 6,603.36 x 1,648.08 um. No ECO
 script or metal change of an earlier layout is needed by this one.
 
-Two items are open. The duplicate filter holds the last 64 frames, so at
+Three items are open. In a crowd of bursts that start together 0.05 to
+0.15 bin off their centres, the products over the sync word are not
+squares for every pair, and 2 of 8 draws of twelve such bursts (handover)
+still hold a frame that starts a column early, against 5 of 8 before
+eco/0022. The duplicate filter holds the last 64 frames, so at
 feeds below the live FFT's pace a copy found after 64 other frames is sent
 again, against the rule of 256 columns: `make check-dedup-window` shows it
 (three copies sent 64 to 66 frames after their first record) and fails.
@@ -98,7 +102,7 @@ The following table gives the targets against the measured results.
 | Placed standard cells | about 32,000 (corrected to about 78,000, doc/plan.rst section 2) | top 97,640, partition 21,036 (routed, without fill and decap cells); the top's 63,655 logic cells pass sign-off's size limit of 63,900 | r42 |
 | Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run passes at both levels, on the RTL and the final netlists; partition 29 of 30 and 18 of 20 mutants, top 28 of 30 and 17 of 20 | sign-off, r42 |
 | DRC and LVS | clean | both levels 0 DRC markers, LVS clean | sign-off, r42 |
-| Burst start in a crowd that starts together (interface datasheet, 7.5) | every frame and job at its burst's first sample | 12 of 12 draws exact, and 24 of 24 at random carrier phases (one of these fails on a rescan frame of another bin) | make check-start-header, commit 2cba858 |
+| Burst start in a crowd that starts together (interface datasheet, 7.5) | every frame and job at its burst's first sample | on bin centres 12 of 12 draws exact, and 24 of 24 at random carrier phases (one of these fails on a rescan frame of another bin); **twelve bursts off their centres (handover) 6 of 8 (open)** | make check-start-header, RTL of 334d908 |
 | Duplicate frames over 256 columns (interface datasheet, 7.5) | a copy of a frame sent in the last 256 columns is discarded | **three copies sent again 64 to 66 frames after their frames (open, signoff/pending)** | make check-dedup-window, RTL of 334d908 |
 | Frames of the start-offset sweep (no limit of the specification) | | 13,266 of 13,440 decoded (model 13,374), before eco/0007 | make sweep-offset, r34 |
 
