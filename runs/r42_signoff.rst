@@ -29,8 +29,9 @@ rebuilt from synthesis. The partition's netlist and layout are unchanged
 The run was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
 clone of commit 334d908 with an empty home folder, which signs off the
 partition and then the top and runs the project's checks on the final
-netlists. CI passed on commit f917885 (.ci/run in a clean clone, 1,147 s),
-which adds the decode-time measurement to the same design and flow.
+netlists. CI passed on commits f917885 and da23613 (.ci/run in a clean
+clone, 1,147 s and 1,155 s), which add the decode-time measurement and the
+start sweeps to the same design and flow.
 
 1 Sign-off
 ==========

@@ -24,8 +24,8 @@ inputs, except the clock report, which fails on the top's utilization,
 54.8% against 52% +-2 (signoff/pending). Commits after 334d908 add the
 decode-time measurement (a testbench test, a probe bound into the burst
 engine and a make target, none of them in the sign-off runs) and sweeps of
-the start cases, and change documents and run records. CI passed on
-commit f917885, which holds the same design and flow.
+the start cases, and change documents, open items and run records. CI
+passed on commit da23613, which holds the same design and flow.
 
 Run r42 lays out one repair. Bursts that start together flip together over
 the common sync word, which moved each other's first sample when it was
